@@ -1,0 +1,123 @@
+=====================
+Design review
+=====================
+
+The plan was reviewed against the requirements before design work started. Each
+finding below comes with the case that breaks the plan, and the plan was changed
+as stated. The last column names the bench run (``+test=NAME``) or the flow run
+that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A whole 1,460-byte payload sent as one segment fills lane 0's buffer.
+       The lane then frees a beat only every 16 cycles, and ``seg_ready`` holds
+       flows B to D behind it. The engine retires about 1.05 bytes a cycle
+       against the 3.03 that the port needs.
+     - high
+     - A segment is at most four beats, the upstream serves its flows in turn,
+       and each lane buffers two maximum segments.
+     - ``+test=workload``: payloads of 1,460 bytes from at least eight flows in
+       64-byte segments, measuring decoded bytes per cycle.
+   * - 2
+     - Sixteen flows start on an idle engine and four land in lane 0. With no
+       way to move them, those four carry all later traffic while lanes 1 to 3
+       idle.
+     - high
+     - A flow is bound to a lane only while the lane holds bytes of it. An idle
+       resident flow may move to the least-loaded lane by a save and a
+       restore.
+     - ``+test=migrate``: four heavy flows that start in one lane. The message
+       model covers migration.
+   * - 3
+     - A new flow on an idle engine passes the west register, lane input, a
+       restore request from the lane, flow partition input, table read, flow
+       partition output and lane context register. Its first byte reaches the
+       decoder input at cycle 7, and 7 + 9 + 3 = 19 exceeds 18.
+     - high
+     - The dispatcher sends the restore to the flow partition itself. The split
+       is 6 + 8 + 3 = 17.
+     - ``+test=latency``: west to east at most 18 for a restored flow, and
+       decoder input to east exactly 11 for every byte.
+   * - 4
+     - On single-port macros a save must read the set to find its way and then
+       write, so a switch costs three table cycles. At one switch per 8 bytes in
+       each lane the demand is 1.5 accesses a cycle, and throughput falls to
+       2.67 bytes a cycle.
+     - medium
+     - The restore chooses and reserves the way, and the lane returns it with
+       the save, which is then one write. The rate held is one switch per 10
+       bytes in each lane.
+     - ``+test=switch10``: 10-byte segments at full rate. The cycle model of the
+       flow pipeline covers the reservation.
+   * - 5
+     - With a single 8-bit set index, five active flows of one set evict each
+       other on every save, and about 200 of 1,024 flows find no place. An
+       evicted flow restarts its DFA, chunk and escape state without notice.
+     - medium
+     - The four ways are skewed, each with its own hash. A flow whose context
+       was lost reports it with a rule 0 record, and the loss is counted.
+     - ``+test=collide``: five flows forced onto the same four entries,
+       checking the counters and the rule 0 records.
+   * - 6
+     - A reset of ``clk`` alone in mid-traffic leaves valid, stale contexts in
+       the flow table (and random ones at power-up), so a later restore resumes
+       a flow from an old state.
+     - medium
+     - Every release of ``rst_n`` sweeps the table invalid in 256 cycles, with
+       ``seg_ready`` low and SLVERR on core-side accesses until it ends. The
+       SRAM simulation model overwrites a word, where the kit's model ORs.
+     - ``+test=core_reset`` and ``+test=axi_reset``: each reset alone in
+       mid-traffic, with an access in the first cycle after it ends.
+   * - 7
+     - A table write while a long flow keeps a lane's DFA busy waits for an idle
+       cycle that never comes, and AXI has no abort. A core reset during the
+       wait leaves the write hanging, or answered OKAY without effect.
+     - medium
+     - Table and class-map writes while enabled complete with SLVERR and no
+       effect. After disable the wait is bounded by the drain. An access still
+       pending when ``rst_n`` asserts completes with SLVERR.
+     - ``+test=tables``: writes while enabled, after disable and across a core
+       reset.
+   * - 8
+     - Closed only at the A margins, about 800 repaired hold paths each need one
+       more buffer under the B stepping's 10 ps, which is more than 3% of a
+       lane's cells.
+     - medium
+     - The A flow repairs hold with 5 ps of extra margin and repairs
+       high-fanout and long nets to 125 ps, while its SDC keeps the A limits.
+       The clock tree is built well under 125 ps.
+     - The B-stepping ECO run record, with cells added and moved at each level
+       against 3%.
+   * - 9
+     - Utilization taken over the core less the macro footprints counts halos
+       and short rows that hold no cells. The lane logic would then run near
+       70% and the die come out at about 1.9 to 2.05:1.
+     - medium
+     - Utilization is measured over placeable area. The lanes widen to about
+       127 to 138 um and the die to about 2.1 to 2.25:1.
+     - The floorplan check in CI (utilization, aspect ratio, channel widths).
+   * - 10
+     - With a lane's ports on its east edge behind the back of S3, about 520
+       port wires must cross the macro on M6 alone, where about 410 tracks are
+       free near the corner.
+     - medium
+     - The lane's front end sits between S3 and the east edge, with the ports
+       spread over that edge. The flow partition keeps a logic region along
+       each port edge.
+     - Global-route overflow of each partition at the trial placement, with its
+       congestion map.
+   * - 11
+     - A flow-table macro clocked every cycle and fed by a shared write bus
+       draws about 3.4 mW, over its 3 mW budget.
+     - low
+     - Each way's clock is gated by its own access, and write data reaches only
+       the way written.
+     - The per-macro power of the flow partition's sign-off run.

@@ -1,0 +1,6 @@
+# SHIFT CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]

@@ -1,0 +1,75 @@
+{
+  "top": "cme_lane",
+  "files": [
+    "rtl/cme_pkg.sv",
+    "rtl/cme_sram_256x128.sv",
+    "rtl/cme_class_map.sv",
+    "rtl/cme_compactor.sv",
+    "rtl/cme_context_cache.sv",
+    "rtl/cme_dfa.sv",
+    "rtl/cme_input_buffer.sv",
+    "rtl/cme_lane_loader.sv",
+    "rtl/cme_normalizer.sv",
+    "rtl/cme_record_stage.sv",
+    "rtl/cme_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.969697,
+      "target_ns": 0.969697
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cme_tb",
+    "files": [
+      "rtl/cme_clock_gate.sv",
+      "rtl/cme_axi_slave.sv",
+      "rtl/cme_core_registers.sv",
+      "rtl/cme_dispatcher.sv",
+      "rtl/cme_flow_lookup.sv",
+      "rtl/cme_flow_save_arbiter.sv",
+      "rtl/cme_flow_save_queue.sv",
+      "rtl/cme_flow_sweep.sv",
+      "rtl/cme_flow_way.sv",
+      "rtl/cme_flow.sv",
+      "rtl/cme_ingress.sv",
+      "rtl/cme_match_merge.sv",
+      "rtl/cme_registers.sv",
+      "rtl/cme_reset_register.sv",
+      "rtl/cme_table_loader.sv",
+      "rtl/cme_top.sv",
+      "tb/cme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cme_ref.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cme_lane/config.mk",
+    "sdc": [
+      "constraints/cme_lane/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,52 @@
+include = "signoff/cme_flow.limits.toml"
+design = "designs/cme_flow.json"
+
+[vars]
+build = "build/cme_flow"
+
+[files]
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/cme_flow.odb"
+gds = "$build/final/cme_flow.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cme_flow/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cme_flow/shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]  # overwrites the word, where the kit's model ORs a write into it
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops and stitches the four chains after synthesis. The RTL has the scan ports, with scan_out tied low."
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+[routing]
+top_supply_layer = "M6"

@@ -1,0 +1,54 @@
+include = "signoff/cme_top.limits.toml"
+design = "design.json"
+
+[vars]
+build = "build/cme_top"
+lane = "build/cme_lane"
+flow = "build/cme_flow"
+
+[files]
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/cme_top.odb"
+gds = "$build/final/cme_top.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cme_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cme_top/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]  # overwrites the word, where the kit's model ORs a write into it
+
+# The partitions' GDS is the file that their own runs signed off, so that those runs count here.
+[[macro]]
+name = "cme_lane"
+lef = "$lane/views/cme_lane.lef"
+gds = "$lane/final/cme_lane.gds"
+lib = { slow = "$lane/views/cme_lane_slow.lib", typical = "$lane/views/cme_lane_typical.lib", fast = "$lane/views/cme_lane_fast.lib" }
+
+[[macro]]
+name = "cme_flow"
+lef = "$flow/views/cme_flow.lef"
+gds = "$flow/final/cme_flow.gds"
+lib = { slow = "$flow/views/cme_flow_slow.lib", typical = "$flow/views/cme_flow_typical.lib", fast = "$flow/views/cme_flow_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps in scan flops and stitches the top's four chains after synthesis. The RTL has all 24 scan ports, with scan_out tied low."
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+[routing]
+top_supply_layer = "M9"

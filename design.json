@@ -63,7 +63,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=latency",
+      "+test=migrate",
+      "+test=switch10",
+      "+test=collide",
+      "+test=tables",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

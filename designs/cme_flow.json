@@ -52,7 +52,16 @@
     "seconds": 40,
     "instance": "dut.u_flow",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=latency",
+      "+test=migrate",
+      "+test=switch10",
+      "+test=collide",
+      "+test=tables",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

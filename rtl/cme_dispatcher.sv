@@ -75,6 +75,7 @@ module cme_dispatcher
   logic [LANES-1:0]            has_room_q;       // lane has a FREE or IDLE slot
   logic [LANES-1:0]            current_lane_q;   // one-hot lane of the open segment
   logic [SLOT_BITS-1:0]        current_slot_q;
+  logic                        head_wait_q;      // head waits for its flow to drain, then moves
 
   // Load order between lanes, for the loads after the last edge.
   // precedes_q[i*LANES+j]: lane i is preferred to lane j (lower load, lower index on ties).
@@ -180,8 +181,11 @@ module cme_dispatcher
   logic                        new_ready;
   logic                        current_ready;
 
+  // Once the head waits to move, the load margin no longer applies, because the flow's own
+  // segments drain from its lane during the wait.
   for (genvar l = 0; l < LANES; l++) begin : g_move
-    assign move_to[l*LANES +: LANES] = least_loaded(has_free_q & ~(LANES'(1) << l), precedes_q) & ahead_q[l*LANES +: LANES];
+    assign move_to[l*LANES +: LANES] = least_loaded(has_free_q & ~(LANES'(1) << l), precedes_q)
+                                     & (ahead_q[l*LANES +: LANES] | {LANES{head_wait_q}});
     assign move_possible[l] = |move_to[l*LANES +: LANES];
   end
 
@@ -191,8 +195,12 @@ module cme_dispatcher
 
   // TARGETS AHEAD OF THE HIT
   // Every outcome is prepared for each entry, so only one-hot selects by the hit vector follow.
+  // Only a placed flow moves, because the lane holds the only copy of an unplaced one. A placed
+  // flow that would move but is BUSY holds the head until it is IDLE.
   logic [ENTRIES-1:0]          hit;
+  logic [ENTRIES-1:0]          placed_now;       // placed, known from disp_rsp
   logic [ENTRIES-1:0]          move_if_hit;
+  logic [ENTRIES-1:0]          wait_if_hit;
   logic [ENTRIES*LANES-1:0]    lane_if_hit;
   logic [ENTRIES-1:0]          ready_if_hit;
   logic [ENTRIES-1:0]          new_entry;        // entry that a flow not resident takes
@@ -203,9 +211,11 @@ module cme_dispatcher
 
     assign hit[e] = (head_half_q[2*e] & head_half_q[2*e+1] & head_keep_q[e])
                   | (head_same_q[0] & head_same_q[1] & head_install_q[e]);
-    assign move_if_hit[e] = ~busy_q[e] & move_possible[K];
+    assign placed_now[e] = placed_q[e] & ~flow_pending_q[e];
+    assign move_if_hit[e] = ~busy_q[e] & placed_now[e] & move_possible[K];
+    assign wait_if_hit[e] = busy_q[e] & placed_now[e] & move_possible[K];
     assign lane_if_hit[e*LANES +: LANES] = move_if_hit[e] ? move_to[K*LANES +: LANES] : LANES'(1) << K;
-    assign ready_if_hit[e] = |(lane_if_hit[e*LANES +: LANES] & lane_in_ready);
+    assign ready_if_hit[e] = ~wait_if_hit[e] & |(lane_if_hit[e*LANES +: LANES] & lane_in_ready);
     assign new_entry[e] = new_lane[K] & allocate[e];
     for (genvar l = 0; l < LANES; l++) begin : g_move_entry
       assign move_entry[l*ENTRIES+e] = move_to[l*LANES+K] & lowest_free[e];
@@ -265,18 +275,15 @@ module cme_dispatcher
   logic [15:0]                 release_flow;
   logic [1:0]                  release_way;
   logic [1:0]                  hit_way;
-  logic                        hit_placed;
 
   always_comb begin
     restore_slot = '0;
     target_slot = '0;
     hit_way = '0;
-    hit_placed = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       restore_slot = restore_slot | ({SLOT_BITS{install_entry[e]}} & SLOT_BITS'(e % SLOTS));
       target_slot = target_slot | ({SLOT_BITS{target_entry[e]}} & SLOT_BITS'(e % SLOTS));
       hit_way = hit_way | ({2{hit[e]}} & way_q[e*2 +: 2]);
-      hit_placed = hit_placed | (hit[e] & placed_q[e]);
     end
     if (!head_first) begin
       target_slot = current_slot_q;
@@ -298,7 +305,7 @@ module cme_dispatcher
     if (migrate) begin
       release_flow = head_flow;
       release_way = hit_way;
-      release_entry = hit_placed;
+      release_entry = 1'b1;
     end
   end
 
@@ -398,6 +405,8 @@ module cme_dispatcher
         flow_pending_q[e] <= allocate_entry[e];
         if (response_entry[e]) begin
           placed_q[e] <= disp_rsp_placed;
+        end else if (flow_pending_q[e]) begin
+          placed_q[e] <= 1'b0;
         end
       end
     end
@@ -557,6 +566,14 @@ module cme_dispatcher
   assign skid_same = skid_flow == head_flow;
   assign changed_entry = allocate_entry | vacate_entry;
   assign head_load = send | ~head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || head_load) begin
+      head_wait_q <= 1'b0;
+    end else if (head_first && |(hit & wait_if_hit)) begin
+      head_wait_q <= 1'b1;
+    end
+  end
 
   // The pin matches enter the head through a single AND-OR with selects that are all known
   // before them.

@@ -33,7 +33,11 @@ that shows the fix.
      - high
      - A flow is bound to a lane only while the lane holds bytes of it. An idle
        resident flow may move to the least-loaded lane by a save and a
-       restore.
+       restore. The first bench run showed that this alone leaves two heavy
+       flows sharing lane 0 for good (2.0 bytes a cycle), because each is busy
+       there when its next segment arrives. A busy placed flow in an overloaded
+       lane therefore waits until it is idle and then moves. Unplaced flows
+       never move.
      - ``+test=migrate``: four heavy flows that start in one lane. The message
        model covers migration.
    * - 3

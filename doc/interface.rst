@@ -234,7 +234,10 @@ taken.
 
 ``seg_ready`` is low while the core is in reset or the flow table is swept,
 while CTRL.ENABLE is 0, and while the dispatcher must wait (no usable cache slot,
-or the chosen lane's buffer is full).
+the chosen lane's buffer is full, or a busy flow is waiting to leave an
+overloaded lane). When ENABLE falls in the middle of a segment, ``seg_ready``
+stays high until that segment's last beat has been taken, and no new segment is
+taken after it.
 
 A flow gives peak throughput only alongside others. One flow is processed by one
 lane at a time, so at least four active flows are needed for four decoded bytes
@@ -435,10 +438,7 @@ An access completes with SLVERR and has no effect when:
 * a write is to a read-only register,
 * it is to a core-side register (read or write) while ``rst_n`` is asserted or
   the flow table is being swept, or it is still pending when ``rst_n`` asserts,
-* it writes TT_DATA, CLASS_MAP or CLEAR while CTRL.ENABLE is 1, or while a
-  segment has been only partly taken. ``seg_ready`` falls with ENABLE even
-  between the beats of a segment, and the rest of that segment cannot enter
-  until ENABLE is set again, so the lanes would never drain.
+* it writes TT_DATA, CLASS_MAP or CLEAR while CTRL.ENABLE is 1.
 
 Otherwise it completes with OKAY. A read of a write-only register returns 0. A
 table, class-map or CLEAR write with ENABLE at 0 waits until no segment is held
@@ -512,17 +512,17 @@ Requests that meet
        get one entry. A release in a request is applied before its own lookup,
        so a moving flow finds its own entry.
    * - a table or class-map write against traffic
-     - With ENABLE at 1, or with a segment only partly taken, it completes with
-       SLVERR and no effect. Otherwise no segment is taken and the write waits
-       for the drain, so no byte ever steps through a partly written table.
+     - With ENABLE at 1 it completes with SLVERR and no effect. Otherwise no new
+       segment is taken and the write waits for the drain, so no byte ever steps
+       through a partly written table.
    * - an AXI read and write together
      - The write is served first.
    * - a lost flow context
      - The flow's next segment at a nonzero offset gives a rule 0 report ahead
        of its records and restarts the flow (see Match records).
    * - a CLEAR against traffic
-     - With ENABLE at 1, or with a segment only partly taken, it completes with
-       SLVERR and no effect. Otherwise it waits for the drain, empties the
+     - With ENABLE at 1 it completes with SLVERR and no effect. Otherwise it
+       waits for the drain, empties the
        directory, sweeps the table for 256 cycles and then completes. Every flow
        then starts fresh.
    * - a core reset against AXI traffic
@@ -534,6 +534,11 @@ Requests that meet
    * - a new flow with every cache slot busy
      - The beat waits in the west register and ``seg_ready`` stays low until a
        slot becomes idle.
+   * - a segment of a placed flow that is busy in a lane holding at least two
+       more segments than a lane with a free slot
+     - The beat waits in the west register until the flow is idle in its lane,
+       then the flow moves to the least-loaded lane that still has a free slot.
+       Its records continue from its saved context.
 
 
 Partition ports

@@ -71,12 +71,19 @@ its slots' counts.
 For the first beat of a segment of flow F:
 
 * F is busy in lane L: the segment follows to the same lane and slot, with no
-  restore.
-* F is idle in lane L: if some other lane M has a free slot and the load of L is
-  at least the load of M plus 2, F migrates to the least-loaded such lane (lowest
-  index on ties). Its context is restored into M's lowest free slot with a
-  release of F's own flow-table entry, and L's slot becomes free. Otherwise the
-  segment goes to L with no restore.
+  restore. The exception is a placed flow in an overloaded lane: if some other
+  lane M has a free slot and the load of L is at least the load of M plus 2, the
+  beat waits in the west register until F is idle in L, and F then moves to the
+  least-loaded lane that still has a free slot (or stays in L if none has).
+  Without this, two heavy flows that start in one lane are always busy there when
+  their next segments arrive and never separate. The wait lasts at most the
+  drain of F's bytes in L, which needs nothing from the ingress.
+* F is idle in lane L: if F is placed, some other lane M has a free slot and the
+  load of L is at least the load of M plus 2, F migrates to the least-loaded such
+  lane (lowest index on ties). Its context is restored into M's lowest free slot
+  with a release of F's own flow-table entry, and L's slot becomes free.
+  Otherwise the segment goes to L with no restore. An unplaced flow never moves,
+  because its lane holds the only copy of its context.
 * F is not resident: the least-loaded lane with a free or idle slot is chosen
   (lowest index on ties), then its lowest free slot, else the next idle slot at
   or after that lane's rotating pointer. An idle slot so taken is a victim, and
@@ -313,9 +320,8 @@ word is assembled from four 32-bit writes and written to the same bank of all
 four lanes over a 32-bit loader bus. Because the single-port tables are read in
 every cycle that a byte is present, table and class-map writes are refused while
 the engine is enabled. Once it is disabled, a write waits at most for the lanes
-to drain. A write is also refused while a segment has been only partly taken,
-because ``seg_ready`` falls with ENABLE between beats and the lanes could then
-never drain.
+to drain. When ENABLE falls in the middle of a segment, ``seg_ready`` stays high
+until that segment's last beat has been taken, so the lanes can always drain.
 
 
 Pipeline and latency
@@ -866,8 +872,53 @@ of these flows are enough to force an eviction.
 Protocol model
 ==============
 
-The message model of the context protocol and the cycle model of the flow
-partition's pipeline are model-checked in Murphi and run by ``make model``.
+We checked the context protocol with two Murphi models, run by ``make model``
+(the Debian package rumur, C compiled with -O2 -mcx16), at the smallest size at
+which requests collide: three flows sharing one entry in each way, two lanes
+with one or two cache slots each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - what it holds
+     - states
+     - run time
+   * - ``context_messages``
+     - dispatcher and directory, two lanes, the flow partition as messages
+     - 3,133,769
+     - 109 s
+   * - ``flow_pipeline``
+     - the flow partition's input, table-read and output stages cycle by cycle,
+       with the reservation bits, victim pointer and save queues
+     - 547,154
+     - 14 s
+
+Both check ownership (a flow is resident in at most one slot, a reserved entry
+belongs to exactly one resident flow, a save writes only its own flow's entry),
+data (a restore returns the flow's last save unless the flow was evicted or
+unplaced, and such a flow is reported lost), order (no save of a flow is queued
+when a restore of it reads the table) and freedom from deadlock (a drained state
+can always be reached). Any message that a state does not expect is an error.
+
+What they found and what had to be decided:
+
+* A restore must see both the release and the reservation of the restore just
+  ahead of it. Without that bypass two new flows restored in consecutive cycles
+  both take way 0.
+* When one restore releases and reserves the same entry, the entry stays
+  reserved (the release is applied first, then the lookup).
+* ``disp_done`` and the save credit leave only after the table write. Restores
+  go ahead of saves, so an early done lets a restore read a stale context.
+* Migrating an unplaced flow throws away the only copy of its context, so the
+  dispatcher moves only placed flows.
+
+The models leave out the sweep, CLEAR, resets, the counters and the lanes'
+``in_ready`` slack. The dispatcher's least-loaded choice, victim pointer and
+hysteresis are a free choice, so progress is checked as "can drain" and not under
+fairness. With three flows the fourth way is never used, and the context value
+counts modulo 2. Each counterexample is a step of the bench's ``+test=protocol``
+run.
 
 
 Measured sizes

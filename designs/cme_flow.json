@@ -61,7 +61,8 @@
       "+test=collide",
       "+test=tables",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

@@ -616,6 +616,29 @@ package cme_tb_pkg;
       return 0;
     endfunction
 
+    // Four flows f ^ t*0x2400 share all four entries of a group that no other flow uses.
+    function void new_group(output int flows [4]);
+      logic [15:0] base;
+      bit ok;
+      for (int tries = 0; tries < 10000; tries++) begin
+        base = rand32()[15:0];
+        ok = 1'b1;
+        for (int w = 0; w < 4; w++)
+          if (index_blocked[w][way_index(base, w)] || index_use[w][way_index(base, w)] != 0)
+            ok = 1'b0;
+        for (int t = 0; t < 4; t++)
+          if (fidx[base ^ 16'(t * 16'h2400)] >= 0)
+            ok = 1'b0;
+        if (!ok)
+          continue;
+        block_indices(base);
+        for (int t = 0; t < 4; t++)
+          flows[t] = add_flow(base ^ 16'(t * 16'h2400));
+        return;
+      end
+      err("no free group of entries found");
+    endfunction
+
     function void block_indices(logic [15:0] flow);
       for (int w = 0; w < 4; w++)
         index_blocked[w][way_index(flow, w)] = 1'b1;
@@ -1673,6 +1696,8 @@ package cme_tb_pkg;
       total = bytes_pushed;
       measure_window(total * 15 / 100, total * 85 / 100, figure);
       $display("FIGURE decoded_bytes_per_cycle %0.3f", figure);
+      if (figure < 3.96)
+        err($sformatf("workload decodes %0.3f bytes a cycle, below 3.96", figure));
       finish_test();
     endtask
 
@@ -1680,11 +1705,17 @@ package cme_tb_pkg;
     // Sixty-four flows in turn with 10-byte segments, so every segment needs a restore and a save.
     task test_switch10();
       int flows [64];
+      int group [4];
       longint unsigned total;
       real value;
       init_dut();
-      for (int i = 0; i < 64; i++)
-        flows[i] = new_flow();
+
+      // sixteen groups of four flows, so saves from every lane go to all four ways
+      for (int g = 0; g < 16; g++) begin
+        new_group(group);
+        for (int t = 0; t < 4; t++)
+          flows[4 * g + t] = group[t];
+      end
       for (int r = 0; r < 40; r++)
         for (int i = 0; i < 64; i++)
           void'(send_seg(flows[i], 10, T_BODY, 0));
@@ -1731,25 +1762,29 @@ package cme_tb_pkg;
           slot_count[f[i]][k] = 0;
       wait_idle();
 
-      used = 0;
-      for (int k = 0; k < 4; k++) begin
-        bit any;
-        any = 1'b0;
-        for (int i = 0; i < 4; i++)
-          if (slot_count[f[i]][k] > 0)
-            any = 1'b1;
-        if (any)
-          used++;
-      end
       for (int i = 0; i < 4; i++) begin
         text = $sformatf("flow %04h records per slot in the last third:", flow_of[f[i]]);
         for (int k = 0; k < 4; k++)
           text = {text, $sformatf(" %0d", slot_count[f[i]][k])};
         note(text);
       end
-      note($sformatf("heavy flows use %0d lanes, %0.3f decoded bytes a cycle", used, value));
-      if (used < 3)
-        err($sformatf("four heavy flows that started in lane 0 use only %0d lanes", used));
+
+      // each heavy flow ends in a lane of its own
+      used = 0;
+      for (int k = 0; k < 4; k++) begin
+        bit any;
+        any = 1'b0;
+        for (int i = 0; i < 4; i++)
+          if (last_seen_slot[f[i]] == k)
+            any = 1'b1;
+        if (any)
+          used++;
+      end
+      note($sformatf("heavy flows end in %0d lanes, %0.3f decoded bytes a cycle over the steady window", used, value));
+      if (used != 4)
+        err($sformatf("four heavy flows that started in lane 0 end in only %0d lanes", used));
+      if (value < 3.5)
+        err($sformatf("four heavy flows decode %0.3f bytes a cycle over the steady window, below 3.5", value));
       finish_test();
     endtask
 
@@ -2050,7 +2085,8 @@ package cme_tb_pkg;
           err($sformatf("flow %04h did not retire in lane %0d", flow_of[fi], expect_lane[t]));
       end
 
-      // the unplaced flow keeps its context while resident, then loses it when it migrates
+      // the unplaced flow keeps its context while resident, and stays even with lane 0 two segments
+      // ahead of lane 1, because its lane holds the only copy of its context
       fi = collide_set[4];
       for (int k = 0; k < 4; k++)
         slot_count[fi][k] = 0;
@@ -2065,16 +2101,412 @@ package cme_tb_pkg;
       void'(send_seg(collide_set[0], 64, T_BODY, 0));
       void'(send_seg(collide_set[0], 64, T_BODY, 0));
       put_text(fi, "ect z");
-      ct_restore(fi, 1);
       void'(send_seg(fi, 64, T_BODY, 0));
       wait_idle();
-      if (slot_count[fi][1] == 0)
-        err($sformatf("idle flow %04h did not migrate to lane 1 when lane 0 held two segments", flow_of[fi]));
+      if (slot_count[fi][0] == 0 || slot_count[fi][1] + slot_count[fi][2] + slot_count[fi][3] != 0)
+        err($sformatf("unplaced flow %04h left lane 0 when lane 0 held two segments", flow_of[fi]));
+
+      // pushed out of lane 0, it comes back fresh and evicts the released entry of the first flow,
+      // which follows at once into lane 1 and finds all four entries reserved
+      fillers(8);
+      for (int t = 0; t < 2; t++) begin
+        fi = collide_set[(t == 0) ? 4 : 0];
+        for (int k = 0; k < 4; k++)
+          slot_count[fi][k] = 0;
+        put_text(fi, "ect z");
+        ct_restore(fi, t);
+        void'(send_seg(fi, 64, T_BODY, 0));
+      end
+      wait_idle();
+      for (int t = 0; t < 2; t++) begin
+        fi = collide_set[(t == 0) ? 4 : 0];
+        ct_save(fi);
+        if (slot_count[fi][t] == 0)
+          err($sformatf("flow %04h did not retire in lane %0d", flow_of[fi], t));
+      end
 
       note($sformatf("expected: %0d restores, %0d hits, %0d evictions, %0d unplaced, %0d lost-context reports",
                      exp_restore, exp_hit, exp_evict, exp_unplaced, m_lost));
       if (exp_evict < 3 || exp_unplaced < 2 || m_lost < 3)
         err("collision sequence did not produce the intended evictions and losses");
+      finish_test();
+    endtask
+
+    // CONTEXT PROTOCOL CASES
+    logic [31:0] counter_now [5];
+    logic [31:0] counter_mark [5];
+
+    function string z_text(int n);
+      string s;
+      s = "";
+      for (int i = 0; i < n; i++)
+        s = {s, "z"};
+      return s;
+    endfunction
+
+    // One segment of the text, with gap idle cycles ahead of each later beat.
+    function int send_text(int fi, string s, logic [1:0] typ, int gap);
+      int seg;
+      seg = send_str(fi, s, typ);
+      for (int k = 1; k < (s.len() + 15) / 16; k++)
+        beat_q[beat_q.size() - k].gap = 8'(gap);
+      return seg;
+    endfunction
+
+    function void restart(int fi);
+      g_init(fi);
+      m_known[fi] = 1'b0;
+      m_ctx[fi] = '0;
+    endfunction
+
+    // Lane of a segment's records: -1 for none, -2 for more than one.
+    function int seg_lane(int seg);
+      int lane;
+      lane = -1;
+      foreach (seen_log[i])
+        if (seen_log[i].seg == 32'(seg)) begin
+          if (lane == -1)
+            lane = int'(seen_log[i].slot);
+          else if (lane != int'(seen_log[i].slot))
+            return -2;
+        end
+      return lane;
+    endfunction
+
+    function int last_record_cycle(int seg);
+      int c;
+      c = -1;
+      foreach (seen_log[i])
+        if (seen_log[i].seg == 32'(seg) && int'(seen_log[i].cycle) > c)
+          c = int'(seen_log[i].cycle);
+      return c;
+    endfunction
+
+    task expect_lane(int seg, int lane, string what);
+      int seen;
+      seen = seg_lane(seg);
+      if (seen != lane)
+        err($sformatf("%s: records in lane %0d, expected lane %0d", what, seen, lane));
+    endtask
+
+    function int records_left(int seg);
+      int n;
+      int fi;
+      n = 0;
+      fi = int'(seg_fi[seg]);
+      foreach (exp_q[fi][i])
+        if (exp_q[fi][i].seg == 32'(seg))
+          n++;
+      return n;
+    endfunction
+
+    function bit seg_taken(int seg);
+      if (have_cur && cur.seg == 32'(seg))
+        return 1'b0;
+      foreach (beat_q[i])
+        if (beat_q[i].seg == 32'(seg))
+          return 1'b0;
+      return !(seg_open && open_seg == 32'(seg));
+    endfunction
+
+    task wait_records(int seg);
+      int t;
+      t = 0;
+      while (!seg_taken(seg) || records_left(seg) > 0) begin
+        @(tick);
+        t++;
+        if (t > 5000) begin
+          err($sformatf("records of segment %0d never complete", seg));
+          return;
+        end
+      end
+    endtask
+
+    task read_counters();
+      rd_value(A_RESTORE, counter_now[0]);
+      rd_value(A_HIT, counter_now[1]);
+      rd_value(A_EVICT, counter_now[2]);
+      rd_value(A_UNPLACED, counter_now[3]);
+      rd_value(A_LOST, counter_now[4]);
+    endtask
+
+    task mark_counters();
+      read_counters();
+      counter_mark = counter_now;
+    endtask
+
+    // Counter steps since the last mark, read on an idle engine.
+    task expect_steps(string what, int restore, int hit, int evict, int unplaced, int lost);
+      int want [5];
+      string names [5];
+      want[0] = restore;
+      want[1] = hit;
+      want[2] = evict;
+      want[3] = unplaced;
+      want[4] = lost;
+      names[0] = "CNT_RESTORE";
+      names[1] = "CNT_HIT";
+      names[2] = "CNT_EVICT";
+      names[3] = "CNT_UNPLACED";
+      names[4] = "CNT_LOST";
+      exp_restore += restore;
+      exp_hit += hit;
+      exp_evict += evict;
+      exp_unplaced += unplaced;
+      read_counters();
+      for (int i = 0; i < 5; i++)
+        if (counter_now[i] - counter_mark[i] != 32'(want[i]))
+          err($sformatf("%s: %s rose by %0d, expected %0d", what, names[i], counter_now[i] - counter_mark[i], want[i]));
+      counter_mark = counter_now;
+    endtask
+
+    task clear_table();
+      wait_idle();
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      wr_expect(A_CLEAR, 32'd1, OKAY, "CLEAR");
+      forget_contexts();
+      wait_ready();
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+    endtask
+
+    // Flows A and B to E share all four entries, and P, Q, R share none. The cases that need an empty
+    // directory start with a CLEAR, the others build on the residents that the case before left.
+    task test_protocol();
+      int set [8];
+      int a;
+      int b;
+      int c;
+      int d;
+      int e;
+      int p;
+      int q;
+      int r;
+      int seg [10];
+      int lane;
+      int from;
+      int mover [3];
+      string tail [3];
+      string head [3];
+      int x;
+      int y;
+      int z;
+      int v;
+      int shared;
+      string text;
+      init_dut();
+      log_on = 1'b1;
+      exact_table = 1'b1;
+      a = add_flow(16'h0001);
+      b = add_flow(16'h2401);
+      c = add_flow(16'h4801);
+      d = add_flow(16'h6C01);
+      e = add_flow(16'h9001);
+      p = add_flow(16'h0002);
+      q = add_flow(16'h0003);
+      r = add_flow(16'h0004);
+      set = '{a, b, c, d, e, p, q, r};
+      for (int i = 0; i < 8; i++) begin
+        block_indices(flow_of[set[i]]);
+        for (int j = i + 1; j < 8; j++) begin
+          shared = 0;
+          for (int w = 0; w < 4; w++)
+            if (way_index(flow_of[set[i]], w) == way_index(flow_of[set[j]], w))
+              shared++;
+          if (shared != ((j < 5) ? 4 : 0))
+            err($sformatf("flows %04h and %04h share %0d entries", flow_of[set[i]], flow_of[set[j]], shared));
+        end
+      end
+      mark_counters();
+
+      // A and B in consecutive cycles, then P twice in lane 0: A is idle in a lane two segments
+      // ahead of lane 1, so it moves there and its restore must hit the entry that it releases itself
+      seg[0] = send_text(a, {z_text(14), "%7"}, T_URI, 0);
+      seg[1] = send_text(b, {z_text(14), "%7"}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[0], 0, "move with a release: A");
+      expect_lane(seg[1], 1, "move with a release: B behind A");
+      seg[2] = send_text(p, z_text(64), T_BODY, 2);
+      seg[3] = send_text(p, z_text(64), T_BODY, 2);
+      seg[4] = send_text(a, {"a", z_text(15)}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[3], 0, "move with a release: second segment of P");
+      expect_lane(seg[4], 1, "move with a release: A behind two segments of P");
+      expect_steps("move with a release", 4, 1, 0, 0, 0);
+
+      // B, P, Q and R one at a time, then A and B in consecutive cycles. Whether A's restore takes
+      // B's slot as its victim depends on the slot count and the victim pointer. If it does, B's entry
+      // is released with A's restore and B's own restore right after it must hit; else B stays.
+      clear_table();
+      foreach (set[i])
+        restart(set[i]);
+      seg[0] = send_text(b, {z_text(14), "%7"}, T_URI, 0);
+      wait_idle();
+      seg[1] = send_text(p, z_text(16), T_BODY, 0);
+      wait_idle();
+      seg[2] = send_text(q, z_text(16), T_BODY, 0);
+      wait_idle();
+      seg[3] = send_text(r, z_text(16), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 4; i++)
+        expect_lane(seg[i], 0, "victim restored next: one flow at a time");
+      seg[4] = send_text(a, z_text(16), T_BODY, 0);
+      seg[5] = send_text(b, {"a", z_text(15)}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[4], 0, "victim restored next: A");
+      lane = seg_lane(seg[5]);
+      if (lane == 0) begin
+        note("victim restored next: B stayed resident in lane 0");
+        expect_steps("victim restored next", 5, 0, 0, 0, 0);
+      end
+      else begin
+        note("victim restored next: B lost its slot to A and came back in lane 1");
+        expect_lane(seg[5], 1, "victim restored next: B");
+        expect_steps("victim restored next", 6, 1, 0, 0, 0);
+      end
+
+      // A alone, then P twice and A: A moves with a hit, and its pending '%' comes from the table
+      clear_table();
+      restart(a);
+      restart(p);
+      seg[0] = send_text(a, {z_text(15), "%"}, T_URI, 0);
+      wait_idle();
+      seg[1] = send_text(p, z_text(64), T_BODY, 1);
+      seg[2] = send_text(p, z_text(64), T_BODY, 1);
+      seg[3] = send_text(a, {"7a", z_text(14)}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[0], 0, "move alone: A");
+      expect_lane(seg[2], 0, "move alone: second segment of P");
+      expect_lane(seg[3], 1, "move alone: A behind two segments of P");
+      expect_steps("move alone", 3, 1, 0, 0, 0);
+
+      // With A resident in lane 1, the first segments of B to E go to lanes 0 to 3 in turn, since
+      // each lane before holds one segment. B, C and D take ways 1 to 3, and E finds all four entries
+      // reserved, so it is unplaced and nothing is evicted.
+      restart(b);
+      restart(c);
+      restart(d);
+      restart(e);
+      seg[0] = send_text(b, {z_text(62), "%7"}, T_URI, 2);
+      seg[1] = send_text(c, {z_text(63), "%"}, T_URI, 1);
+      seg[2] = send_text(d, {z_text(62), "%5"}, T_URI, 0);
+      seg[3] = send_text(e, z_text(16), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 4; i++)
+        expect_lane(seg[i], i, "four entries reserved: first segments of B to E");
+      expect_steps("four entries reserved", 4, 0, 0, 1, 0);
+
+      // Unplaced E never moves. Q takes lane 3 while B, C and D keep lanes 0 to 2 busy, and E is
+      // sent once those have drained while Q still holds two segments: a placed flow would move now.
+      // E's next segment follows at once, while its last save is outstanding, and must stay too.
+      restart(q);
+      seg[0] = send_text(b, {"a", z_text(63)}, T_URI, 0);
+      seg[1] = send_text(c, {"7a", z_text(62)}, T_URI, 0);
+      seg[2] = send_text(d, {"A", z_text(63)}, T_URI, 0);
+      seg[3] = send_text(q, z_text(64), T_BODY, 0);
+      seg[4] = send_text(q, z_text(64), T_BODY, 0);
+      seg[5] = send_text(q, z_text(64), T_BODY, 0);
+      for (int i = 0; i < 3; i++)
+        wait_records(seg[i]);
+      cycles(12);
+      seg[6] = send_text(e, z_text(16), T_BODY, 0);
+      seg[7] = send_text(e, z_text(16), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 3; i++)
+        expect_lane(seg[i], i, "unplaced flow stays: B, C and D");
+      for (int i = 3; i < 8; i++)
+        expect_lane(seg[i], 3, "unplaced flow stays: Q and E");
+      if (last_record_cycle(seg[2]) + 10 > int'(seg_hs[seg[6]]) || last_record_cycle(seg[4]) < int'(seg_hs[seg[6]]) + 10)
+        err("unplaced flow stays: E was not sent between the drain of lanes 0 to 2 and the end of Q's second segment");
+
+      // four more segments of E fill lane 3's buffer, so first beats also wait for its in_ready
+      for (int i = 0; i < 4; i++)
+        seg[i] = send_text(e, z_text(64), T_BODY, 1);
+      wait_idle();
+      for (int i = 0; i < 4; i++)
+        expect_lane(seg[i], 3, "unplaced flow stays: E with lane 3 overloaded");
+      expect_steps("unplaced flow stays", 1, 0, 0, 0, 0);
+
+      // For ways 1 to 3: a flow's third segment finds two of its own in its lane, so it waits for
+      // the last save and then moves, and the pending escape must come back from the table
+      mover[0] = b;
+      mover[1] = c;
+      mover[2] = d;
+      tail[0] = {z_text(14), "%7"};
+      tail[1] = {z_text(15), "%"};
+      tail[2] = {z_text(14), "%5"};
+      head[0] = {"a", z_text(15)};
+      head[1] = {"7a", z_text(14)};
+      head[2] = {"A", z_text(15)};
+      for (int i = 0; i < 3; i++) begin
+        seg[0] = send_text(mover[i], z_text(64), T_BODY, 1);
+        seg[1] = send_text(mover[i], tail[i], T_URI, 0);
+        seg[2] = send_text(mover[i], head[i], T_URI, 0);
+        wait_idle();
+        from = seg_lane(seg[0]);
+        expect_lane(seg[1], from, "move after the save: second segment");
+        lane = seg_lane(seg[2]);
+        if (lane < 0 || lane == from)
+          err($sformatf("move after the save: flow %04h stayed in lane %0d with two segments there", flow_of[mover[i]], from));
+        expect_steps("move after the save", 1, 1, 0, 0, 0);
+      end
+
+      // Again with the load from another flow: P's next segment waits for P's save and moves to
+      // lane 1, the least-loaded other lane
+      clear_table();
+      restart(p);
+      restart(q);
+      seg[0] = send_text(p, z_text(16), T_BODY, 0);
+      wait_idle();
+      seg[1] = send_text(q, z_text(16), T_BODY, 0);
+      wait_idle();
+      seg[2] = send_text(q, z_text(64), T_BODY, 0);
+      seg[3] = send_text(p, {z_text(11), "sel%7"}, T_URI, 0);
+      seg[4] = send_text(p, {"aect", z_text(12)}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[1], 0, "move after the save: Q");
+      expect_lane(seg[3], 0, "move after the save: P behind Q");
+      expect_lane(seg[4], 1, "move after the save: P");
+      collect(seg[4]);
+      note($sformatf("move after the save: P's moved segment retired its first record %0d cycles after its beat",
+                     seg_seen[0].cycle - seg_hs[seg[4]]));
+      expect_steps("move after the save", 3, 1, 0, 0, 0);
+
+      // BEAT BOUNDARIES
+      // Escapes, a keyword and chunk framing across the beats of one segment, a held escape in front
+      // of a four-beat segment, one lost-context report for a four-beat segment, and none for a new
+      // flow whose later beats start at nonzero offsets.
+      clear_table();
+      x = new_flow();
+      y = new_flow();
+      z = new_flow();
+      v = new_flow();
+      g_off[y] = 32'd5000;
+      seg[0] = send_text(x, {z_text(15), "%7a", z_text(12), "%5A", z_text(13), "sel", "ect", z_text(10), "%7"}, T_URI, 2);
+      wait_idle();
+      seg[1] = send_text(y, z_text(64), T_BODY, 1);
+      wait_idle();
+      seg[2] = send_text(x, {"a", z_text(14), "%7A", z_text(12), "%25", z_text(14), "%%7a", z_text(11), "%5"}, T_URI, 3);
+      seg[3] = send_text(y, {z_text(45), "<scr", "ipt>", "SEL"}, T_BODY, 0);
+      text = {"a\r\n", z_text(10), "\r\n", "14\r\n", z_text(20), "\r\n", "F\r\n", z_text(15), "\r\n", "0\r\n"};
+      seg[4] = send_text(z, text, T_CHUNK, 1);
+      seg[5] = send_text(v, {z_text(13), "sel", "ect", z_text(45)}, T_BODY, 2);
+      seg[6] = send_text(x, {"a", z_text(15)}, T_URI, 0);
+      wait_idle();
+      expect_lane(seg[2], 0, "beats: X behind its first segment");
+      expect_lane(seg[3], 0, "beats: Y");
+      if (seg_lane(seg[6]) == 0)
+        err("beats: X's third segment stayed in lane 0 with two segments there");
+
+      // chunk framing and a new flow again, alone on an idle engine, so in lane 0
+      z = new_flow();
+      v = new_flow();
+      seg[0] = send_text(z, text, T_CHUNK, 2);
+      wait_idle();
+      seg[1] = send_text(v, {z_text(13), "sel", "ect", z_text(45)}, T_BODY, 1);
+      wait_idle();
+      expect_lane(seg[0], 0, "beats: chunked flow");
+      expect_lane(seg[1], 0, "beats: new flow");
+      expect_steps("beats", 7, 1, 0, 0, 1);
       finish_test();
     endtask
 
@@ -2198,7 +2630,80 @@ package cme_tb_pkg;
       rd_expect(A_CTRL, 32'd0, 32'h1, OKAY, "CTRL kept by rst_n");
       wr_expect(A_CTRL, 32'd1, OKAY, "enable");
       mixed_traffic(f, 40, 48, 2);
+      wait_idle();
+      class_map_walk();
       finish_test();
+    endtask
+
+    // CLASS MAP WORDS ONE AT A TIME
+    // Each byte value reaches the class map unless case folding changes it first.
+    function bit seen_by_map(int b);
+      return b < 'h41 || b > 'h5A;
+    endfunction
+
+    function bit word_differs(int k, logic [3:0] word [8]);
+      for (int j = 0; j < 8; j++)
+        if (seen_by_map(8 * k + j) && cmap[8 * k + j] != word[j])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit word_seen(int k);
+      for (int j = 0; j < 8; j++)
+        if (seen_by_map(8 * k + j))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Every byte value that reaches the class map, through each of four flows in four lanes.
+    task class_probe(int probe [4]);
+      int n;
+      for (int i = 0; i < 4; i++)
+        for (int b = 0; b < 256; b++)
+          if (seen_by_map(b))
+            g_text[probe[i]].push_back(8'(b));
+      n = g_text[probe[0]].size();
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 4; i++)
+          void'(send_seg(probe[i], (n + 3 - k) / 4, T_BODY, 0));
+      wait_idle();
+    endtask
+
+    // State 0 accepts every class with a rule of its own and stays, so each byte's record gives its
+    // class. Each word is then rewritten alone with a value that no other word holds, and every class
+    // is checked after each write, so a write that reaches another word shows.
+    task class_map_walk();
+      int probe [4];
+      logic [3:0] word [8];
+      bit clash;
+      int tries;
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      for (int c = 0; c < 16; c++)
+        tt[0][c] = {1'b1, 6'(16 + c), 9'd0};
+      write_tt_word(0, 0, OKAY);
+      write_tt_word(0, 1, OKAY);
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+      for (int i = 0; i < 4; i++)
+        probe[i] = new_flow();
+      class_probe(probe);
+      for (int k = 0; k < 32; k++) begin
+        tries = 0;
+        do begin
+          for (int j = 0; j < 8; j++)
+            word[j] = rand32()[3:0];
+          clash = word_seen(k) && !word_differs(k, word);
+          for (int m = 0; m < 32; m++)
+            if (m != k && word_seen(m) && !word_differs(m, word))
+              clash = 1'b1;
+          tries++;
+        end while (clash && tries < 100);
+        wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+        for (int j = 0; j < 8; j++)
+          cmap[8 * k + j] = word[j];
+        write_class_word(k, OKAY);
+        wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+        class_probe(probe);
+      end
     endtask
 
     // RESETS
@@ -2232,7 +2737,25 @@ package cme_tb_pkg;
       int id_after;
       bit pending;
       logic [31:0] d;
+      int dense [4];
+      int full;
       init_dut();
+
+      // rst_n asserts while every lane retires a record each cycle, and records resume right after
+      for (int i = 0; i < 4; i++)
+        dense[i] = new_flow();
+      for (int r = 0; r < 6; r++)
+        for (int i = 0; i < 4; i++)
+          void'(send_text(dense[i], z_text(64), T_BODY, 0));
+      full = 0;
+      while (full < 8) begin
+        @(tick);
+        full = (match_valid === 4'hF) ? full + 1 : 0;
+      end
+      core_reset(6);
+      wait_ready();
+      wait_idle();
+
       start_mixed(12, f);
       profile_traffic(f, 12, 160, 16, 64, 2);
       while (bytes_accepted < bytes_pushed * 2 / 5)
@@ -2499,6 +3022,7 @@ package cme_tb_pkg;
         "collide": test_collide();
         "tables": test_tables();
         "random": test_random();
+        "protocol": test_protocol();
         default: err($sformatf("unknown test %s", test_name));
       endcase
       cycles(4);

@@ -2,6 +2,7 @@
   "top": "cme_lane",
   "files": [
     "rtl/cme_pkg.sv",
+    "rtl/cme_clock_gate.sv",
     "rtl/cme_sram_256x128.sv",
     "rtl/cme_class_map.sv",
     "rtl/cme_compactor.sv",
@@ -29,7 +30,6 @@
   "bench": {
     "top": "cme_tb",
     "files": [
-      "rtl/cme_clock_gate.sv",
       "rtl/cme_axi_slave.sv",
       "rtl/cme_core_registers.sv",
       "rtl/cme_dispatcher.sv",

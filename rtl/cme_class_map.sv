@@ -1,6 +1,7 @@
 // Byte to class table of a lane, loaded eight entries at a time.
 module cme_class_map (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        write_valid,
   input  logic [4:0]  write_word,
@@ -10,17 +11,30 @@ module cme_class_map (
   output logic [3:0]  lookup_class
 );
 
-  // Configuration flops, so no reset.
-  logic [3:0] classes [0:255];
+  // Configuration flops, so no reset. Each 32-bit word has its own clock gate.
+  logic [31:0][31:0] words;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (write_valid && write_word == 5'(i / 8)) begin
-        classes[i] <= write_data[4*(i % 8) +: 4];
-      end
+  for (genvar w = 0; w < 32; w++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    cme_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid && write_word == 5'(w)),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= write_data;
     end
+
+    assign words[w] = word;
   end
 
-  assign lookup_class = classes[lookup_byte];
+  logic [31:0] selected;
+
+  assign selected = words[lookup_byte[7:3]];
+  assign lookup_class = selected[4*lookup_byte[2:0] +: 4];
 
 endmodule

@@ -4,6 +4,7 @@ module cme_context_cache
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // LOAD PORT
   input  logic                 ctx_load_valid,
@@ -78,51 +79,107 @@ module cme_context_cache
   end
 
   // SLOTS
-  logic [15:0] flow [0:LANE_CONTEXTS-1];
-  logic        valid [0:LANE_CONTEXTS-1];
-  logic [8:0]  state [0:LANE_CONTEXTS-1];
-  logic [1:0]  pend_count [0:LANE_CONTEXTS-1];
-  logic [7:0]  pend_byte [0:LANE_CONTEXTS-1];
-  logic [31:0] pend_offset [0:LANE_CONTEXTS-1];
-  logic [2:0]  chunk_state [0:LANE_CONTEXTS-1];
-  logic [23:0] chunk_count [0:LANE_CONTEXTS-1];
-  logic [1:0]  way [0:LANE_CONTEXTS-1];
-  logic        placed [0:LANE_CONTEXTS-1];
-  logic        fresh [0:LANE_CONTEXTS-1];
-  logic        loaded [0:LANE_CONTEXTS-1];   // load arrived, segment not started
+  logic [LANE_CONTEXTS-1:0][15:0] flow;
+  logic [LANE_CONTEXTS-1:0]       valid;
+  logic [LANE_CONTEXTS-1:0][8:0]  state;
+  logic [LANE_CONTEXTS-1:0][1:0]  pend_count;
+  logic [LANE_CONTEXTS-1:0][7:0]  pend_byte;
+  logic [LANE_CONTEXTS-1:0][31:0] pend_offset;
+  logic [LANE_CONTEXTS-1:0][2:0]  chunk_state;
+  logic [LANE_CONTEXTS-1:0][23:0] chunk_count;
+  logic [LANE_CONTEXTS-1:0][1:0]  way;
+  logic [LANE_CONTEXTS-1:0]       placed;
+  logic [LANE_CONTEXTS-1:0]       fresh;
+  logic [LANE_CONTEXTS-1:0]       loaded;   // load arrived, segment not started
 
   // A slot is loaded only while no segment of it is held in the lane, so a load never
-  // meets a writeback of the same slot.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < LANE_CONTEXTS; s++) begin
-      if (load_valid && load_slot == SLOT_BITS'(s)) begin
-        flow[s] <= load_data[CTX_FLOW_LSB +: 16];
-        valid[s] <= load_data[CTX_VALID];
-        way[s] <= load_way;
-        placed[s] <= load_placed;
-        fresh[s] <= load_fresh;
+  // meets a writeback of the same slot. Each slot has three clock gates: one for the
+  // fields that only a load writes, one for the DFA state and one for the decoder state.
+  for (genvar s = 0; s < LANE_CONTEXTS; s++) begin : g_slot
+    logic load_here;
+    logic state_here;
+    logic segment_here;
+    logic load_clk;
+    logic state_clk;
+    logic segment_clk;
+
+    assign load_here = load_valid && load_slot == SLOT_BITS'(s);
+    assign state_here = writeback_valid && writeback_slot == SLOT_BITS'(s);
+    assign segment_here = segment_write && segment_slot == SLOT_BITS'(s);
+
+    cme_clock_gate u_load_gate (
+      .clk       (clk),
+      .enable    (load_here),
+      .scan_en   (scan_en),
+      .gated_clk (load_clk)
+    );
+
+    cme_clock_gate u_state_gate (
+      .clk       (clk),
+      .enable    (load_here || state_here),
+      .scan_en   (scan_en),
+      .gated_clk (state_clk)
+    );
+
+    cme_clock_gate u_segment_gate (
+      .clk       (clk),
+      .enable    (load_here || segment_here),
+      .scan_en   (scan_en),
+      .gated_clk (segment_clk)
+    );
+
+    logic [15:0] slot_flow;
+    logic        slot_valid;
+    logic [1:0]  slot_way;
+    logic        slot_placed;
+    logic        slot_fresh;
+    logic [8:0]  slot_state;
+    logic [1:0]  slot_pend_count;
+    logic [7:0]  slot_pend_byte;
+    logic [31:0] slot_pend_offset;
+    logic [2:0]  slot_chunk_state;
+    logic [23:0] slot_chunk_count;
+
+    always_ff @(posedge load_clk) begin
+      slot_flow <= load_data[CTX_FLOW_LSB +: 16];
+      slot_valid <= load_data[CTX_VALID];
+      slot_way <= load_way;
+      slot_placed <= load_placed;
+      slot_fresh <= load_fresh;
+    end
+
+    always_ff @(posedge state_clk) begin
+      slot_state <= load_here ? load_data[CTX_STATE_LSB +: 9] : writeback_state;
+    end
+
+    always_ff @(posedge segment_clk) begin
+      if (load_here) begin
+        slot_pend_count <= load_data[CTX_PEND_COUNT_LSB +: 2];
+        slot_pend_byte <= load_data[CTX_PEND_BYTE_LSB +: 8];
+        slot_pend_offset <= load_data[CTX_PEND_OFFSET_LSB +: 32];
+        slot_chunk_state <= load_data[CTX_CHUNK_STATE_LSB +: 3];
+        slot_chunk_count <= load_data[CTX_CHUNK_COUNT_LSB +: 24];
       end
-      if (load_valid && load_slot == SLOT_BITS'(s)) begin
-        state[s] <= load_data[CTX_STATE_LSB +: 9];
-      end
-      else if (writeback_valid && writeback_slot == SLOT_BITS'(s)) begin
-        state[s] <= writeback_state;
-      end
-      if (load_valid && load_slot == SLOT_BITS'(s)) begin
-        pend_count[s] <= load_data[CTX_PEND_COUNT_LSB +: 2];
-        pend_byte[s] <= load_data[CTX_PEND_BYTE_LSB +: 8];
-        pend_offset[s] <= load_data[CTX_PEND_OFFSET_LSB +: 32];
-        chunk_state[s] <= load_data[CTX_CHUNK_STATE_LSB +: 3];
-        chunk_count[s] <= load_data[CTX_CHUNK_COUNT_LSB +: 24];
-      end
-      else if (segment_write && segment_slot == SLOT_BITS'(s)) begin
-        pend_count[s] <= segment_write_pend_count;
-        pend_byte[s] <= segment_write_pend_byte;
-        pend_offset[s] <= segment_write_pend_offset;
-        chunk_state[s] <= segment_write_chunk_state;
-        chunk_count[s] <= segment_write_chunk_count;
+      else begin
+        slot_pend_count <= segment_write_pend_count;
+        slot_pend_byte <= segment_write_pend_byte;
+        slot_pend_offset <= segment_write_pend_offset;
+        slot_chunk_state <= segment_write_chunk_state;
+        slot_chunk_count <= segment_write_chunk_count;
       end
     end
+
+    assign flow[s] = slot_flow;
+    assign valid[s] = slot_valid;
+    assign way[s] = slot_way;
+    assign placed[s] = slot_placed;
+    assign fresh[s] = slot_fresh;
+    assign state[s] = slot_state;
+    assign pend_count[s] = slot_pend_count;
+    assign pend_byte[s] = slot_pend_byte;
+    assign pend_offset[s] = slot_pend_offset;
+    assign chunk_state[s] = slot_chunk_state;
+    assign chunk_count[s] = slot_chunk_count;
   end
 
   always_ff @(posedge clk) begin
@@ -150,32 +207,42 @@ module cme_context_cache
   logic [3:0] summary_next;
   logic [3:0] summary_refill;
 
-  function automatic logic [3:0] summary(input logic [SLOT_BITS-1:0] slot);
-    logic [3:0] value;
-    value = 4'd0;
-    for (int s = 0; s < LANE_CONTEXTS; s++) begin
-      if (slot == SLOT_BITS'(s)) begin
-        value = {pend_count[s], loaded[s], fresh[s]};
-      end
-    end
-    if (load_valid && load_slot == slot) begin
-      value = {load_data[CTX_PEND_COUNT_LSB +: 2], 1'b1, load_fresh};
-    end
-    else if (slot == segment_slot) begin
-      if (segment_write) begin
-        value[3:2] = segment_write_pend_count;
-      end
-      if (segment_open_load) begin
-        value[1] = 1'b0;
-      end
-    end
-    summary = value;
-  endfunction
+  logic [4*LANE_CONTEXTS-1:0] slot_summary;   // slot s at [4s+3:4s]
 
   always_comb begin
-    summary_keep = summary(segment_slot);
-    summary_next = summary(segment_next_slot);
-    summary_refill = summary(segment_refill_slot);
+    for (int s = 0; s < LANE_CONTEXTS; s++) begin
+      logic [3:0] value;
+      value = {pend_count[s], loaded[s], fresh[s]};
+      if (load_valid && load_slot == SLOT_BITS'(s)) begin
+        value = {load_data[CTX_PEND_COUNT_LSB +: 2], 1'b1, load_fresh};
+      end
+      else if (segment_slot == SLOT_BITS'(s)) begin
+        if (segment_write) begin
+          value[3:2] = segment_write_pend_count;
+        end
+        if (segment_open_load) begin
+          value[1] = 1'b0;
+        end
+      end
+      slot_summary[4*s +: 4] = value;
+    end
+  end
+
+  always_comb begin
+    summary_keep = 4'd0;
+    summary_next = 4'd0;
+    summary_refill = 4'd0;
+    for (int s = 0; s < LANE_CONTEXTS; s++) begin
+      if (segment_slot == SLOT_BITS'(s)) begin
+        summary_keep = slot_summary[4*s +: 4];
+      end
+      if (segment_next_slot == SLOT_BITS'(s)) begin
+        summary_next = slot_summary[4*s +: 4];
+      end
+      if (segment_refill_slot == SLOT_BITS'(s)) begin
+        summary_refill = slot_summary[4*s +: 4];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -272,13 +339,20 @@ module cme_context_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (save_request) begin
-      ctx_save_placed <= save_placed;
-      ctx_save_slot <= save_slot;
-      ctx_save_way <= save_way;
-      ctx_save_data <= save_word;
-    end
+  logic save_clk;
+
+  cme_clock_gate u_save_gate (
+    .clk       (clk),
+    .enable    (save_request),
+    .scan_en   (scan_en),
+    .gated_clk (save_clk)
+  );
+
+  always_ff @(posedge save_clk) begin
+    ctx_save_placed <= save_placed;
+    ctx_save_slot <= save_slot;
+    ctx_save_way <= save_way;
+    ctx_save_data <= save_word;
   end
 
   assign busy = load_valid || (credits != 2'd2);

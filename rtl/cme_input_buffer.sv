@@ -125,7 +125,8 @@ module cme_input_buffer
   assign next_from_queue = (fill != 4'd0);
   assign next_valid = next_from_queue | input_valid;
   assign next_entry = next_from_queue ? queue_entry[read_pointer] : input_entry;
-  assign {next_data, next_bytes, next_offset, next_type, next_slot, next_first, next_last, next_load} = next_entry;
+  assign {next_data, next_bytes, next_offset, next_type, next_slot,
+          next_first, next_last, next_load} = next_entry;
 
   // CURRENT BEAT
   // The beat hands its bytes to the byte buffer one 32-bit word a cycle.
@@ -308,17 +309,29 @@ module cme_input_buffer
   logic [SLOT_BITS-1:0] next_segment_slot;
   logic                 next_segment_load;
   logic [31:0]          next_segment_offset;
-  logic [2:0]           offset_low;
   logic [29:0]          offset_high_step;
-  logic [31:0]          offset_stepped;
+  logic [31:0]          offset_for [0:3];
 
   assign head_drained = ({2'b0, feed_take} == count);
   assign head_done = feed_end && (feed_take == feed_count);
 
-  // A two-bit step on the offset selects a precomputed increment of the upper bits.
-  assign offset_low = {1'b0, head_offset[1:0]} + {1'b0, feed_take};
+  // The next offset of window byte 0 is prepared for every take from registers, so the
+  // late take only drives the final select.
   assign offset_high_step = head_offset[31:2] + 30'd1;
-  assign offset_stepped = {offset_low[2] ? offset_high_step : head_offset[31:2], offset_low[1:0]};
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      logic [2:0] low;
+      low = {1'b0, head_offset[1:0]} + 3'(t);
+      offset_for[t] = {low[2] ? offset_high_step : head_offset[31:2], low[1:0]};
+      if (feed_end && feed_count == 2'(t) && t != 0) begin
+        offset_for[t] = next_segment_offset;
+      end
+      if (count == 4'(t)) begin
+        offset_for[t] = word_offset;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,15 +356,7 @@ module cme_input_buffer
       head_slot <= next_segment_slot;
       head_load <= next_segment_load;
     end
-    if (head_drained) begin
-      head_offset <= word_offset;
-    end
-    else if (head_done) begin
-      head_offset <= next_segment_offset;
-    end
-    else begin
-      head_offset <= offset_stepped;
-    end
+    head_offset <= offset_for[feed_take];
   end
 
   logic next_clk;
@@ -371,16 +376,16 @@ module cme_input_buffer
   end
 
   // WINDOW
-  assign feed_valid = (count != 4'd0);
   assign feed_window = {buffer_byte[2], buffer_byte[1], buffer_byte[0]};
   assign feed_percent = buffer_percent;
   assign feed_hex = buffer_hex;
 
-  // Window count and segment end are registered for each possible take and selected late.
+  // Window count, segment end and valid are registered, with the late take selecting last.
   logic [1:0] window_count_next [0:3];
   logic       window_end_next [0:3];
   logic [1:0] window_count;
   logic       window_end;
+  logic       window_valid;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -407,13 +412,16 @@ module cme_input_buffer
     if (!rst_n) begin
       window_count <= 2'd0;
       window_end <= 1'b0;
+      window_valid <= 1'b0;
     end
     else begin
       window_count <= window_count_next[feed_take];
       window_end <= window_end_next[feed_take];
+      window_valid <= (count_next != 4'd0);
     end
   end
 
+  assign feed_valid = window_valid;
   assign feed_count = window_count;
   assign feed_end = window_end;
 

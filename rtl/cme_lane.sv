@@ -136,6 +136,7 @@ module cme_lane
   cme_normalizer u_normalizer (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_en             (scan_en),
     .feed_valid          (feed_valid),
     .feed_window         (feed_window),
     .feed_percent        (feed_percent),
@@ -210,6 +211,7 @@ module cme_lane
   cme_lane_loader u_loader (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .cfg_wr_valid(cfg_wr_valid),
     .cfg_wr_addr (cfg_wr_addr),
     .cfg_wr_data (cfg_wr_data),
@@ -224,6 +226,7 @@ module cme_lane
 
   cme_class_map u_class_map (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_valid  (class_write),
     .write_word   (class_word),
     .write_data   (class_data),
@@ -281,6 +284,7 @@ module cme_lane
   cme_context_cache u_context_cache (
     .clk                       (clk),
     .rst_n                     (reset_n),
+    .scan_en                   (scan_en),
     .ctx_load_valid            (ctx_load_valid),
     .ctx_load_placed           (ctx_load_placed),
     .ctx_load_fresh            (ctx_load_fresh),

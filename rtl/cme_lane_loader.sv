@@ -2,6 +2,7 @@
 module cme_lane_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cfg_wr_valid,
   input  logic [12:0]  cfg_wr_addr,
@@ -35,19 +36,29 @@ module cme_lane_loader (
 
   // TRANSITION TABLE
   // Parts 0 to 2 wait here, and part 3 is held beside them for the write in the next cycle.
-  logic [31:0] parts [0:3];
+  logic [3:0][31:0] parts;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (write_valid && !write_address[12] && write_address[1:0] == 2'(p)) begin
-        parts[p] <= write_data;
-      end
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    logic        part_clk;
+    logic [31:0] part;
+
+    cme_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid && !write_address[12] && write_address[1:0] == 2'(p)),
+      .scan_en   (scan_en),
+      .gated_clk (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      part <= write_data;
     end
+
+    assign parts[p] = part;
   end
 
   assign table_write = write_valid && !write_address[12] && (write_address[1:0] == 2'd3);
   assign table_bank = write_address[11:10];
   assign table_word = write_address[9:2];
-  assign table_data = {parts[3], parts[2], parts[1], parts[0]};
+  assign table_data = parts;
 
 endmodule

@@ -4,6 +4,7 @@ module cme_normalizer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // BYTE WINDOW
   input  logic                 feed_valid,
@@ -405,26 +406,33 @@ module cme_normalizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (active) begin
-      if (hold) begin
-        queue_count <= state_queue_count;
-        queue_byte0 <= state_queue_byte0;
-        queue_offset <= state_queue_offset;
-        queue_percent <= state_queue_percent;
-        chunk_state <= state_chunk_state;
-        chunk_count <= state_chunk_count;
-      end
-      else begin
-        queue_count <= queue_count_next;
-        queue_byte0 <= queue_byte0_next;
-        queue_offset <= queue_offset_next;
-        queue_percent <= queue_percent_next;
-        chunk_state <= chunk_state_next;
-        chunk_count <= chunk_count_next;
-      end
-      queue_byte1 <= state_queue_byte1;
+  logic state_clk;
+
+  cme_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (hold) begin
+      queue_count <= state_queue_count;
+      queue_byte0 <= state_queue_byte0;
+      queue_offset <= state_queue_offset;
+      queue_percent <= state_queue_percent;
+      chunk_state <= state_chunk_state;
+      chunk_count <= state_chunk_count;
     end
+    else begin
+      queue_count <= queue_count_next;
+      queue_byte0 <= queue_byte0_next;
+      queue_offset <= queue_offset_next;
+      queue_percent <= queue_percent_next;
+      chunk_state <= chunk_state_next;
+      chunk_count <= chunk_count_next;
+    end
+    queue_byte1 <= state_queue_byte1;
   end
 
   // WRITEBACK

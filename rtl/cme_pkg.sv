@@ -2,7 +2,7 @@
 package cme_pkg;
 
   // SIZING
-  localparam int LANE_CONTEXTS = 6;   // flow contexts cached in each lane, 2 to 8
+  localparam int LANE_CONTEXTS = 8;   // flow contexts cached in each lane, 2 to 8
   localparam int SLOT_BITS = 3;
   localparam int LANES = 4;
 

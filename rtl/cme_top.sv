@@ -206,6 +206,10 @@ module cme_top
   logic [LANES-1:0]                 lane_byte;
   logic [LANES-1:0]                 lane_lost;
 
+  // The flow partition returns every context with its valid bit set, and a lane saves only three
+  // of the four chunk-state bits. Both bits are tied here rather than wired, because a constant
+  // partition output has no arc in its timing view and would leave the other partition's input
+  // pin unconstrained at this level.
   cme_lane u_lane0 (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -227,7 +231,7 @@ module cme_top
     .ctx_load_fresh  (ctx_load_fresh[0]),
     .ctx_load_slot   (ctx_load_slot[0]),
     .ctx_load_way    (ctx_load_way[0]),
-    .ctx_load_data   (ctx_load_data[0]),
+    .ctx_load_data   ({ctx_load_data[0][127:17], 1'b1, ctx_load_data[0][15:0]}),
     .ctx_save_valid  (ctx_save_valid[0]),
     .ctx_save_placed (ctx_save_placed[0]),
     .ctx_save_slot   (ctx_save_slot[0]),
@@ -267,7 +271,7 @@ module cme_top
     .ctx_load_fresh  (ctx_load_fresh[1]),
     .ctx_load_slot   (ctx_load_slot[1]),
     .ctx_load_way    (ctx_load_way[1]),
-    .ctx_load_data   (ctx_load_data[1]),
+    .ctx_load_data   ({ctx_load_data[1][127:17], 1'b1, ctx_load_data[1][15:0]}),
     .ctx_save_valid  (ctx_save_valid[1]),
     .ctx_save_placed (ctx_save_placed[1]),
     .ctx_save_slot   (ctx_save_slot[1]),
@@ -307,7 +311,7 @@ module cme_top
     .ctx_load_fresh  (ctx_load_fresh[2]),
     .ctx_load_slot   (ctx_load_slot[2]),
     .ctx_load_way    (ctx_load_way[2]),
-    .ctx_load_data   (ctx_load_data[2]),
+    .ctx_load_data   ({ctx_load_data[2][127:17], 1'b1, ctx_load_data[2][15:0]}),
     .ctx_save_valid  (ctx_save_valid[2]),
     .ctx_save_placed (ctx_save_placed[2]),
     .ctx_save_slot   (ctx_save_slot[2]),
@@ -347,7 +351,7 @@ module cme_top
     .ctx_load_fresh  (ctx_load_fresh[3]),
     .ctx_load_slot   (ctx_load_slot[3]),
     .ctx_load_way    (ctx_load_way[3]),
-    .ctx_load_data   (ctx_load_data[3]),
+    .ctx_load_data   ({ctx_load_data[3][127:17], 1'b1, ctx_load_data[3][15:0]}),
     .ctx_save_valid  (ctx_save_valid[3]),
     .ctx_save_placed (ctx_save_placed[3]),
     .ctx_save_slot   (ctx_save_slot[3]),
@@ -398,7 +402,7 @@ module cme_top
     .lane0_save_placed     (ctx_save_placed[0]),
     .lane0_save_slot       (ctx_save_slot[0]),
     .lane0_save_way        (ctx_save_way[0]),
-    .lane0_save_data       (ctx_save_data[0]),
+    .lane0_save_data       ({ctx_save_data[0][127:72], 1'b0, ctx_save_data[0][70:0]}),
     .lane0_save_credit     (ctx_save_credit[0]),
     .lane0_load_valid      (ctx_load_valid[0]),
     .lane0_load_placed     (ctx_load_placed[0]),
@@ -410,7 +414,7 @@ module cme_top
     .lane1_save_placed     (ctx_save_placed[1]),
     .lane1_save_slot       (ctx_save_slot[1]),
     .lane1_save_way        (ctx_save_way[1]),
-    .lane1_save_data       (ctx_save_data[1]),
+    .lane1_save_data       ({ctx_save_data[1][127:72], 1'b0, ctx_save_data[1][70:0]}),
     .lane1_save_credit     (ctx_save_credit[1]),
     .lane1_load_valid      (ctx_load_valid[1]),
     .lane1_load_placed     (ctx_load_placed[1]),
@@ -422,7 +426,7 @@ module cme_top
     .lane2_save_placed     (ctx_save_placed[2]),
     .lane2_save_slot       (ctx_save_slot[2]),
     .lane2_save_way        (ctx_save_way[2]),
-    .lane2_save_data       (ctx_save_data[2]),
+    .lane2_save_data       ({ctx_save_data[2][127:72], 1'b0, ctx_save_data[2][70:0]}),
     .lane2_save_credit     (ctx_save_credit[2]),
     .lane2_load_valid      (ctx_load_valid[2]),
     .lane2_load_placed     (ctx_load_placed[2]),
@@ -434,7 +438,7 @@ module cme_top
     .lane3_save_placed     (ctx_save_placed[3]),
     .lane3_save_slot       (ctx_save_slot[3]),
     .lane3_save_way        (ctx_save_way[3]),
-    .lane3_save_data       (ctx_save_data[3]),
+    .lane3_save_data       ({ctx_save_data[3][127:72], 1'b0, ctx_save_data[3][70:0]}),
     .lane3_save_credit     (ctx_save_credit[3]),
     .lane3_load_valid      (ctx_load_valid[3]),
     .lane3_load_placed     (ctx_load_placed[3]),

@@ -5,7 +5,7 @@ design = "designs/cme_flow.json"
 build = "build/cme_flow"
 
 [files]
-synth = "$build/synth/1_synth.v"
+synth = "$build/orfs/results/asap7/cme_flow/base/1_2_yosys.v"
 odb = "$build/final/cme_flow.odb"
 gds = "$build/final/cme_flow.gds"
 

@@ -5,7 +5,7 @@ design = "designs/cme_lane.json"
 build = "build/cme_lane"
 
 [files]
-synth = "$build/synth/1_synth.v"
+synth = "$build/orfs/results/asap7/cme_lane/base/1_2_yosys.v"
 odb = "$build/final/cme_lane.odb"
 gds = "$build/final/cme_lane.gds"
 

@@ -7,7 +7,7 @@ lane = "build/cme_lane"
 flow = "build/cme_flow"
 
 [files]
-synth = "$build/synth/1_synth.v"
+synth = "$build/orfs/results/asap7/cme_top/base/1_2_yosys.v"
 odb = "$build/final/cme_top.odb"
 gds = "$build/final/cme_top.gds"
 
@@ -28,15 +28,15 @@ model = ["sim/fakeram_256x128.v"]  # overwrites the word, where the kit's model 
 # The partitions' GDS is the file that their own runs signed off, so that those runs count here.
 [[macro]]
 name = "cme_lane"
-lef = "$lane/views/cme_lane.lef"
+lef = "$lane/cme_lane.lef"
 gds = "$lane/final/cme_lane.gds"
-lib = { slow = "$lane/views/cme_lane_slow.lib", typical = "$lane/views/cme_lane_typical.lib", fast = "$lane/views/cme_lane_fast.lib" }
+lib = { slow = "$lane/cme_lane_slow.lib", typical = "$lane/cme_lane_typical.lib", fast = "$lane/cme_lane_fast.lib" }
 
 [[macro]]
 name = "cme_flow"
-lef = "$flow/views/cme_flow.lef"
+lef = "$flow/cme_flow.lef"
 gds = "$flow/final/cme_flow.gds"
-lib = { slow = "$flow/views/cme_flow_slow.lib", typical = "$flow/views/cme_flow_typical.lib", fast = "$flow/views/cme_flow_fast.lib" }
+lib = { slow = "$flow/cme_flow_slow.lib", typical = "$flow/cme_flow_typical.lib", fast = "$flow/cme_flow_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+LEVELS := cme_lane cme_flow cme_top
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 6
+
+.PHONY: ci ci-parallel bench-check early-check $(addprefix early-,$(LEVELS)) model check-model clean
+
+# CONTINUOUS INTEGRATION
+# The function checks run beside the two partitions' placement; the top is synthesized from the
+# partitions' views, then every level's constraints are judged early and the placed partitions
+# are held to the floorplan and scan targets.
+ci: check-model
+	$(MAKE) -j3 ci-parallel
+	$(MAKE) synth-cme_top
+	$(MAKE) early-check check-cme_lane check-cme_flow
+
+ci-parallel: bench-check views-cme_lane views-cme_flow
+
+check-model:
+	python3 model/cme_ref.py tests/cases/spec_examples.json
+
+bench-check:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/$$level.function || exit 1; \
+	done
+
+# EARLY CHECKS
+# The partitions are judged on their placed databases, the top on its synthesized netlist.
+early_input_cme_lane := build/cme_lane/placed.odb
+early_input_cme_flow := build/cme_flow/placed.odb
+early_input_cme_top := build/cme_top/orfs/results/asap7/cme_top/base/1_2_yosys.v
+
+early-check: $(addprefix early-,$(LEVELS))
+
+early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(early_input_$*) -j $(SIGNOFF_CORES) --out build/signoff/$*.early
+
+-include model/model.mk
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

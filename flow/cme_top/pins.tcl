@@ -1,0 +1,58 @@
+# PORT SIDES
+# Ingress and the core reset enter the west seam and the match records leave the east seam,
+# between the north and south lanes. The register interface and the clocks come from the north
+# edge over the centre column, with clk in its middle. Scan ports leave the south edge through
+# the two vertical channels beside u_flow.
+set block [ord::get_db_block]
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set boxes [$inst getName] [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+lassign [dict get $boxes u_lane2] lane2_x0 lane2_y0 lane2_x1 lane2_y1
+lassign [dict get $boxes u_lane0] lane0_x0 lane0_y0 lane0_x1 lane0_y1
+lassign [dict get $boxes u_lane3] lane3_x0 lane3_y0 lane3_x1 lane3_y1
+lassign [dict get $boxes u_flow] flow_x0 flow_y0 flow_x1 flow_y1
+
+set ingress_names {}
+set record_names {}
+set north_names {}
+set scan_input_names {}
+set scan_output_names {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {[string match seg_* $name] || $name eq "rst_n"} {
+    lappend ingress_names $name
+  } elseif {[string match match_* $name]} {
+    lappend record_names $name
+  } elseif {[string match scan_out* $name]} {
+    lappend scan_output_names $name
+  } elseif {[string match scan_* $name]} {
+    lappend scan_input_names $name
+  } elseif {$name ne "clk"} {
+    lappend north_names $name
+  }
+}
+set centre [expr {($flow_x0 + $flow_x1) / 2}]
+set_io_pin_constraint -region left:$lane2_y1-$lane0_y0 -pin_names $ingress_names
+set_io_pin_constraint -region right:$lane3_y1-$lane0_y0 -pin_names $record_names
+set_io_pin_constraint -region top:[expr {$centre - 1.0}]-[expr {$centre + 1.0}] -pin_names clk
+set_io_pin_constraint -region top:$flow_x0-$flow_x1 -pin_names $north_names
+set_io_pin_constraint -region bottom:$lane2_x1-$flow_x0 -pin_names $scan_input_names
+set_io_pin_constraint -region bottom:$flow_x1-$lane3_x0 -pin_names $scan_output_names
+
+# PLACEMENT
+# The seams hold about 200 pins each in 10.8 um, so pins there sit on every track of M4 and M6.
+global_placement -skip_io -density $place_density
+place_pins -hor_layers {M4 M6} -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks \
+  -corner_avoidance 0
+
+# The first placement served the pins only.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}

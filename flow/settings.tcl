@@ -1,0 +1,74 @@
+set design $::env(DESIGN)
+set build_dir build/$design
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set sdc_file constraints/$design/flow.sdc
+
+# LIBRARIES
+# Stages time at the slow corner. A session of the fast or typical corner alone writes that view.
+# The flop and clock flavour comes first.
+set timing_corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+set lib_corner [dict get {slow SS typical TT fast FF} $timing_corner]
+set vt_flavours {LVT RVT SLVT}
+set lib_dir $platform_dir/lib/NLDM
+set liberty_files {}
+foreach vt $vt_flavours {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+}
+lappend liberty_files $lib_dir/fakeram_256x128.lib
+set lef_files {}
+foreach tag {L R SL} {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Scan flops stay usable for sizing, unlike in synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFHQN* ICG* SDFL*}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set min_row_width 2.0          ;# shorter row pieces beside macros hold no cells
+set mirror_offset 0.024        ;# half an M4 and M5 track
+
+# MACROS
+set sram_master fakeram_256x128
+set sram_row_halo_x 1.08       ;# rows end this far from a macro, room for the pin stubs
+set sram_row_halo_y 0.54
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set supply_pin_layer M6
+
+# ROUTING
+set max_routing_layer M6
+set min_routing_layer M2
+
+# PLACEMENT
+set place_density 0.62
+set slew_margin 38             ;# repairs every net to 125 ps under the SDC's 200
+set setup_margin 0
+set wns_goal -48.0
+
+# TOP LEVEL
+# The top routes one layer higher, carries its grid to M9 and reads each partition by its
+# abstract and its timing view at the session's corner.
+set partitions {cme_lane cme_flow}
+if {$design eq "cme_top"} {
+  set max_routing_layer M7
+  foreach partition $partitions {
+    lappend liberty_files build/$partition/${partition}_$timing_corner.lib
+    lappend lef_files build/$partition/$partition.lef
+  }
+}

@@ -1,0 +1,40 @@
+source flow/settings.tcl
+source flow/stage.tcl
+
+# CONSTRAINTS FOR THE MODEL
+# The timing model would count each input's driving cell into every arc, so the views are
+# written from the flow SDC without its driving cells.
+set source [open $sdc_file]
+set text [read $source]
+close $source
+set model_sdc $build_dir/views_$timing_corner.sdc
+set target [open $model_sdc w]
+foreach line [split $text "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $target $line
+  }
+}
+close $target
+
+open_stage $model_sdc
+estimate_parasitics -placement
+
+# VIEWS
+# One corner a session, so that each view holds its own corner's delays. Before the partition's
+# clock tree the clock-tree-path arcs measure its unbuffered clock net, and the top, timed with
+# ideal clocks until its own tree, leaves them out.
+write_timing_model -library_name ${design}_$timing_corner $build_dir/${design}_$timing_corner.lib
+if {$timing_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
+
+# MIRRORING
+# The top places mirrored copies, which the abstract must allow.
+if {$timing_corner eq "slow"} {
+  set source [open $build_dir/$design.lef]
+  set text [read $source]
+  close $source
+  set target [open $build_dir/$design.lef w]
+  puts -nonewline $target [string map [list "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $text]
+  close $target
+}

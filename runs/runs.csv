@@ -1,0 +1,8 @@
+run,level,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,hold_wns_ps,overflow,drc,runtime_min,record
+flow-synth-1,cme_flow,synth,16411,2045.2,,,,,,,26,cme_flow_synth_1.rst
+lane-synth-1,cme_lane,synth,26011,3312.2,,,,,,,1.8,cme_lane_synth_1.rst
+lane-place-1,cme_lane,repair,26967,3769.1,,-119.0,-234112.8,,,,33,cme_lane_place_1.rst
+flow-synth-2,cme_flow,synth,15924,2254.0,,,,,,,1.5,cme_flow_synth_1.rst
+lane-place-2,cme_lane,placed,26582,3738.5,53.8,-6.7,-11.7,15.5,0,0,11,cme_lane_place_2.rst
+flow-place-1,cme_flow,placed,17334,2659.8,50.3,13.1,0.0,15.6,0,0,7.1,cme_flow_place_1.rst
+flow-place-2,cme_flow,placed,17287,2648.3,48.1,-3.4,-3.4,15.3,0,0,8.5,cme_flow_place_1.rst

@@ -1,0 +1,310 @@
+source flow/settings.tcl
+
+set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/placed.odb"}]
+read_db $check_db
+set block [ord::get_db_block]
+set failures 0
+
+proc result {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  ord::dbu_to_microns $value
+}
+
+# TARGETS BY LEVEL
+# Utilization is standard-cell area (taps and fill aside) over placeable area. The placed design
+# may sit 2 points under the target or 4 over it, the room that placement repair takes.
+set utilization_targets {cme_lane 54 cme_flow 48}
+set utilization_below 2.0
+set utilization_above 4.0
+set top_layers {cme_lane M6 cme_flow M6 cme_top M7}
+set orientations {cme_lane {MY R0 MY R0} cme_flow {R0 MY R0 MY} cme_top {R0 R0 MY MX R180}}
+set pin_sides {
+  cme_lane {scan_* bottom * right}
+  cme_flow {scan_* bottom lane2_* left lane3_* right * top}
+  cme_top {scan_* bottom seg_* left rst_n left match_* right * top}
+}
+set max_channel 12.0
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set by_name {}
+foreach macro $macros {
+  lappend by_name [list [$macro getName] $macro]
+}
+set macros {}
+foreach entry [lsort -dictionary -index 0 $by_name] {
+  lappend macros [lindex $entry 1]
+}
+
+# UTILIZATION
+# Placeable area is what the rows cover, less hard blockages, counting only row pieces long
+# enough to hold cells beside the macros.
+if {[dict exists $utilization_targets $design]} {
+  set placeable 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box dx]] < $min_row_width} {
+      continue
+    }
+    set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} {
+        continue
+      }
+      set hard [$blockage getBBox]
+      set dx [expr {min([$box xMax], [$hard xMax]) - max([$box xMin], [$hard xMin])}]
+      set dy [expr {min([$box yMax], [$hard yMax]) - max([$box yMin], [$hard yMin])}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area - [microns $dx] * [microns $dy]}]
+      }
+    }
+    set placeable [expr {$placeable + $area}]
+  }
+  set cell_area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set utilization [expr {100.0 * $cell_area / $placeable}]
+  set target [dict get $utilization_targets $design]
+  result utilization \
+    [expr {$utilization >= $target - $utilization_below && $utilization <= $target + $utilization_above}] \
+    [format "%.1f%% (%.1f um2 of cells over %.1f um2 placeable), target %d%% -%.0f/+%.0f" \
+      $utilization $cell_area $placeable $target $utilization_below $utilization_above]
+}
+
+# KEEP-OUTS
+# No standard cell lies within a macro's halo.
+set intruders {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set halo_x [ord::microns_to_dbu $sram_row_halo_x]
+  set halo_y [ord::microns_to_dbu $sram_row_halo_y]
+  set x0 [expr {[$box xMin] - $halo_x}]
+  set y0 [expr {[$box yMin] - $halo_y}]
+  set x1 [expr {[$box xMax] + $halo_x}]
+  set y1 [expr {[$box yMax] + $halo_y}]
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+result keep-outs [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within a macro halo [lrange $intruders 0 2]"
+
+# MACRO ORIENTATION
+# Each macro has the planned orientation, taken in the order of the macros' names, and its pin
+# edge faces rows, never the die edge or another macro.
+proc pin_side {macro} {
+  set box [$macro getBBox]
+  set xs 0
+  set count 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set xs [expr {$xs + ([$pin xMin] + [$pin xMax]) / 2}]
+    incr count
+  }
+  expr {$xs / $count < ([$box xMin] + [$box xMax]) / 2 ? "left" : "right"}
+}
+
+if {[dict exists $orientations $design]} {
+  set planned [dict get $orientations $design]
+  set actual {}
+  foreach macro $macros {
+    lappend actual [$macro getOrient]
+  }
+  result "macro orientation" [expr {$actual eq $planned}] "[join $actual { }], planned [join $planned { }]"
+}
+set blind {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set side [pin_side $macro]
+  set probe_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set probe_x [expr {$side eq "left" ? [$box xMin] - [ord::microns_to_dbu [expr {$sram_row_halo_x + 1.0}]] \
+    : [$box xMax] + [ord::microns_to_dbu [expr {$sram_row_halo_x + 1.0}]]}]
+  set facing_rows 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$probe_x >= [$row_box xMin] && $probe_x <= [$row_box xMax] &&
+        $probe_y >= [$row_box yMin] && $probe_y <= [$row_box yMax]} {
+      set facing_rows 1
+    }
+  }
+  if {!$facing_rows} {
+    lappend blind "[$macro getName] ($side)"
+  }
+}
+result "macro pins face logic" [expr {[llength $blind] == 0}] \
+  "[expr {[llength $macros] - [llength $blind]}] of [llength $macros] [join $blind {, }]"
+
+# CHANNELS
+# The seams between the north and south lanes and the vertical channels beside the centre
+# column are plain channels of at most 12 um. Each is named by the two blocks across it and
+# the axis along which they face.
+set channels {
+  u_lane0 u_lane2 y
+  u_lane1 u_lane3 y
+  u_lane2 u_flow x
+  u_flow u_lane3 x
+  u_lane0 u_flow x
+  u_flow u_lane1 x
+}
+if {$design eq "cme_top"} {
+  set wide {}
+  set widths {}
+  foreach {first second axis} $channels {
+    set a [[$block findInst $first] getBBox]
+    set b [[$block findInst $second] getBBox]
+    if {$axis eq "x"} {
+      set gap [microns [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
+    } else {
+      set gap [microns [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
+    }
+    lappend widths "$first-$second $gap"
+    if {$gap <= 0 || $gap > $max_channel} {
+      lappend wide "$first-$second $gap um"
+    }
+  }
+  result channels [expr {[llength $wide] == 0}] "[join $widths {, }] um, [llength $wide] outside 0 to $max_channel um"
+}
+
+# PIN SIDES
+# Each port lies on the edge that the plan gives its interface; the first pattern that matches binds.
+set die [$block getDieArea]
+set misplaced {}
+set rules [dict get $pin_sides $design]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  foreach {pattern side} $rules {
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend misplaced "$name (no pin)"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set actual [expr {
+    [$box xMin] <= [$die xMin] ? "left" :
+    [$box xMax] >= [$die xMax] ? "right" :
+    [$box yMin] <= [$die yMin] ? "bottom" :
+    [$box yMax] >= [$die yMax] ? "top" : "inside"}]
+  if {$actual ne $side} {
+    lappend misplaced "$name on $actual, not $side"
+  }
+}
+result "pin sides" [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] misplaced of [llength [$block getBTerms]] [lrange $misplaced 0 3]"
+
+# SCAN FLOPS
+# Every flop is a scan flop whose enable reaches the scan_en port through buffers alone.
+# Chains may still be unstitched.
+proc driving_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set plain {}
+set loose {}
+set scan_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+    lappend plain "[$inst getName] ($master)"
+  }
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL" || [driving_port $enable] ne "scan_en"} {
+      lappend loose [$inst getName]
+    }
+  }
+}
+result "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] without scan_en [lrange $loose 0 2]"
+
+# ROUTING LAYERS
+# The settings stop signal routing at the level's top layer, and no pin of the level lies above it.
+set top_layer [dict get $top_layers $design]
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend high_pins "[$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+result "routing layers" [expr {$max_routing_layer eq $top_layer && [llength $high_pins] == 0}] \
+  "settings route $min_routing_layer to $max_routing_layer, planned $top_layer, [llength $high_pins] signal pins above it [lrange $high_pins 0 2]"
+
+# SUPPLY PINS
+# A partition's supply pins are its M6 straps, the top's its M9 straps.
+set supply_layer [dict get {cme_lane M6 cme_flow M6 cme_top M9} $design]
+set supply_layers {}
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result "supply pins" [expr {$supply_layers eq $supply_layer}] "on [join $supply_layers { }], planned $supply_layer"
+
+
+if {$failures > 0} {
+  utl::error FLW 90 "$design: $failures floorplan checks failed on $check_db"
+}
+puts "$design: every floorplan check passed on $check_db"

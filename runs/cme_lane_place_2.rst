@@ -44,3 +44,21 @@ global route overflow       not run         0 (M2 27%, M3 26%, M4 9%, M6 8%)
 
 The whole lane, synthesis included, took 11 minutes on four threads. Not checked here: hold
 at the fast corner, the clock tree, scan chains (unstitched), routing and IR drop.
+
+Later run on the clock-gated RTL
+--------------------------------
+
+The RTL owners added clock gates to the lane (76 after synthesis), and the lane was placed
+again on that RTL (lane-place-3 in the table):
+
+.. code-block:: text
+
+   CELLS cme_lane: 20370 standard cells, 5305 flops, 76 clock gates, 4 macros, 2930.7 um2
+   PLAN cme_lane: netlist with scan and port buffers 3358.3 um2, DFA 131.8 um2, channels 10.87 um, front end 51.75 um, die 142.58 x 90.74 um
+   STAGE placed wns_ps=31.7 tns_ps=0.0 hold_ps=15.0 cells=20496 cell_area_um2=3355.1 slvt_pct=0.0
+   PASS utilization: 53.6% (3355.1 um2 of cells over 6260.1 um2 placeable), target 54% -2/+4
+
+The die is now 90.74 um high, 42 steps of the 2.16 um grid plus 24 nm, with the macros one
+step above the south edge, so the top comes out near 2.2:1. The slot-state path above now
+meets by 31.7 ps (``u_input_buffer/feed_slot[1]`` to
+``u_context_cache/g_slot[2].slot_chunk_state[0]``, 19 levels).

@@ -31,3 +31,19 @@ in front of its flop. The RTL owners have the figures. The floorplan is sized fr
 netlist as it is, at 54% over placeable area, so the lane comes out wider than planned.
 
 Synthesis took 1 min 45 s on four threads.
+
+Later syntheses
+---------------
+
+The RTL owners rewrote the input buffer and added clock gates while the flow was being built.
+The lane has been synthesized again with each change, with these counts:
+
+============================== ======== ====== ============ ==========
+RTL                            cells    flops  clock gates  area (um2)
+============================== ======== ====== ============ ==========
+first (this record)            26,011   4,729  0            3,312.2
+first clock-gated              18,252   4,904  64           2,611.1
+latest                         20,370   5,305  76           2,930.7
+============================== ======== ====== ============ ==========
+
+The latest lane is 3% under the plan's 21,000 cells.

@@ -35,7 +35,7 @@ placed databases (estimated parasitics, ideal clocks, SS):
 ========== ================= ================== =============================================
 level      worst setup slack worst path          start and end
 ========== ================= ================== =============================================
-cme_lane   +31.7 ps          class map to cache  ``u_input_buffer/feed_slot[1]`` to a slot's chunk state
+cme_lane   +31.7 ps          buffer to cache     ``u_input_buffer/feed_slot[1]`` to a slot's chunk state
 cme_flow   -3.4 ps           E3 lookup           ``u_lookup/lookup_low[0][4]`` to ``u_lookup/load_data[213]``
 cme_top    +16.7 ps          core reset          ``u_reset/core_rst_n`` to ``u_registers/core_request``
 ========== ================= ================== =============================================

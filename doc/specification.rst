@@ -924,4 +924,39 @@ run.
 Measured sizes
 ==============
 
-The measured figures come from the runs recorded in ``runs/``.
+The measured figures come from the runs recorded in ``runs/``. The first synthesis of every
+level at four cache slots a lane (the plan's value) gave 18,252 lane cells against the plan's
+21,000 and 12,312 top cells against 11,000. We set ``LANE_CONTEXTS`` to 8, which comes nearest
+the plan's 51,000 unique and 114,000 placed cells (``runs/lane_contexts.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - placed area
+     - die
+     - utilization
+   * - ``cme_lane``
+     - 20,370
+     - 20,496
+     - 3,355 um2
+     - 142.58 x 90.74 um
+     - 53.6%
+   * - ``cme_flow``
+     - 15,924
+     - 17,287
+     - 2,648 um2
+     - 120.96 x 103.68 um
+     - 48.1%
+   * - ``cme_top`` (own)
+     - 16,017
+     - 18,580
+     - 2,589 um2
+     - 432.05 x 196.83 um (2.20:1)
+     - n/a
+
+That is 56,363 unique and 117,851 placed cells after placement. The top's own count is over its plan because
+its directory holds 32 entries at eight slots a lane, and because the flow buffers the long
+seams between the partitions.

@@ -15,6 +15,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_stage
+set wns [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "GOAL %s: worst slack %.1f ps, goal %.1f ps, %s" $design $wns $wns_goal \
+  [expr {$wns >= $wns_goal ? "met" : "missed"}]]
 
 # Buffers from the placer and repair join the supply nets here.
 global_connect

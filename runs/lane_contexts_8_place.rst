@@ -25,10 +25,10 @@ The floorplan check passes on both partitions:
    PASS utilization: 48.1% (2648.3 um2 of cells over 5507.7 um2 placeable), target 48% -2/+4
 
 The stages time with the flow SDC, which leaves ``scan_en`` free so that shift paths through the
-clock gates get hold repair. The top's worst path there runs from ``scan_en`` (30% of the clk
-period as input delay, launched at the odd clk edge) to the scan enables of the AXI-side
-registers, captured by ``axi_clk`` one clk period later: 36 ps short after repair, on a
-200-load enable tree. In the func mode of sign-off ``scan_en`` is held at 0 and these paths do
+clock gates get hold repair. There ``scan_en`` carries 30% of the 969.697 ps period as its input
+delay, although it only switches at the 10 ns shift period. The top's four failing endpoints
+are the lanes' ``scan_en`` pins (worst ``u_lane1/scan_en``), 36 ps short after repair, at the
+end of the enable's long wire across the die. In the func mode of sign-off ``scan_en`` is held at 0 and these paths do
 not exist, and in shift mode the period is 10 ns. Timed with each level's func SDC on the same
 placed databases (estimated parasitics, ideal clocks, SS):
 

@@ -35,7 +35,7 @@ set sram_y $macro_grid
 # DFA CHANNELS
 # A channel holds half of the DFA's cells and the hold buffers of its two macros' inputs
 # (about five each, as the SRAM model needs 50 ps of hold), at the target utilization.
-# It is never narrower than 10.8 um, which leaves the 2 x 267 pin stubs of its two macros
+# It is never narrower than 10.8 um, which leaves the pin stubs of its two macros (2 x 267)
 # room to fan out.
 set dfa_area 0.0
 foreach inst [$block getInsts] {
@@ -43,7 +43,14 @@ foreach inst [$block getInsts] {
     set dfa_area [expr {$dfa_area + [master_area [$inst getMaster]]}]
   }
 }
-set hold_buffer_area [expr {2 * 137 * 5 * 0.0729}]
+set sram_inputs 0
+foreach mterm [$sram_master_db getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "clk"} {
+    incr sram_inputs
+  }
+}
+set hold_buffer [master_area [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]]
+set hold_buffer_area [expr {2 * $sram_inputs * 5 * $hold_buffer}]
 set channel_logic [expr {($dfa_area / 2 + $hold_buffer_area) / ($target_utilization * $sram_height)}]
 set channel_width [expr {max(10.8, $channel_logic + 2 * $sram_row_halo_x)}]
 set channel_width [expr {ceil($channel_width / $site_width) * $site_width}]

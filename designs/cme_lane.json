@@ -62,7 +62,8 @@
       "+test=tables",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=stress +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

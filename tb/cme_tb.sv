@@ -1556,7 +1556,10 @@ package cme_tb_pkg;
         write_class_word(k, OKAY);
       foreach (live_states[i])
         for (int h = 0; h < 2; h++)
-          write_tt_word(live_states[i], h, OKAY);
+          if (interleave_load)
+            write_tt_word_mixed(live_states[i], h, 2 * i + h);
+          else
+            write_tt_word(live_states[i], h, OKAY);
     endtask
 
     task init_dut();
@@ -3007,6 +3010,346 @@ package cme_tb_pkg;
       finish_test();
     endtask
 
+    // STRESS
+    // A random table over states of both halves, every class and dense accepts, so nearly every
+    // decoded byte that goes wrong shows up in the records.
+    bit interleave_load;
+
+    function void build_random_tables(int n);
+      bit used [512];
+      int s;
+      for (int b = 0; b < 256; b++)
+        cmap[b] = 4'(urand(16));
+      for (int i = 0; i < 512; i++)
+        used[i] = 1'b0;
+      live_states.delete();
+      live_states.push_back(0);
+      used[0] = 1'b1;
+      while (live_states.size() < n) begin
+        s = urand(512);
+        if (used[s])
+          continue;
+        used[s] = 1'b1;
+        live_states.push_back(s);
+      end
+      for (int i = 0; i < 512; i++)
+        for (int c = 0; c < 16; c++)
+          tt[i][c] = 16'h0000;
+      foreach (live_states[i])
+        for (int c = 0; c < 16; c++) begin
+          tt[live_states[i]][c][8:0] = 9'(live_states[urand(n)]);
+          tt[live_states[i]][c][14:9] = 6'(urand(64));
+          tt[live_states[i]][c][15] = (urand(4) == 0);
+          if (tt[live_states[i]][c][15] && tt[live_states[i]][c][14:9] == 6'd0)
+            tt[live_states[i]][c][14:9] = 6'(1 + urand(63));
+        end
+    endfunction
+
+    // Parts of a word with class-map writes and counter reads between them, which must not disturb
+    // the staged parts.
+    task write_tt_word_mixed(int state, int half, int k);
+      logic [127:0] w;
+      logic [9:0] a;
+      logic [31:0] d;
+      w = tt_word(state, half);
+      a = {state[8], half[0], state[7:0]};
+      wr_expect(A_TT_ADDR, {22'd0, a}, OKAY, "TT_ADDR");
+      wr_expect(A_TT_DATA, w[31:0], OKAY, "TT_DATA0");
+      write_class_word(k % 32, OKAY);
+      wr_expect(A_TT_DATA + 16'd4, w[63:32], OKAY, "TT_DATA1");
+      rd_value(A_BYTES, d);
+      wr_expect(A_TT_DATA + 16'd8, w[95:64], OKAY, "TT_DATA2");
+      write_class_word((k + 7) % 32, OKAY);
+      wr_expect(A_TT_DATA + 16'd12, w[127:96], OKAY, "TT_DATA3");
+    endtask
+
+    function string hex2(logic [7:0] v);
+      string digits;
+      string s;
+      digits = (urand(2) == 0) ? "0123456789abcdef" : "0123456789ABCDEF";
+      s = "";
+      s = {s, string'(digits[v[7:4]])};
+      s = {s, string'(digits[v[3:0]])};
+      return s;
+    endfunction
+
+    // A decoded byte value whose step from the state gives a record.
+    function logic [7:0] accepting_byte(logic [8:0] state);
+      logic [7:0] v;
+      for (int t = 0; t < 4096; t++) begin
+        v = 8'(urand(256));
+        if (v >= 8'h41 && v <= 8'h5A)
+          continue;
+        if (tt[state][cmap[v]][15])
+          return v;
+      end
+      err("no accepting byte found");
+      return 8'h00;
+    endfunction
+
+    function string plain_text(int n);
+      string s;
+      byte ch;
+      s = "";
+      for (int i = 0; i < n; i++) begin
+        ch = byte'(8'h20 + 8'(urand(95)));
+        if (ch == "%")
+          ch = "q";
+        s = {s, string'(ch)};
+      end
+      return s;
+    endfunction
+
+    // DFA state after a flow's next bytes of plain text, from the model's context.
+    function logic [8:0] state_after(int fi, string s);
+      ctx_t c;
+      int n;
+      logic [2:0][7:0] chars;
+      logic [2:0][31:0] offs;
+      c = m_known[fi] ? m_ctx[fi] : '0;
+      for (int i = 0; i < s.len(); i++) begin
+        norm_byte(c, s[i], 32'd0, T_URI, n, chars, offs);
+        for (int k = 0; k < n; k++)
+          c.dfa = tt[c.dfa][cmap[chars[k]]][8:0];
+      end
+      return c.dfa;
+    endfunction
+
+    // A flow of a group is placed in way 1 behind the group's resident first flow and stops inside an
+    // escape. The first flow then loads its own lane, so the second one moves on its next segment and
+    // completes the escape from the context restored out of way 1.
+    task way_one_escape(bit digit);
+      int g [4];
+      int owner;
+      int mover;
+      int seg [2];
+      logic [7:0] v;
+      string h;
+      string head;
+      int first_lane;
+      int moved_lane;
+      new_group(g);
+      owner = g[0];
+      mover = g[1];
+      mark_counters();
+      void'(send_text(owner, plain_text(20), T_BODY, 0));
+      wait_idle();
+      head = plain_text(30 + urand(200));
+      v = accepting_byte(state_after(mover, head));
+      h = hex2(v);
+      if (digit)
+        seg[0] = send_text(mover, {head, "%", string'(h[0])}, T_URI, 1);
+      else
+        seg[0] = send_text(mover, {head, "%"}, T_URI, 1);
+      wait_idle();
+      expect_steps("way 1 placement", 2, 0, 0, 0, 0);
+      first_lane = seg_lane(seg[0]);
+      void'(send_text(owner, plain_text(64), T_BODY, 0));
+      void'(send_text(owner, plain_text(64), T_BODY, 0));
+      if (digit)
+        seg[1] = send_text(mover, {string'(h[1]), plain_text(20)}, T_URI, 0);
+      else
+        seg[1] = send_text(mover, {h, plain_text(20)}, T_URI, 0);
+      wait_idle();
+      moved_lane = seg_lane(seg[1]);
+      if (moved_lane < 0 || moved_lane == first_lane)
+        err($sformatf("way 1 escape: moved segment in lane %0d, first in lane %0d", moved_lane, first_lane));
+      expect_steps("way 1 restore", 1, 1, 0, 0, 0);
+    endtask
+
+    // Escapes and raw bytes of every value, cut at every position by the segment lengths.
+    function string dense_uri_token();
+      string hexd;
+      byte ch;
+      hexd = "0123456789abcdefABCDEF";
+      case (urand(8))
+        0, 1: return {"%", string'(hexd[urand(22)]), string'(hexd[urand(22)])};
+        2: return {"%", string'(hexd[urand(22)])};
+        3: return "%";
+        4: return "%%";
+        default: begin
+          ch = byte'(urand(256));
+          if (ch == "%")
+            ch = 8'hA5;
+          return string'(ch);
+        end
+      endcase
+    endfunction
+
+    task stress_segments(int flows [48], int n, int count, int len_min, int len_max, int gap_max);
+      int fi;
+      int len;
+      logic [1:0] typ;
+      for (int s = 0; s < count; s++) begin
+        fi = flows[urand(n)];
+        len = len_min + urand(len_max - len_min + 1);
+        case (g_profile[fi])
+          PROFILE_URI: begin
+            typ = T_URI;
+            while (g_text[fi].size() < len)
+              put_text(fi, dense_uri_token());
+          end
+          PROFILE_CHUNK: typ = T_CHUNK;
+          PROFILE_BODY: typ = (urand(3) == 0) ? T_OTHER : T_BODY;
+          default: begin
+            typ = (g_ctx[fi].esc != 2'd0) ? T_URI : 2'(urand(4));
+            if (typ == T_URI)
+              while (g_text[fi].size() < len)
+                put_text(fi, dense_uri_token());
+          end
+        endcase
+        void'(send_seg(fi, len, typ, gap_max));
+        if (urand(12) == 0)
+          while (beat_q.size() > 2)
+            @(tick);
+      end
+    endtask
+
+    // One beat of escapes that ends with the tail given, so the lane waits inside an escape when the
+    // next beat comes late.
+    function string escape_beat(string tail);
+      string s;
+      string hexd;
+      hexd = "0123456789abcdefABCDEF";
+      s = "";
+      while (s.len() + 3 <= 16 - tail.len())
+        s = {s, "%", string'(hexd[urand(22)]), string'(hexd[urand(22)])};
+      while (s.len() < 16 - tail.len())
+        s = {s, string'(byte'(8'h61 + 8'(urand(26))))};
+      return {s, tail};
+    endfunction
+
+    function string beat_head();
+      string hexd;
+      hexd = "0123456789abcdefABCDEF";
+      case (urand(4))
+        0: return {string'(hexd[urand(22)]), string'(hexd[urand(22)])};
+        1: return {string'(hexd[urand(22)]), "g"};
+        2: return "zq";
+        default: return {string'(byte'(8'h80 + 8'(urand(128)))), string'(hexd[urand(22)])};
+      endcase
+    endfunction
+
+    // Segments of two to four beats, each beat but the last ending inside an escape, with gaps of
+    // up to twenty idle cycles ahead of the later beats.
+    task starved_boundaries(int flows [48], int n, int count);
+      int fi;
+      int beats;
+      int seg;
+      string s;
+      string tail;
+      string head;
+      string hexd;
+      hexd = "0123456789abcdefABCDEF";
+      for (int k = 0; k < count; k++) begin
+        fi = flows[urand(n)];
+        beats = 2 + urand(3);
+        s = "";
+        head = "";
+        for (int b = 0; b < beats; b++) begin
+          case (urand(3))
+            0: tail = "%";
+            1: tail = {"%", string'(hexd[urand(22)])};
+            default: tail = "%%";
+          endcase
+          if (b == beats - 1)
+            tail = (urand(2) == 0) ? tail : "";
+          s = {s, head, escape_beat(tail).substr(head.len(), 15)};
+          head = beat_head();
+        end
+        if (urand(3) == 0)
+          s = s.substr(0, s.len() - 1 - urand(15));
+        g_text[fi].delete();
+        put_text(fi, s);
+        seg = send_seg(fi, s.len(), T_URI, 0);
+        for (int i = 0; i < beat_q.size(); i++)
+          if (beat_q[i].seg == 32'(seg) && !beat_q[i].first)
+            beat_q[i].gap = 8'(urand(21));
+        if (urand(2) == 0)
+          wait_sent();
+      end
+    endtask
+
+    // Eight flows fill the first lane on an idle engine, then one of them stays busy while new flows
+    // keep taking victims in that lane, and three more busy flows keep the other lanes as loaded.
+    task busy_victims(int rounds);
+      int fill [8];
+      int other [3];
+      int x;
+      clear_table();
+      for (int i = 0; i < 8; i++) begin
+        fill[i] = new_flow();
+        void'(send_seg(fill[i], 8, T_BODY, 0));
+        wait_idle();
+      end
+      for (int i = 0; i < 3; i++)
+        other[i] = new_flow();
+      for (int r = 0; r < rounds; r++) begin
+        void'(send_seg(fill[6], 64, T_BODY, 0));
+        for (int i = 0; i < 3; i++) begin
+          void'(send_seg(other[i], 64, T_BODY, 0));
+          void'(send_seg(other[i], 64, T_BODY, 0));
+        end
+        x = new_flow();
+        void'(send_seg(x, 1 + urand(16), T_BODY, 0));
+        while (beat_q.size() > 6)
+          @(tick);
+      end
+      wait_idle();
+    endtask
+
+    task test_stress();
+      int f [48];
+      int heavy [48];
+      int n;
+      build_random_tables(96);
+      interleave_load = 1'b1;
+      init_dut();
+      log_on = 1'b1;
+
+      way_one_escape(1'b0);
+      clear_table();
+      way_one_escape(1'b1);
+
+      // escapes cut by late beats
+      for (int i = 0; i < 4; i++)
+        heavy[i] = new_flow();
+      starved_boundaries(heavy, 4, 160);
+      wait_idle();
+      busy_victims(16);
+
+      // many flows over few slots, so slots are reused while others are busy
+      n = 44;
+      for (int i = 0; i < n; i++) begin
+        f[i] = new_flow();
+        case (urand(10))
+          0, 1, 2, 3: g_profile[f[i]] = PROFILE_URI;
+          4, 5, 6: g_profile[f[i]] = PROFILE_CHUNK;
+          7: g_profile[f[i]] = PROFILE_BODY;
+          default: g_profile[f[i]] = PROFILE_MIXED;
+        endcase
+      end
+      for (int len = 1; len <= 64; len++)
+        stress_segments(f, n, 1, len, len, 3);
+      stress_segments(f, n, 700, 1, 64, 3);
+
+      // a few heavy flows, so segments wait for their flow to move while beats keep arriving
+      for (int i = 0; i < 6; i++) begin
+        heavy[i] = new_flow();
+        g_profile[heavy[i]] = (i % 2 == 0) ? PROFILE_URI : PROFILE_CHUNK;
+      end
+      stress_segments(heavy, 6, 80, 40, 64, 2);
+
+      // a short core reset while records leave, then traffic at once
+      stress_segments(f, n, 30, 16, 64, 1);
+      while (beat_q.size() > 6)
+        @(tick);
+      core_reset(1 + urand(3));
+      wait_ready();
+      stress_segments(f, n, 60, 1, 64, 3);
+      finish_test();
+    endtask
+
     task run();
       build_class_map();
       build_dfa();
@@ -3023,6 +3366,7 @@ package cme_tb_pkg;
         "tables": test_tables();
         "random": test_random();
         "protocol": test_protocol();
+        "stress": test_stress();
         default: err($sformatf("unknown test %s", test_name));
       endcase
       cycles(4);

@@ -43,8 +43,8 @@ estimated parasitics, so it is not the sign-off figure.
 
 What is open: clock trees, scan stitching, routing, GDS and every sign-off run that needs them
 (timing on extracted parasitics, IR drop, power, DRC, LVS), coverage (switched on at RTL
-freeze, which has not been declared), and the mutant bars at the lane and top levels (22 and
-24 of 30 caught, against 26). The flow partition's E3 lookup path is 3.4 ps short at
+freeze, which has not been declared), and the mutant bar at the lane level (24 of 30 caught,
+against 26; the top catches 26 and the flow partition passes). The flow partition's E3 lookup path is 3.4 ps short at
 placement. Each item stands in `signoff/pending` with its figure.
 
 ## Tools
@@ -73,7 +73,7 @@ Make `build/` a link to a scratch folder before a long run. Each stage writes it
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `cme_pkg.sv` holds `LANE_CONTEXTS` |
 | `sim/` | the SRAM model used in simulation (it overwrites a word, where the kit's model ORs) |
-| `tb/` | the top-level self-checking testbench, eleven runs |
+| `tb/` | the top-level self-checking testbench, twelve runs |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC by level, mode (`func`, `shift`) and interface, and each level's flow SDC |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages, with each level's plan |

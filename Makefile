@@ -33,8 +33,11 @@ early_input_cme_top := build/cme_top/orfs/results/asap7/cme_top/base/1_2_yosys.v
 
 early-check: $(addprefix early-,$(LEVELS))
 
-early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(early_input_$*) -j $(SIGNOFF_CORES) --out build/signoff/$*.early
+define early_rule
+early-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(early_input_$(1)) -j $$(SIGNOFF_CORES) --out build/signoff/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 -include model/model.mk
 -include flow/flow.mk

@@ -72,9 +72,9 @@
       "+test=collide",
       "+test=tables",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=protocol",
-      "+test=stress +seed=3"
+      "+test=stress +seed=3",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,3 +125,74 @@ that shows the fix.
      - Each way's clock is gated by its own access, and write data reaches only
        the way written.
      - The per-macro power of the flow partition's sign-off run.
+
+Second review
+=============
+
+A second reading of the plan against the requirements, once the RTL stood,
+gave five more cases. Each was then run on the design as a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - Five flows send 64-byte segments in turn. The fifth joins the first in
+       lane 0, and each is busy in the eight-beat buffer there when its next
+       segment arrives, so both stay in lane 0 and hold the in-order ingress
+       behind it. Lane 0 needs 128 cycles a round of 320 bytes, which is 2.5
+       bytes a cycle (20.6 Gb/s). The design as it stood measured 2.96.
+     - high
+     - A lane's ``in_ready`` now only lets a segment start, and is high while
+       its beat queue is empty, so lanes stay shallow and a flow is idle again
+       when its next segment arrives. An idle flow stays in its lane if that
+       lane can start a segment, and otherwise moves to a lane that can. This
+       replaces the wait-and-move rule of finding 2. The queue shrinks from
+       twelve beats to six.
+     - ``+test=workload`` measures a five-flow phase as well and reports the
+       lower figure. ``+test=review`` checks that the five flows spread over
+       the four lanes.
+   * - 13
+     - A handle closed in mid-pattern and mid-chunk is given to a new
+       connection. Its first segment hits the old context, so its chunk-size
+       line is read as data and a match can join bytes of both streams.
+     - high
+     - A new input ``seg_start`` marks a segment that begins a new stream. The
+       dispatcher waits until the old stream is saved, and the flow partition
+       returns a fresh context while keeping the handle's entry. No
+       lost-context report is given.
+     - ``+test=review``: a start while resident, after eviction to the table
+       and while the old stream is still busy.
+   * - 14
+     - After a CLEAR, a flow still cached in a lane would resume its old DFA
+       state under the new rule set if the directory still showed it resident.
+     - high
+     - None needed. A CLEAR already empties the directory, so every cached
+       context is dropped and reloaded from the swept table, and it waits for
+       the drain, so no save is left to write an old context back.
+     - ``+test=review``: a CLEAR with flows resident in lanes and a new rule
+       set.
+   * - 15
+     - Flow A takes the entry of idle flow V, whose tag stays in the SRAM until
+       A's save. If V's restore matched that tag, A and V would own one entry
+       and A's context would be overwritten.
+     - high
+     - None needed. A reserved entry is never a hit, so V misses, is counted
+       and restarts with a lost-context report. The cycle model keeps the old
+       tag until the new owner's save.
+     - ``+test=review`` and the flow-pipeline model.
+   * - 16
+     - An idle flow moved between lanes on an idle engine needs its context
+       from the old lane and takes 20 cycles, over the 18 allowed. No lane port
+       would tell the old lane to save.
+     - medium
+     - None needed. A lane saves after every segment, an idle flow stays in its
+       lane whenever that lane can start a segment, and a flow only moves once
+       its save is written, so the move is a plain restore (17 cycles).
+     - ``+test=review``: an idle flow on an idle engine stays in its lane at the
+       resident latency of 15 cycles.

@@ -80,6 +80,12 @@ Ports
      - ``clk``
      - west
      - 0 URI, 1 body, 2 chunked body, 3 treated as body
+   * - ``seg_start``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the segment begins a new stream on its handle
    * - ``match_valid``
      - out
      - 4
@@ -223,7 +229,8 @@ taken.
   flow, ending with the beat that has ``seg_last`` high.
 * The beats of a segment are taken one after another with no beat of another
   segment between them. Idle cycles between them are allowed.
-* ``seg_flow`` and ``seg_type`` are the same in every beat of a segment.
+* ``seg_flow``, ``seg_type`` and ``seg_start`` are the same in every beat of a
+  segment.
 * Every beat but the last carries 16 bytes. ``seg_offset`` is the raw offset of
   the beat's byte 0, so beat k of a segment starts 16k bytes after the first.
 * Bytes at and above ``seg_bytes`` are ignored.
@@ -231,11 +238,17 @@ taken.
   The engine does not check this.
 * The type may change from one segment of a flow to the next, and the flow's
   state (DFA, pending escape, chunk framing) carries over.
+* A segment with ``seg_start`` high begins a new stream on its handle. It is
+  decoded from a fresh context (state 0, no pending escape, chunk framing in
+  SIZE with count 0), whatever the handle carried before, and gives no
+  lost-context report. Segments of the old stream that were taken before it are
+  decoded and reported first. A handle's first stream needs no start, because a
+  segment at offset 0 on a fresh context is a new flow anyway.
 
 ``seg_ready`` is low while the core is in reset or the flow table is swept,
-while CTRL.ENABLE is 0, and while the dispatcher must wait (no usable cache slot,
-the chosen lane's buffer is full, or a busy flow is waiting to leave an
-overloaded lane). When ENABLE falls in the middle of a segment, ``seg_ready``
+while CTRL.ENABLE is 0, and while the dispatcher must wait (no lane that can
+start a segment has a usable cache slot, the flow's own lane cannot start one,
+or a start waits for the old stream of its handle). When ENABLE falls in the middle of a segment, ``seg_ready``
 stays high until that segment's last beat has been taken, and no new segment is
 taken after it.
 
@@ -534,11 +547,20 @@ Requests that meet
    * - a new flow with every cache slot busy
      - The beat waits in the west register and ``seg_ready`` stays low until a
        slot becomes idle.
-   * - a segment of a placed flow that is busy in a lane holding at least two
-       more segments than a lane with a free slot
-     - The beat waits in the west register until the flow is idle in its lane,
-       then the flow moves to the least-loaded lane that still has a free slot.
-       Its records continue from its saved context.
+   * - a segment of an idle flow whose lane is still busy with other flows
+     - A placed flow moves to the least-loaded lane that can start a segment and
+       has a free slot. Its records continue from its saved context on the new
+       slot. An unplaced flow waits for its own lane.
+   * - a segment of a busy flow
+     - It follows the flow's earlier segments into the same lane once that lane
+       can start a segment.
+   * - a start on a handle that is busy
+     - The beat waits in the west register until the old stream's segments are
+       decoded and saved. The new stream then starts fresh, and CNT_RESTORE
+       counts its restore while CNT_HIT does not.
+   * - a CLEAR with contexts still cached in lanes
+     - The directory is emptied, so every cached context is dropped and each
+       flow's next segment is restored from the swept table, fresh.
 
 
 Partition ports
@@ -575,7 +597,7 @@ cme_lane
    * - ``in_ready``
      - out
      - 1
-     - registered, may fall at any time
+     - registered, a segment may start
    * - ``in_data``, ``in_bytes``, ``in_offset``, ``in_type``
      - in
      - 128, 5, 32, 2
@@ -617,8 +639,10 @@ cme_lane
      - 1
      - nothing held, one pulse per byte stepped, one pulse per lost report
 
-* ``in_ready`` is registered, and the dispatcher may send up to four beats after
-  it falls. The buffer holds eight beats plus these four.
+* ``in_ready`` is registered and high while the lane's beat queue is empty. It
+  gates only a segment's first beat, and the rest of a started segment is sent
+  whatever it shows. The queue holds six beats: the segment's four, the beat in
+  the dispatcher's output register and the beat in the lane's input register.
 * When ``in_load`` is set on a segment's first beat, the lane does not start
   the segment before ``ctx_load`` for that slot has arrived. It always arrives
   after the first beat.
@@ -658,6 +682,10 @@ cme_flow
      - in
      - 2, 3
      - destination of the context
+   * - ``disp_req_start``
+     - in
+     - 1
+     - the restore begins a new stream and returns a fresh context
    * - ``disp_req_release``, ``disp_req_release_flow``, ``disp_req_release_way``
      - in
      - 1, 16, 2

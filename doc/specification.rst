@@ -68,40 +68,56 @@ the flow partition reports that the segment's save is done. A used slot is busy
 while its count is nonzero and idle otherwise. The load of a lane is the sum of
 its slots' counts.
 
+A lane's ``in_ready`` means that a segment may start there. It is high while
+the lane's beat queue is empty, so the lane holds little more than the beat it
+is decoding. The dispatcher looks at it only for a segment's first beat, and the
+later beats of a started segment are always sent. Because lanes are kept this
+shallow, a flow's last segment has usually been decoded and saved by the time
+its next one reaches the head, and the flow can then go wherever a lane is free.
+
 For the first beat of a segment of flow F:
 
 * F is busy in lane L: the segment follows to the same lane and slot, with no
-  restore. The exception is a placed flow in an overloaded lane: if some other
-  lane M has a free slot and the load of L is at least the load of M plus 2, the
-  beat waits in the west register until F is idle in L, and F then moves to the
-  least-loaded lane that still has a free slot (or stays in L if none has).
-  Without this, two heavy flows that start in one lane are always busy there when
-  their next segments arrive and never separate. The wait lasts at most the
-  drain of F's bytes in L, which needs nothing from the ingress.
-* F is idle in lane L: if F is placed, some other lane M has a free slot and the
-  load of L is at least the load of M plus 2, F migrates to the least-loaded such
-  lane (lowest index on ties). Its context is restored into M's lowest free slot
-  with a release of F's own flow-table entry, and L's slot becomes free.
-  Otherwise the segment goes to L with no restore. An unplaced flow never moves,
-  because its lane holds the only copy of its context.
-* F is not resident: the least-loaded lane with a free or idle slot is chosen
-  (lowest index on ties), then its lowest free slot, else the next idle slot at
-  or after that lane's rotating pointer. An idle slot so taken is a victim, and
-  its flow-table entry is released if it was placed. F is restored into the
-  slot. With no such slot the beat waits in the west register.
+  restore, once L's ``in_ready`` is high.
+* F is idle in lane L: if L's ``in_ready`` is high, the segment goes to L with
+  no restore, so a flow stays where it is whenever its lane can take it. If not,
+  and F is placed and some other lane with ``in_ready`` high has a free slot, F
+  migrates to the least-loaded such lane (lowest index on ties). Its context is
+  restored into that lane's lowest free slot with a release of F's own
+  flow-table entry, and L's slot becomes free. Otherwise the beat waits. An
+  unplaced flow never moves, because its lane holds the only copy of its
+  context.
+* F is not resident: the least-loaded lane among those with ``in_ready`` high
+  and a free or idle slot is chosen (lowest index on ties), then its lowest free
+  slot, else the next idle slot at or after that lane's rotating pointer. An
+  idle slot so taken is a victim, and its flow-table entry is released if it was
+  placed. F is restored into the slot. With no such lane the beat waits in the
+  west register.
+
+A segment whose first beat has ``seg_start`` high begins a new stream on its
+handle, and is decoded from a fresh context whatever the handle held before:
+
+* F is busy: the beat waits until F is idle, so the old stream's segments are
+  decoded and saved first.
+* F is idle in lane L: F is restored with start into its own slot when L's
+  ``in_ready`` is high, or else into the lowest free slot of another lane whose
+  ``in_ready`` is high, which frees L's slot. A placed flow releases its own
+  entry. An unplaced flow may move here too, because its old context is
+  discarded.
+* F is not resident: as above, with start.
 
 The restore request leaves for the flow partition in the same cycle as the
-first beat leaves for the lane, and only when that lane's ``in_ready`` is high.
-The later beats of the segment follow to the same lane and slot. A flow is
-resident in at most one lane. A restore is only sent for a flow that has no
-save outstanding, so a save and a restore of one flow never meet in the flow
-partition.
+first beat leaves for the lane. The later beats of the segment follow to the
+same lane and slot. A flow is resident in at most one lane. A restore is only
+sent for a flow that has no save outstanding, so a save and a restore of one
+flow never meet in the flow partition.
 
 Normalizer and compactor
 ------------------------
 
-Each lane has an input buffer of two maximum segments (eight beats) plus four
-beats of slack for the beats already sent when ``in_ready`` falls. The
+Each lane has an input queue of six beats: a whole segment of four beats, the
+beat in the dispatcher's output register and the beat in the lane's input
+register, all of which can arrive after ``in_ready`` was last seen high. The
 normalizer takes one to three raw bytes a cycle and gives at most one decoded
 byte a cycle. A plain byte takes one cycle and so does a complete escape.
 Chunk-framing bytes take at most one cycle each and give nothing. The compactor
@@ -295,6 +311,12 @@ a miss the restore takes the lowest way whose entry is invalid and unreserved,
 else the first unreserved way at or after a 2-bit rotating pointer, which then
 advances past it (an eviction), else no way (unplaced). A miss returns a fresh
 context. The chosen entry is reserved. A restore never writes the table.
+
+A restore with start (``disp_req_start``) looks up in the same way, but
+returns a fresh context even on a hit. The hit entry is then reserved in place,
+with its way, so the handle keeps its entry, and CNT_HIT does not count it. The
+lane is told that the context is not fresh (``laneN_load_fresh`` low), so a new
+stream gives no lost-context report.
 
 A save carries the slot's context with the way and the placed flag of the
 slot's last restore. A placed save writes the context into its way at that way's

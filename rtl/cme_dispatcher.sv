@@ -14,6 +14,7 @@ module cme_dispatcher
   input  logic                 head_valid,
   input  logic                 head_first,
   input  logic                 head_last,
+  input  logic                 head_start,
   input  logic [127:0]         head_data,
   input  logic [4:0]           head_bytes,
   input  logic [31:0]          head_offset,
@@ -36,6 +37,7 @@ module cme_dispatcher
   // restore requests, responses and save completions
   output logic                 disp_req_valid,
   output logic                 disp_req_release,
+  output logic                 disp_req_start,
   output logic [15:0]          disp_req_flow,
   output logic [15:0]          disp_req_release_flow,
   output logic [1:0]           disp_req_lane,
@@ -75,13 +77,10 @@ module cme_dispatcher
   logic [LANES-1:0]            has_room_q;       // lane has a FREE or IDLE slot
   logic [LANES-1:0]            current_lane_q;   // one-hot lane of the open segment
   logic [SLOT_BITS-1:0]        current_slot_q;
-  logic                        head_wait_q;      // head waits for its flow to drain, then moves
 
   // Load order between lanes, for the loads after the last edge.
   // precedes_q[i*LANES+j]: lane i is preferred to lane j (lower load, lower index on ties).
-  // ahead_q[i*LANES+j]: load(i) >= load(j) + 2.
   logic [LANES*LANES-1:0]      precedes_q;
-  logic [LANES*LANES-1:0]      ahead_q;
 
   // FLOW COMPARE REGISTERS
   // The compare of a beat with the directory is made as the beat enters the head or the skid
@@ -174,33 +173,56 @@ module cme_dispatcher
     assign victim_placed[k] = placed;
   end
 
+  // SAVE COMPLETIONS
+  // A done report makes its flow IDLE for the decision in the same cycle. With five flows in
+  // turn the head often waits for its own flow's save, and a decision one cycle later leaves
+  // the lanes short of bytes.
+  logic [LANES-1:0]            lane_done;
+  logic [ENTRIES-1:0]          done_entry;
+  logic [ENTRIES-1:0]          busy_down;        // busy after the done reports alone
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_done[k] = disp_done_valid & (disp_done_lane == 2'(k));
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      done_entry[e] = lane_done[e / SLOTS] & (disp_done_slot == SLOT_BITS'(e % SLOTS));
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_done
+    logic single;                                  // one segment outstanding
+
+    assign single = pending_q[e] ? (count_q[e*5 +: 5] == 5'd0) : (count_q[e*5 +: 5] == 5'd1);
+    assign busy_down[e] = busy_q[e] & ~(done_entry[e] & single);
+  end
+
   // LANE CHOICE
+  // A lane takes a new segment only while its in_ready is high, so in_ready masks every choice.
   logic [LANES*LANES-1:0]      move_to;          // migration target for each home lane
   logic [LANES-1:0]            move_possible;
   logic [LANES-1:0]            new_lane;
   logic                        new_ready;
-  logic                        current_ready;
 
-  // Once the head waits to move, the load margin no longer applies, because the flow's own
-  // segments drain from its lane during the wait.
   for (genvar l = 0; l < LANES; l++) begin : g_move
-    assign move_to[l*LANES +: LANES] = least_loaded(has_free_q & ~(LANES'(1) << l), precedes_q)
-                                     & (ahead_q[l*LANES +: LANES] | {LANES{head_wait_q}});
-    assign move_possible[l] = |move_to[l*LANES +: LANES];
+    logic [LANES-1:0] candidates;
+
+    assign candidates = has_free_q & lane_in_ready & ~(LANES'(1) << l);
+    assign move_to[l*LANES +: LANES] = least_loaded(candidates, precedes_q);
+    assign move_possible[l] = |candidates;
   end
 
-  assign new_lane = least_loaded(has_room_q, precedes_q);
-  assign new_ready = |(new_lane & lane_in_ready);
-  assign current_ready = |(current_lane_q & lane_in_ready);
+  assign new_lane = least_loaded(has_room_q & lane_in_ready, precedes_q);
+  assign new_ready = |(has_room_q & lane_in_ready);
 
   // TARGETS AHEAD OF THE HIT
   // Every outcome is prepared for each entry, so only one-hot selects by the hit vector follow.
-  // Only a placed flow moves, because the lane holds the only copy of an unplaced one. A placed
-  // flow that would move but is BUSY holds the head until it is IDLE.
+  // A resident flow stays in its lane whenever that lane can take the segment. Otherwise an IDLE
+  // flow moves to a FREE slot of another lane. An unplaced flow moves only at a start, because
+  // until then its lane holds the only copy of its context. A start waits while its flow is BUSY.
   logic [ENTRIES-1:0]          hit;
   logic [ENTRIES-1:0]          placed_now;       // placed, known from disp_rsp
   logic [ENTRIES-1:0]          move_if_hit;
-  logic [ENTRIES-1:0]          wait_if_hit;
   logic [ENTRIES*LANES-1:0]    lane_if_hit;
   logic [ENTRIES-1:0]          ready_if_hit;
   logic [ENTRIES-1:0]          new_entry;        // entry that a flow not resident takes
@@ -212,10 +234,9 @@ module cme_dispatcher
     assign hit[e] = (head_half_q[2*e] & head_half_q[2*e+1] & head_keep_q[e])
                   | (head_same_q[0] & head_same_q[1] & head_install_q[e]);
     assign placed_now[e] = placed_q[e] & ~flow_pending_q[e];
-    assign move_if_hit[e] = ~busy_q[e] & placed_now[e] & move_possible[K];
-    assign wait_if_hit[e] = busy_q[e] & placed_now[e] & move_possible[K];
+    assign move_if_hit[e] = ~busy_down[e] & ~lane_in_ready[K] & (placed_now[e] | head_start) & move_possible[K];
     assign lane_if_hit[e*LANES +: LANES] = move_if_hit[e] ? move_to[K*LANES +: LANES] : LANES'(1) << K;
-    assign ready_if_hit[e] = ~wait_if_hit[e] & |(lane_if_hit[e*LANES +: LANES] & lane_in_ready);
+    assign ready_if_hit[e] = move_if_hit[e] | (lane_in_ready[K] & ~(head_start & busy_down[e]));
     assign new_entry[e] = new_lane[K] & allocate[e];
     for (genvar l = 0; l < LANES; l++) begin : g_move_entry
       assign move_entry[l*ENTRIES+e] = move_to[l*LANES+K] & lowest_free[e];
@@ -226,6 +247,7 @@ module cme_dispatcher
   logic                        hit_any;
   logic [ENTRIES-1:0]          hit_move;         // hit on an entry whose flow migrates
   logic                        migrate;
+  logic                        restore;          // the first beat needs a restore
   logic [LANES-1:0]            lane_move;        // home lane of a migrating flow, one-hot
   logic [LANES-1:0]            first_lane;
   logic [LANES-1:0]            lane_hit;
@@ -241,6 +263,7 @@ module cme_dispatcher
     hit_any = |hit;
     hit_move = hit & move_if_hit;
     migrate = |hit_move;
+    restore = ~hit_any | head_start | migrate;
     // The hit vector is one-hot or zero, so the outcome of a miss only selects between the
     // reduction of the hit and that of its complement, and no gate waits for hit_any.
     for (int k = 0; k < LANES; k++) begin
@@ -253,14 +276,16 @@ module cme_dispatcher
       first_lane[k] = new_lane[k] ? ~lane_miss[k] : lane_hit[k];
     end
     first_ready = new_ready ? ~|(hit & ~ready_if_hit) : |(hit & ready_if_hit);
-    install_entry = {ENTRIES{~hit_any}} & new_entry;
+
+    // a start that stays in its lane is restored in its own slot
+    install_entry = ({ENTRIES{~hit_any}} & new_entry) | ({ENTRIES{head_start}} & hit & ~move_if_hit);
     for (int l = 0; l < LANES; l++) begin
       lane_move[l] = |hit_move[l*SLOTS +: SLOTS];
       install_entry = install_entry | ({ENTRIES{lane_move[l]}} & move_entry[l*ENTRIES +: ENTRIES]);
     end
     target_entry = (hit & ~move_if_hit) | install_entry;
     target_lane = head_first ? first_lane : current_lane_q;
-    send = head_valid & (head_first ? first_ready : current_ready);
+    send = head_valid & (~head_first | first_ready);
   end
 
   assign send_first = send & head_first;
@@ -275,15 +300,18 @@ module cme_dispatcher
   logic [15:0]                 release_flow;
   logic [1:0]                  release_way;
   logic [1:0]                  hit_way;
+  logic                        hit_placed;
 
   always_comb begin
     restore_slot = '0;
     target_slot = '0;
     hit_way = '0;
+    hit_placed = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       restore_slot = restore_slot | ({SLOT_BITS{install_entry[e]}} & SLOT_BITS'(e % SLOTS));
       target_slot = target_slot | ({SLOT_BITS{target_entry[e]}} & SLOT_BITS'(e % SLOTS));
       hit_way = hit_way | ({2{hit[e]}} & way_q[e*2 +: 2]);
+      hit_placed = hit_placed | (hit[e] & placed_now[e]);
     end
     if (!head_first) begin
       target_slot = current_slot_q;
@@ -301,11 +329,11 @@ module cme_dispatcher
       release_entry = release_entry | (take_victim[k] & victim_placed[k]);
     end
 
-    // a migrating flow releases its own entry
-    if (migrate) begin
+    // a resident flow that migrates or starts over releases its own entry
+    if (hit_any && restore) begin
       release_flow = head_flow;
       release_way = hit_way;
-      release_entry = 1'b1;
+      release_entry = hit_placed;
     end
   end
 
@@ -317,11 +345,12 @@ module cme_dispatcher
     in_bytes <= head_bytes;
     in_offset <= head_offset;
     in_type <= head_type;
-    in_load <= head_first & (~hit_any | migrate);
+    in_load <= head_first & restore;
     in_slot <= target_slot;
     disp_req_flow <= head_flow;
     disp_req_lane <= first_lane_index;
     disp_req_slot <= restore_slot;
+    disp_req_start <= head_start;
     disp_req_release <= release_entry;
     disp_req_release_flow <= release_flow;
     disp_req_release_way <= release_way;
@@ -335,7 +364,7 @@ module cme_dispatcher
       current_slot_q <= '0;
     end else begin
       lane_in_valid <= {LANES{send}} & target_lane;
-      disp_req_valid <= send_first & (~hit_any | migrate);
+      disp_req_valid <= send_first & restore;
       if (send_first) begin
         current_lane_q <= first_lane;
         current_slot_q <= target_slot;
@@ -344,23 +373,16 @@ module cme_dispatcher
   end
 
   // DIRECTORY UPDATE
-  logic [ENTRIES-1:0]          done_entry;
   logic [ENTRIES-1:0]          response_entry;
   logic [ENTRIES-1:0]          increment;
   logic [ENTRIES-1:0]          allocate_entry;
   logic [ENTRIES-1:0]          vacate_entry;
   logic [ENTRIES-1:0]          used_next;
   logic [ENTRIES-1:0]          busy_next;
-  logic [ENTRIES-1:0]          busy_down;        // busy after the done reports alone
-  logic [LANES-1:0]            lane_done;
   logic [LANES-1:0]            lane_increment;
 
   always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_done[k] = disp_done_valid & (disp_done_lane == 2'(k));
-    end
     for (int e = 0; e < ENTRIES; e++) begin
-      done_entry[e] = lane_done[e / SLOTS] & (disp_done_slot == SLOT_BITS'(e % SLOTS));
       response_entry[e] = disp_rsp_valid & (disp_rsp_lane == 2'(e / SLOTS)) & (disp_rsp_slot == SLOT_BITS'(e % SLOTS));
     end
     lane_increment = {LANES{send_first}} & first_lane;
@@ -377,11 +399,8 @@ module cme_dispatcher
   // victim and only the flow compare needs its pending flow.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_state
     logic [4:0] count;
-    logic       single;                            // one segment outstanding
 
     assign count = count_q[e*5 +: 5];
-    assign single = pending_q[e] ? (count == 5'd0) : (count == 5'd1);
-    assign busy_down[e] = busy_q[e] & ~(done_entry[e] & single);
     assign busy_next[e] = increment[e] | busy_down[e];
 
     always_ff @(posedge clk) begin
@@ -471,7 +490,6 @@ module cme_dispatcher
   // done reports, -2 to 2) and a late part a (this decision, -1 to 1). The early part selects
   // among the compares first, and the decision only selects among three results.
   logic [LANES*LANES-1:0]      precedes_next;
-  logic [LANES*LANES-1:0]      ahead_next;
 
   function automatic logic at_most(input logic signed [8:0] difference, input logic signed [8:0] limit);
     return difference <= limit;
@@ -485,8 +503,6 @@ module cme_dispatcher
         logic [4:0] early;            // one-hot: early shift -2 to 2
         logic [2:0] decision;         // one-hot: decision shift -1 (increment of j), 0, 1 (increment of i)
         logic [2:0] le_zero;
-        logic [2:0] le_one;
-        logic [2:0] le_minus_two;
 
         assign difference = {1'b0, load_q[i*8 +: 8]} - {1'b0, load_q[j*8 +: 8]};
         assign early_shift = 3'(lane_pending_q[i]) - 3'(lane_pending_q[j]) + 3'(lane_done[j]) - 3'(lane_done[i]);
@@ -501,23 +517,16 @@ module cme_dispatcher
           end
           for (int a = 0; a < 3; a++) begin
             le_zero[a] = 1'b0;
-            le_one[a] = 1'b0;
-            le_minus_two[a] = 1'b0;
             for (int b = 0; b < 5; b++) begin
               le_zero[a] = le_zero[a] | (early[b] & at_most(difference, 9'(3 - a - b)));
-              le_one[a] = le_one[a] | (early[b] & at_most(difference, 9'(4 - a - b)));
-              le_minus_two[a] = le_minus_two[a] | (early[b] & at_most(difference, 9'(1 - a - b)));
             end
           end
         end
 
         assign precedes_next[i*LANES+j] = |(decision & le_zero);
         assign precedes_next[j*LANES+i] = ~|(decision & le_zero);
-        assign ahead_next[i*LANES+j] = ~|(decision & le_one);
-        assign ahead_next[j*LANES+i] = |(decision & le_minus_two);
       end else if (i == j) begin : g_self
         assign precedes_next[i*LANES+j] = 1'b0;
-        assign ahead_next[i*LANES+j] = 1'b0;
       end
     end
   end
@@ -529,10 +538,8 @@ module cme_dispatcher
           precedes_q[i*LANES+j] <= i < j;
         end
       end
-      ahead_q <= '0;
     end else begin
       precedes_q <= precedes_next;
-      ahead_q <= ahead_next;
     end
   end
 
@@ -566,14 +573,6 @@ module cme_dispatcher
   assign skid_same = skid_flow == head_flow;
   assign changed_entry = allocate_entry | vacate_entry;
   assign head_load = send | ~head_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear || head_load) begin
-      head_wait_q <= 1'b0;
-    end else if (head_first && |(hit & wait_if_hit)) begin
-      head_wait_q <= 1'b1;
-    end
-  end
 
   // The pin matches enter the head through a single AND-OR with selects that are all known
   // before them.

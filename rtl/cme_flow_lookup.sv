@@ -7,6 +7,7 @@ module cme_flow_lookup
   input  logic                     sweeping,
   input  logic                     disp_req_valid,
   input  logic                     disp_req_release,
+  input  logic                     disp_req_start,
   input  logic [15:0]              disp_req_flow,
   input  logic [15:0]              disp_req_release_flow,
   input  logic [1:0]               disp_req_lane,
@@ -35,6 +36,7 @@ module cme_flow_lookup
   // E2 request
   logic        request_valid;
   logic        request_release;
+  logic        request_start;
   logic [15:0] request_flow;
   logic [15:0] request_release_flow;
   logic [1:0]  request_lane;
@@ -45,6 +47,7 @@ module cme_flow_lookup
 
   // E3 lookup
   logic        lookup_valid;
+  logic        lookup_start;      // new stream: the entry is kept but its context is not
   logic [15:0] lookup_flow;
   logic [1:0]  lookup_lane;
   logic [2:0]  lookup_slot;
@@ -61,6 +64,7 @@ module cme_flow_lookup
   logic [3:0]  invalid;
   logic [3:0]  usable;
   logic [3:0]  hit_first;
+  logic [3:0]  copy;              // way whose stored context is returned
   logic [3:0]  invalid_first;
   logic [3:0]  victim;
   logic [1:0]  victim_way;
@@ -85,6 +89,7 @@ module cme_flow_lookup
     else
       request_valid <= disp_req_valid;
     request_release <= disp_req_release;
+    request_start <= disp_req_start;
     request_flow <= disp_req_flow;
     request_release_flow <= disp_req_release_flow;
     request_lane <= disp_req_lane;
@@ -112,6 +117,7 @@ module cme_flow_lookup
       lookup_high[w] <= 16'd1 << restore_address[w][7:4];
       lookup_low[w] <= 16'd1 << restore_address[w][3:0];
     end
+    lookup_start <= request_start;
     lookup_flow <= request_flow;
     lookup_lane <= request_lane;
     lookup_slot <= request_slot;
@@ -148,6 +154,7 @@ module cme_flow_lookup
 
   // WAY CHOICE
   assign hit_first = hit & ~(hit - 4'd1);
+  assign copy = lookup_start ? 4'd0 : hit_first;
   assign invalid_first = invalid & ~(invalid - 4'd1);
   assign any_hit = |hit;
   assign any_invalid = |invalid;
@@ -176,7 +183,7 @@ module cme_flow_lookup
   always_comb begin
     context_word = '0;
     for (int w = 0; w < 4; w++)
-      context_word = context_word | ({CTX_USED_BITS{hit_first[w]}} & read_data[w][CTX_USED_BITS-1:0]);
+      context_word = context_word | ({CTX_USED_BITS{copy[w]}} & read_data[w][CTX_USED_BITS-1:0]);
     context_word[15:0] = lookup_flow;
     context_word[CTX_VALID] = 1'b1;
   end
@@ -234,7 +241,7 @@ module cme_flow_lookup
         load_valid[n] <= lookup_valid && lookup_lane == n[1:0];
         if (lookup_valid && lookup_lane == n[1:0]) begin
           load_placed[n] <= placed;
-          load_fresh[n] <= !any_hit;
+          load_fresh[n] <= !any_hit && !lookup_start;
           load_slot[n] <= lookup_slot;
           load_way[n] <= choice_way;
         end
@@ -271,7 +278,7 @@ module cme_flow_lookup
         disp_rsp_slot <= lookup_slot;
       end
       sts_restore <= lookup_valid;
-      sts_hit <= lookup_valid && any_hit;
+      sts_hit <= lookup_valid && any_hit && !lookup_start;
       sts_evict <= lookup_valid && evict;
       sts_unplaced <= lookup_valid && !placed;
     end

@@ -14,10 +14,12 @@ module cme_ingress (
   input  logic [15:0]  seg_flow,
   input  logic [31:0]  seg_offset,
   input  logic [1:0]   seg_type,
+  input  logic         seg_start,
 
   output logic         head_valid,
   output logic         head_first,
   output logic         head_last,
+  output logic         head_start,
   output logic [127:0] head_data,
   output logic [4:0]   head_bytes,
   output logic [31:0]  head_offset,
@@ -31,7 +33,7 @@ module cme_ingress (
   output logic         segment_open     // part of a segment accepted, its last beat not yet
 );
 
-  localparam int BEAT_BITS = 185;
+  localparam int BEAT_BITS = 186;
   localparam int FLOW_LSB = 128;     // seg_flow sits above seg_data in a stored beat
 
   logic [1:0]                 valid_q;
@@ -52,12 +54,12 @@ module cme_ingress (
 
   // BEAT AT THE PINS
   assign push = seg_valid & ready_q;
-  assign pin_beat = {expect_first_q, seg_last, seg_type, seg_bytes, seg_offset, seg_flow, seg_data};
+  assign pin_beat = {expect_first_q, seg_last, seg_start, seg_type, seg_bytes, seg_offset, seg_flow, seg_data};
 
   // HEAD AND SKID
   // The head is the entry at head_index_q and the skid is the other one, so a pop only moves
   // the index and the beats never move. An empty entry samples the pins when it is the next
-  // to be written, so neither seg_valid nor pop reaches the 185 bits of a beat.
+  // to be written, so neither seg_valid nor pop reaches the 186 bits of a beat.
   assign head_valid_now = valid_q[head_index_q];
   assign skid_valid_now = valid_q[~head_index_q];
   assign write_index = head_valid_now ? ~head_index_q : head_index_q;
@@ -109,7 +111,7 @@ module cme_ingress (
   // OUTPUTS
   assign seg_ready = ready_q;
   assign head_valid = head_valid_now;
-  assign {head_first, head_last, head_type, head_bytes, head_offset, head_flow, head_data} = head_beat;
+  assign {head_first, head_last, head_start, head_type, head_bytes, head_offset, head_flow, head_data} = head_beat;
   assign skid_valid = skid_valid_now;
   assign skid_flow = head_index_q ? beat_q[0][FLOW_LSB +: 16] : beat_q[1][FLOW_LSB +: 16];
   assign empty = ~head_valid_now;

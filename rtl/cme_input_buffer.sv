@@ -38,11 +38,12 @@ module cme_input_buffer
   output logic                 empty
 );
 
-  localparam int DEPTH = 12;
-  // Ready is registered and the dispatcher may send four more beats after it falls,
-  // so it stays high only while the beat in the input register, the next beat and that
-  // slack still fit.
-  localparam int READY_LIMIT = DEPTH - 6;
+  // Ready only lets a segment start. It is high while the queue is empty, so a lane holds
+  // little more than the beat it is decoding and a flow is soon idle again and free to move.
+  // Once ready was seen the queue must still take the beat in the input register, the beat
+  // in the dispatcher's output register and a whole segment of four beats.
+  localparam int READY_LIMIT = 0;
+  localparam int DEPTH = READY_LIMIT + 6;
   localparam int WINDOW = 9;                 // bytes held ahead of the normalizer
   localparam int REFILL_LIMIT = WINDOW - 4;  // room for a whole word
 
@@ -228,6 +229,14 @@ module cme_input_buffer
       end
       fill <= fill_next;
       in_ready <= (fill_next <= 4'(READY_LIMIT));
+    end
+  end
+
+  // A beat never arrives at a full queue, since ready only gates a segment's first beat.
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !pop) begin
+      assert (fill < 4'(DEPTH))
+      else $error("beat queue overflows");
     end
   end
 

@@ -14,6 +14,7 @@ module cme_top
   input  logic [15:0]  seg_flow,
   input  logic [31:0]  seg_offset,
   input  logic [1:0]   seg_type,
+  input  logic         seg_start,
 
   // MATCH RECORDS
   output logic [3:0]   match_valid,
@@ -67,6 +68,7 @@ module cme_top
   logic                 head_valid;
   logic                 head_first;
   logic                 head_last;
+  logic                 head_start;
   logic [127:0]         head_data;
   logic [4:0]           head_bytes;
   logic [31:0]          head_offset;
@@ -92,9 +94,11 @@ module cme_top
     .seg_flow     (seg_flow),
     .seg_offset   (seg_offset),
     .seg_type     (seg_type),
+    .seg_start    (seg_start),
     .head_valid   (head_valid),
     .head_first   (head_first),
     .head_last    (head_last),
+    .head_start   (head_start),
     .head_data    (head_data),
     .head_bytes   (head_bytes),
     .head_offset  (head_offset),
@@ -121,6 +125,7 @@ module cme_top
 
   logic                  disp_req_valid;
   logic                  disp_req_release;
+  logic                  disp_req_start;
   logic [15:0]           disp_req_flow;
   logic [15:0]           disp_req_release_flow;
   logic [1:0]            disp_req_lane;
@@ -147,6 +152,7 @@ module cme_top
     .head_valid            (head_valid),
     .head_first            (head_first),
     .head_last             (head_last),
+    .head_start            (head_start),
     .head_data             (head_data),
     .head_bytes            (head_bytes),
     .head_offset           (head_offset),
@@ -165,6 +171,7 @@ module cme_top
     .in_type               (in_type),
     .disp_req_valid        (disp_req_valid),
     .disp_req_release      (disp_req_release),
+    .disp_req_start        (disp_req_start),
     .disp_req_flow         (disp_req_flow),
     .disp_req_release_flow (disp_req_release_flow),
     .disp_req_lane         (disp_req_lane),
@@ -385,6 +392,7 @@ module cme_top
     .scan_out              (scan_out[19:16]),
     .disp_req_valid        (disp_req_valid),
     .disp_req_release      (disp_req_release),
+    .disp_req_start        (disp_req_start),
     .disp_req_flow         (disp_req_flow),
     .disp_req_release_flow (disp_req_release_flow),
     .disp_req_lane         (disp_req_lane),

@@ -42,6 +42,7 @@ package cme_tb_pkg;
   localparam logic [7:0] LF = 8'h0A;
 
   localparam int RESTORED_LATENCY_MAX = 18;  // west to east for a restored flow on an idle engine
+  localparam int RESIDENT_LATENCY = 15;      // west to east for a flow that stays in its lane
   localparam int LATENCY_MIN = 12;           // west register plus the fixed 11 cycles
   localparam int SWEEP_CYCLES = 256;
   localparam int ENABLE_LAG = 8;             // CTRL write response or axi reset to seg_ready low
@@ -88,6 +89,7 @@ package cme_tb_pkg;
     logic [15:0] flow;
     logic [31:0] offset;
     logic [1:0] typ;
+    logic start;
     logic [7:0] gap;
     logic [31:0] seg;
   } beat_t;
@@ -118,6 +120,7 @@ package cme_tb_pkg;
     logic [15:0] seg_flow = '0;
     logic [31:0] seg_offset = '0;
     logic [1:0] seg_type = '0;
+    logic seg_start = 1'b0;
     logic [3:0] match_valid;
     logic [23:0] match_rule;
     logic [63:0] match_flow;
@@ -673,17 +676,50 @@ package cme_tb_pkg;
     int unsigned beats_accepted;
     bit garbage_on = 1'b1;
 
-    function void model_beat(beat_t b, int unsigned hs);
-      int fi;
+    function void model_byte(int fi, logic [7:0] v, logic [31:0] offset, logic [1:0] typ, int unsigned hs,
+                             logic [31:0] seg);
       int n;
       logic [2:0][7:0] chars;
       logic [2:0][31:0] offs;
       logic [15:0] t;
+      norm_byte(m_ctx[fi], v, offset, typ, n, chars, offs);
+      for (int k = 0; k < n; k++) begin
+        t = tt[m_ctx[fi].dfa][cmap[chars[k]]];
+        m_ctx[fi].dfa = t[8:0];
+        m_bytes++;
+        if (t[15]) begin
+          push_expected(fi, t[14:9], offs[k], 1'b0, hs, seg, m_segpos[fi]);
+          m_matches++;
+        end
+        m_segpos[fi]++;
+      end
+    endfunction
+
+    // Held escape bytes go back in front of a segment of another type, at their own offsets.
+    function void put_back(int fi, logic [1:0] typ, int unsigned hs, logic [31:0] seg);
+      logic [1:0] held;
+      held = m_ctx[fi].esc;
+      if (typ == T_URI || held == 2'd0)
+        return;
+      m_ctx[fi].esc = 2'd0;
+      escapes_put_back++;
+      model_byte(fi, 8'h25, m_ctx[fi].esc_off, typ, hs, seg);
+      if (held == 2'd2)
+        model_byte(fi, m_ctx[fi].hex, m_ctx[fi].esc_off + 32'd1, typ, hs, seg);
+    endfunction
+
+    function void model_beat(beat_t b, int unsigned hs);
+      int fi;
       fi = fidx[b.flow];
       if (b.first) begin
         seg_hs[b.seg] = hs;
         m_segpos[fi] = 0;
-        if (!m_known[fi]) begin
+        if (b.start) begin
+          m_ctx[fi] = '0;
+          m_fresh++;
+          m_known[fi] = 1'b1;
+        end
+        else if (!m_known[fi]) begin
           m_ctx[fi] = '0;
           m_fresh++;
           if (b.offset != 32'd0) begin
@@ -692,20 +728,10 @@ package cme_tb_pkg;
           end
           m_known[fi] = 1'b1;
         end
+        put_back(fi, b.typ, hs, b.seg);
       end
-      for (int i = 0; i < int'(b.bytes); i++) begin
-        norm_byte(m_ctx[fi], b.data[8 * i +: 8], b.offset + 32'(i), b.typ, n, chars, offs);
-        for (int k = 0; k < n; k++) begin
-          t = tt[m_ctx[fi].dfa][cmap[chars[k]]];
-          m_ctx[fi].dfa = t[8:0];
-          m_bytes++;
-          if (t[15]) begin
-            push_expected(fi, t[14:9], offs[k], 1'b0, hs, b.seg, m_segpos[fi]);
-            m_matches++;
-          end
-          m_segpos[fi]++;
-        end
-      end
+      for (int i = 0; i < int'(b.bytes); i++)
+        model_byte(fi, b.data[8 * i +: 8], b.offset + 32'(i), b.typ, hs, b.seg);
     endfunction
 
     // STREAM GENERATOR
@@ -714,7 +740,10 @@ package cme_tb_pkg;
     logic [7:0] g_text [MAXF][$];
     logic [7:0] g_chunk [MAXF][$];
     int g_profile [MAXF];
+    bit g_start [MAXF];
     int unsigned split_escapes;
+    int unsigned escapes_put_back;
+    int unsigned streams_started;
 
     function void g_init(int fi);
       g_ctx[fi] = '0;
@@ -722,6 +751,16 @@ package cme_tb_pkg;
       g_text[fi].delete();
       g_chunk[fi].delete();
       g_profile[fi] = PROFILE_BODY;
+      g_start[fi] = 1'b0;
+    endfunction
+
+    // The flow's next segment begins a new stream on its handle (seg_start).
+    function void new_stream(int fi, logic [31:0] offset);
+      g_ctx[fi] = '0;
+      g_off[fi] = offset;
+      g_text[fi].delete();
+      g_chunk[fi].delete();
+      g_start[fi] = 1'b1;
     endfunction
 
     function void put_text(int fi, string s);
@@ -884,6 +923,8 @@ package cme_tb_pkg;
       logic [2:0][7:0] chars;
       logic [2:0][31:0] offs;
       logic [1:0] esc_before;
+      if (len < 1 || len > 64)
+        err($sformatf("bench error: segment of %0d bytes for flow %04h", len, flow_of[fi]));
       if (typ == T_CHUNK) begin
         fill_chunk(fi, len);
         for (int i = 0; i < len; i++)
@@ -902,6 +943,8 @@ package cme_tb_pkg;
       esc_before = g_ctx[fi].esc;
       if (esc_before != 2'd0 && typ == T_URI)
         split_escapes++;
+      if (typ != T_URI)
+        g_ctx[fi].esc = 2'd0;
       for (int i = 0; i < len; i++)
         norm_byte(g_ctx[fi], bytes[i], 32'd0, typ, n, chars, offs);
       for (int k = 0; k * 16 < len; k++) begin
@@ -916,12 +959,16 @@ package cme_tb_pkg;
         b.flow = flow_of[fi];
         b.offset = g_off[fi] + 32'(k * 16);
         b.typ = typ;
+        b.start = g_start[fi];
         b.gap = (gap_max > 0 && urand(3) == 0) ? 8'(urand(gap_max + 1)) : 8'd0;
         b.seg = 32'(seg);
         beat_q.push_back(b);
       end
       g_off[fi] = g_off[fi] + 32'(len);
       bytes_pushed += 64'(len);
+      if (g_start[fi])
+        streams_started++;
+      g_start[fi] = 1'b0;
       return seg;
     endfunction
 
@@ -970,6 +1017,7 @@ package cme_tb_pkg;
         seg_flow = rand32()[15:0];
         seg_offset = rand32();
         seg_type = rand32()[1:0];
+        seg_start = rand32()[0];
       end
     endfunction
 
@@ -1015,6 +1063,7 @@ package cme_tb_pkg;
         seg_flow = cur.flow;
         seg_offset = cur.offset;
         seg_type = cur.typ;
+        seg_start = cur.start;
       end
       else begin
         if (have_cur && gap_left > 0)
@@ -1684,10 +1733,15 @@ package cme_tb_pkg;
     endtask
 
     // WORKLOAD
-    // Whole 1,460-byte payloads of sixteen flows, cut into 64-byte segments served in turn.
+    // Whole 1,460-byte payloads of sixteen flows, cut into 64-byte segments served in turn, then
+    // five flows in turn, the fewest that leave one lane with two of them.
     task test_workload();
       int flows [16];
+      int five [5];
+      longint unsigned base;
       longint unsigned total;
+      real many;
+      real few;
       garbage_on = 1'b0;
       init_dut();
       for (int i = 0; i < 16; i++)
@@ -1697,10 +1751,26 @@ package cme_tb_pkg;
           for (int i = 0; i < 16; i++)
             void'(send_seg(flows[i], (s < 22) ? 64 : 52, T_BODY, 0));
       total = bytes_pushed;
-      measure_window(total * 15 / 100, total * 85 / 100, figure);
+      measure_window(total * 15 / 100, total * 85 / 100, many);
+      note($sformatf("sixteen flows: %0.3f decoded bytes a cycle", many));
+      wait_idle();
+
+      for (int i = 0; i < 5; i++)
+        five[i] = new_flow();
+      base = bytes_pushed;
+      for (int s = 0; s < 40; s++)
+        for (int i = 0; i < 5; i++)
+          void'(send_seg(five[i], 64, T_BODY, 0));
+      total = bytes_pushed - base;
+      measure_window(base + total * 15 / 100, base + total * 85 / 100, few);
+      note($sformatf("five flows: %0.3f decoded bytes a cycle", few));
+
+      figure = (few < many) ? few : many;
       $display("FIGURE decoded_bytes_per_cycle %0.3f", figure);
-      if (figure < 3.96)
-        err($sformatf("workload decodes %0.3f bytes a cycle, below 3.96", figure));
+      if (many < 3.96)
+        err($sformatf("sixteen flows decode %0.3f bytes a cycle, below 3.96", many));
+      if (few < 3.96)
+        err($sformatf("five flows decode %0.3f bytes a cycle, below 3.96", few));
       finish_test();
     endtask
 
@@ -2088,8 +2158,8 @@ package cme_tb_pkg;
           err($sformatf("flow %04h did not retire in lane %0d", flow_of[fi], expect_lane[t]));
       end
 
-      // the unplaced flow keeps its context while resident, and stays even with lane 0 two segments
-      // ahead of lane 1, because its lane holds the only copy of its context
+      // the unplaced flow keeps its context while resident, and stays even while lane 0 cannot start
+      // it and lane 1 can, because its lane holds the only copy of its context
       fi = collide_set[4];
       for (int k = 0; k < 4; k++)
         slot_count[fi][k] = 0;
@@ -2107,7 +2177,7 @@ package cme_tb_pkg;
       void'(send_seg(fi, 64, T_BODY, 0));
       wait_idle();
       if (slot_count[fi][0] == 0 || slot_count[fi][1] + slot_count[fi][2] + slot_count[fi][3] != 0)
-        err($sformatf("unplaced flow %04h left lane 0 when lane 0 held two segments", flow_of[fi]));
+        err($sformatf("unplaced flow %04h left lane 0 behind two segments of another flow", flow_of[fi]));
 
       // pushed out of lane 0, it comes back fresh and evicts the released entry of the first flow,
       // which follows at once into lane 1 and finds all four entries reserved
@@ -2288,6 +2358,7 @@ package cme_tb_pkg;
       int lane;
       int from;
       int mover [3];
+      int companion [3];
       string tail [3];
       string head [3];
       int x;
@@ -2321,8 +2392,9 @@ package cme_tb_pkg;
       end
       mark_counters();
 
-      // A and B in consecutive cycles, then P twice in lane 0: A is idle in a lane two segments
-      // ahead of lane 1, so it moves there and its restore must hit the entry that it releases itself
+      // A and B in consecutive cycles, then P twice in lane 0: A is idle in lane 0 while that lane
+      // cannot start a segment, so it moves to lane 1 and its restore must hit the entry that it
+      // releases itself
       seg[0] = send_text(a, {z_text(14), "%7"}, T_URI, 0);
       seg[1] = send_text(b, {z_text(14), "%7"}, T_URI, 0);
       wait_idle();
@@ -2333,7 +2405,7 @@ package cme_tb_pkg;
       seg[4] = send_text(a, {"a", z_text(15)}, T_URI, 0);
       wait_idle();
       expect_lane(seg[3], 0, "move with a release: second segment of P");
-      expect_lane(seg[4], 1, "move with a release: A behind two segments of P");
+      expect_lane(seg[4], 1, "move with a release: A behind P");
       expect_steps("move with a release", 4, 1, 0, 0, 0);
 
       // B, P, Q and R one at a time, then A and B in consecutive cycles. Whether A's restore takes
@@ -2362,7 +2434,7 @@ package cme_tb_pkg;
         expect_steps("victim restored next", 5, 0, 0, 0, 0);
       end
       else begin
-        note("victim restored next: B lost its slot to A and came back in lane 1");
+        note("victim restored next: B left lane 0 behind A and came back in lane 1");
         expect_lane(seg[5], 1, "victim restored next: B");
         expect_steps("victim restored next", 6, 1, 0, 0, 0);
       end
@@ -2379,7 +2451,7 @@ package cme_tb_pkg;
       wait_idle();
       expect_lane(seg[0], 0, "move alone: A");
       expect_lane(seg[2], 0, "move alone: second segment of P");
-      expect_lane(seg[3], 1, "move alone: A behind two segments of P");
+      expect_lane(seg[3], 1, "move alone: A behind P");
       expect_steps("move alone", 3, 1, 0, 0, 0);
 
       // With A resident in lane 1, the first segments of B to E go to lanes 0 to 3 in turn, since
@@ -2399,8 +2471,8 @@ package cme_tb_pkg;
       expect_steps("four entries reserved", 4, 0, 0, 1, 0);
 
       // Unplaced E never moves. Q takes lane 3 while B, C and D keep lanes 0 to 2 busy, and E is
-      // sent once those have drained while Q still holds two segments: a placed flow would move now.
-      // E's next segment follows at once, while its last save is outstanding, and must stay too.
+      // sent once those have drained while lane 3 cannot start a segment: a placed flow would move
+      // now. E's next segment follows at once, while its last save is outstanding, and must stay too.
       restart(q);
       seg[0] = send_text(b, {"a", z_text(63)}, T_URI, 0);
       seg[1] = send_text(c, {"7a", z_text(62)}, T_URI, 0);
@@ -2421,16 +2493,25 @@ package cme_tb_pkg;
       if (last_record_cycle(seg[2]) + 10 > int'(seg_hs[seg[6]]) || last_record_cycle(seg[4]) < int'(seg_hs[seg[6]]) + 10)
         err("unplaced flow stays: E was not sent between the drain of lanes 0 to 2 and the end of Q's second segment");
 
-      // four more segments of E fill lane 3's buffer, so first beats also wait for its in_ready
+      // four more segments of E in a row, each first beat waiting for lane 3's in_ready
       for (int i = 0; i < 4; i++)
         seg[i] = send_text(e, z_text(64), T_BODY, 1);
       wait_idle();
       for (int i = 0; i < 4; i++)
-        expect_lane(seg[i], 3, "unplaced flow stays: E with lane 3 overloaded");
+        expect_lane(seg[i], 3, "unplaced flow stays: E in a row");
       expect_steps("unplaced flow stays", 1, 0, 0, 0, 0);
 
-      // For ways 1 to 3: a flow's third segment finds two of its own in its lane, so it waits for
-      // the last save and then moves, and the pending escape must come back from the table
+      // For ways 1 to 3: a busy flow's next segment follows it into its own lane with no restore.
+      // Once it is idle and a companion holds its lane, it moves at once, and the pending escape
+      // must come back from the table.
+      for (int i = 0; i < 3; i++)
+        companion[i] = new_flow();
+      for (int i = 0; i < 3; i++)
+        seg[i] = send_text(companion[i], z_text(64), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 3; i++)
+        expect_lane(seg[i], i, "companions");
+      expect_steps("companions", 3, 0, 0, 0, 0);
       mover[0] = b;
       mover[1] = c;
       mover[2] = d;
@@ -2443,18 +2524,26 @@ package cme_tb_pkg;
       for (int i = 0; i < 3; i++) begin
         seg[0] = send_text(mover[i], z_text(64), T_BODY, 1);
         seg[1] = send_text(mover[i], tail[i], T_URI, 0);
-        seg[2] = send_text(mover[i], head[i], T_URI, 0);
         wait_idle();
         from = seg_lane(seg[0]);
-        expect_lane(seg[1], from, "move after the save: second segment");
-        lane = seg_lane(seg[2]);
+        expect_lane(seg[0], i, "busy flow follows: first segment");
+        expect_lane(seg[1], from, "busy flow follows: second segment");
+        expect_steps("busy flow follows", 0, 0, 0, 0, 0);
+        if (from < 0 || from > 2)
+          continue;
+        seg[2] = send_text(companion[from], z_text(64), T_BODY, 0);
+        seg[3] = send_text(mover[i], head[i], T_URI, 0);
+        wait_idle();
+        expect_lane(seg[2], from, "move behind a companion: companion");
+        lane = seg_lane(seg[3]);
         if (lane < 0 || lane == from)
-          err($sformatf("move after the save: flow %04h stayed in lane %0d with two segments there", flow_of[mover[i]], from));
-        expect_steps("move after the save", 1, 1, 0, 0, 0);
+          err($sformatf("move behind a companion: idle flow %04h stayed in lane %0d, which could not start it",
+                        flow_of[mover[i]], from));
+        expect_steps("move behind a companion", 1, 1, 0, 0, 0);
       end
 
-      // Again with the load from another flow: P's next segment waits for P's save and moves to
-      // lane 1, the least-loaded other lane
+      // P is idle in lane 0 behind Q's segment, so it moves at once to lane 1, and its next segment
+      // follows it there while it is still busy
       clear_table();
       restart(p);
       restart(q);
@@ -2466,13 +2555,17 @@ package cme_tb_pkg;
       seg[3] = send_text(p, {z_text(11), "sel%7"}, T_URI, 0);
       seg[4] = send_text(p, {"aect", z_text(12)}, T_URI, 0);
       wait_idle();
-      expect_lane(seg[1], 0, "move after the save: Q");
-      expect_lane(seg[3], 0, "move after the save: P behind Q");
-      expect_lane(seg[4], 1, "move after the save: P");
-      collect(seg[4]);
-      note($sformatf("move after the save: P's moved segment retired its first record %0d cycles after its beat",
-                     seg_seen[0].cycle - seg_hs[seg[4]]));
-      expect_steps("move after the save", 3, 1, 0, 0, 0);
+      expect_lane(seg[1], 0, "move at once: Q");
+      expect_lane(seg[2], 0, "move at once: Q's second segment");
+      expect_lane(seg[3], 1, "move at once: P behind Q");
+      expect_lane(seg[4], 1, "move at once: P's next segment");
+      collect(seg[3]);
+      note($sformatf("move at once: P's moved segment retired its first record %0d cycles after its beat",
+                     seg_seen[0].cycle - seg_hs[seg[3]]));
+      if (seg_seen[0].cycle - seg_hs[seg[3]] > RESTORED_LATENCY_MAX)
+        err($sformatf("move at once: P's first record %0d cycles after its beat, above %0d",
+                      seg_seen[0].cycle - seg_hs[seg[3]], RESTORED_LATENCY_MAX));
+      expect_steps("move at once", 3, 1, 0, 0, 0);
 
       // BEAT BOUNDARIES
       // Escapes, a keyword and chunk framing across the beats of one segment, a held escape in front
@@ -2496,9 +2589,10 @@ package cme_tb_pkg;
       seg[6] = send_text(x, {"a", z_text(15)}, T_URI, 0);
       wait_idle();
       expect_lane(seg[2], 0, "beats: X behind its first segment");
-      expect_lane(seg[3], 0, "beats: Y");
-      if (seg_lane(seg[6]) == 0)
-        err("beats: X's third segment stayed in lane 0 with two segments there");
+      expect_lane(seg[3], 1, "beats: Y idle behind X");
+      expect_lane(seg[4], 2, "beats: new chunked flow");
+      expect_lane(seg[5], 3, "beats: new flow");
+      expect_lane(seg[6], 0, "beats: X's third segment");
 
       // chunk framing and a new flow again, alone on an idle engine, so in lane 0
       z = new_flow();
@@ -2933,13 +3027,16 @@ package cme_tb_pkg;
       logic [1:0] typ;
       for (int s = 0; s < count; s++) begin
         fi = flows[urand(n)];
+        if (urand(30) == 0)
+          new_stream(fi, (urand(2) == 0) ? 32'd0 : rand32());
         len = (urand(4) == 0) ? 64 : 1 + urand(64);
         case (g_profile[fi])
           PROFILE_URI: typ = T_URI;
           PROFILE_CHUNK: typ = T_CHUNK;
           PROFILE_BODY: typ = (urand(3) == 0) ? T_OTHER : T_BODY;
           default: begin
-            if (g_ctx[fi].esc != 2'd0)
+            // a held escape is completed by a URI segment, or put back in front of another type
+            if (g_ctx[fi].esc != 2'd0 && urand(3) == 0)
               typ = T_URI;
             else
               typ = 2'(urand(4));
@@ -2952,11 +3049,13 @@ package cme_tb_pkg;
       end
     endtask
 
+    // Few flows first, so each has long runs of its own, then all of them; a flow table clear and a
+    // core reset in mid-traffic between the phases.
     task test_random();
       int f [48];
       int n;
       init_dut();
-      n = (seed % 2 == 1) ? 40 : 12;
+      n = 40;
       for (int i = 0; i < n; i++) begin
         f[i] = new_flow();
         case (urand(10))
@@ -2969,6 +3068,8 @@ package cme_tb_pkg;
           g_off[f[i]] = rand32();
       end
       g_off[f[0]] = 32'hFFFF_FF00;
+      for (int i = 1; i < 4; i++)
+        g_profile[f[i]] = PROFILE_MIXED;
       for (int i = 0; i < n; i++)
         if (g_profile[f[i]] == PROFILE_CHUNK) begin
           put_chunk(f[i], "3\r\nabc\r\n1fFfFfFf0\r\n");
@@ -2977,36 +3078,557 @@ package cme_tb_pkg;
       fork
         random_reader();
       join_none
-      random_segments(f, n, 260);
+      random_segments(f, 12, 220);
 
-      // flow table clear, or a core reset in mid-traffic, half way
+      // flow table clear
       reader_pause = 1'b1;
       while (reader_busy)
         @(tick);
-      if (seed % 2 == 1) begin
-        wait_sent();
-        wr_expect(A_CTRL, 32'd0, OKAY, "disable");
-        wr_expect(A_CLEAR, 32'd1, OKAY, "CLEAR");
-        forget_contexts();
-        wait_ready();
-        wr_expect(A_CTRL, 32'd1, OKAY, "enable");
-      end
-      else begin
-        random_segments(f, n, 40);
-        core_reset(4 + urand(30));
-        reader_restart = 1'b1;
-        wait_ready();
-      end
+      wait_sent();
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      wr_expect(A_CLEAR, 32'd1, OKAY, "CLEAR");
+      forget_contexts();
+      wait_ready();
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+      reader_pause = 1'b0;
+      random_segments(f, n, 200);
+
+      // core reset in mid-traffic
+      reader_pause = 1'b1;
+      while (reader_busy)
+        @(tick);
+      random_segments(f, n, 40);
+      core_reset(4 + urand(30));
+      reader_restart = 1'b1;
+      wait_ready();
       reader_pause = 1'b0;
 
-      random_segments(f, n, 200);
+      random_segments(f, 12, 160);
       wait_sent();
       reader_stop = 1'b1;
       while (reader_busy)
         @(tick);
-      note($sformatf("%0d escapes split across segments", split_escapes));
+      note($sformatf("%0d escapes split across segments, %0d put back in front of another type, %0d new streams started",
+                     split_escapes, escapes_put_back, streams_started));
       if (split_escapes < 5)
         err("random traffic split fewer than five escapes across segments");
+      if (escapes_put_back == 0)
+        err("random traffic put back no held escape in front of another type");
+      finish_test();
+    endtask
+
+    // RECORDS AS TEXT
+    // A segment's records as seen, or as the model gives them from a context, as " rule@offset" each.
+    function string records_of(int seg);
+      string r;
+      r = "";
+      foreach (seen_log[i])
+        if (seen_log[i].seg == 32'(seg))
+          r = {r, $sformatf(" %02h@%0d", seen_log[i].rule, seen_log[i].offset)};
+      return r;
+    endfunction
+
+    function string model_run(inout ctx_t c, input string s, input logic [1:0] typ, input logic [31:0] offset);
+      string r;
+      int n;
+      logic [2:0][7:0] chars;
+      logic [2:0][31:0] offs;
+      logic [15:0] t;
+      logic [7:0] bytes [$];
+      logic [31:0] where [$];
+      r = "";
+      if (typ != T_URI && c.esc != 2'd0) begin
+        bytes.push_back(8'h25);
+        where.push_back(c.esc_off);
+        if (c.esc == 2'd2) begin
+          bytes.push_back(c.hex);
+          where.push_back(c.esc_off + 32'd1);
+        end
+        c.esc = 2'd0;
+      end
+      for (int i = 0; i < s.len(); i++) begin
+        bytes.push_back(s[i]);
+        where.push_back(offset + 32'(i));
+      end
+      foreach (bytes[i]) begin
+        norm_byte(c, bytes[i], where[i], typ, n, chars, offs);
+        for (int k = 0; k < n; k++) begin
+          t = tt[c.dfa][cmap[chars[k]]];
+          c.dfa = t[8:0];
+          if (t[15])
+            r = {r, $sformatf(" %02h@%0d", t[14:9], offs[k])};
+        end
+      end
+      return r;
+    endfunction
+
+    function string model_records(ctx_t c, string s, logic [1:0] typ, logic [31:0] offset);
+      return model_run(c, s, typ, offset);
+    endfunction
+
+    task expect_records(int seg, string want, string what);
+      string seen;
+      seen = records_of(seg);
+      if (seen != want)
+        err($sformatf("%s: records%s, expected%s", what, seen, want));
+    endtask
+
+    // Every part of the old context that differs from a fresh one must change the records of the
+    // next segment, or the test could not see that part come back.
+    function void expect_sensitive(ctx_t old, string s, logic [1:0] typ, logic [31:0] offset, string what);
+      ctx_t c;
+      string fresh;
+      fresh = model_records('0, s, typ, offset);
+      if (old.dfa != 9'd0) begin
+        c = '0;
+        c.dfa = old.dfa;
+        if (model_records(c, s, typ, offset) == fresh)
+          err($sformatf("%s: the next segment does not show the old DFA state", what));
+      end
+      if (old.esc != 2'd0) begin
+        c = '0;
+        c.esc = old.esc;
+        c.hex = old.hex;
+        c.esc_off = old.esc_off;
+        if (model_records(c, s, typ, offset) == fresh)
+          err($sformatf("%s: the next segment does not show the old pending escape", what));
+      end
+      if (old.cst != 3'd0 || old.count != 24'd0) begin
+        c = '0;
+        c.cst = old.cst;
+        c.count = old.count;
+        if (model_records(c, s, typ, offset) == fresh)
+          err($sformatf("%s: the next segment does not show the old chunk state", what));
+      end
+    endfunction
+
+    // Sixteen new flows one at a time on an idle engine all go to lane 0 and take every one of its
+    // slots, so each flow cached there before is saved to the flow table and released.
+    task push_out(string what);
+      int fi;
+      int seg;
+      for (int i = 0; i < 16; i++) begin
+        fi = new_flow();
+        seg = send_text(fi, "z", T_BODY, 0);
+        wait_idle();
+        expect_lane(seg, 0, {what, ": filler"});
+      end
+      expect_steps({what, ": fillers"}, 16, 0, 0, 0, 0);
+    endtask
+
+    // NEW STREAM ON A HANDLE
+    // The old stream ends six bytes into a chunk of ten, after "sel", with "%7" held, and the new
+    // stream's first segment would show each of these if it came back.
+    localparam int START_RESIDENT = 0;
+    localparam int START_EVICTED = 1;
+    localparam int START_BUSY = 2;
+    localparam int START_MOVED = 3;
+
+    task start_case(string name, int how);
+      int h;
+      int p;
+      int seg [8];
+      int lane;
+      logic [31:0] base;
+      ctx_t old;
+      string old_chunk;
+      string new_first;
+      string new_second;
+      string new_third;
+      old_chunk = {"a\r\n", "zzzsel"};
+      new_first = {"8\r\n", "ectzzzzz", "\r\n"};
+      new_second = {"3\r\n", "sel"};
+      new_third = {"\r\n", "3\r\n", "ect", "\r\n"};
+      base = 32'(1000 * (how + 1));
+      h = new_flow();
+
+      // old stream
+      if (how == START_BUSY) begin
+        seg[0] = send_text(h, z_text(4), T_BODY, 0);
+        wait_idle();
+        expect_steps({name, ": first segment"}, 1, 0, 0, 0, 0);
+        seg[0] = send_text(h, z_text(64), T_BODY, 0);
+        seg[1] = send_text(h, z_text(64), T_BODY, 1);
+      end
+      if (how == START_MOVED) begin
+        p = new_flow();
+        seg[0] = send_text(p, "zz", T_BODY, 0);
+        wait_idle();
+        expect_steps({name, ": companion"}, 1, 0, 0, 0, 0);
+      end
+      seg[2] = send_text(h, old_chunk, T_CHUNK, 0);
+      seg[3] = send_text(h, "%7", T_URI, 0);
+      if (how != START_BUSY) begin
+        wait_idle();
+        expect_records(seg[2], " 3f@3 3f@4 3f@5", {name, ": old stream"});
+        expect_steps({name, ": old stream"}, 1, 0, 0, 0, 0);
+      end
+      old = '0;
+      void'(model_run(old, old_chunk, T_CHUNK, 32'd0));
+      void'(model_run(old, "%7", T_URI, 32'd9));
+      if (old.dfa == 9'd0 || old.esc != 2'd2 || old.cst != CS_DATA || old.count != 24'd4)
+        err($sformatf("%s: old stream does not end inside a pattern, an escape and a chunk", name));
+      expect_sensitive(old, new_first, T_CHUNK, base, name);
+      lane = seg_lane(seg[2]);
+      if (how == START_EVICTED)
+        push_out(name);
+      if (how == START_MOVED)
+        void'(send_text(p, z_text(64), T_BODY, 0));
+
+      // new stream
+      new_stream(h, base);
+      seg[4] = send_text(h, new_first, T_CHUNK, 0);
+      if (how != START_BUSY)
+        wait_idle();
+      seg[5] = send_text(h, new_second, T_CHUNK, 0);
+      if (how == START_EVICTED) begin
+        wait_idle();
+        expect_steps({name, ": start"}, 1, 0, 0, 0, 0);
+        push_out(name);
+      end
+      seg[6] = send_text(h, new_third, T_CHUNK, 0);
+      wait_idle();
+      if (how == START_BUSY) begin
+        expect_records(seg[2], " 3f@135 3f@136 3f@137", {name, ": old stream"});
+        lane = seg_lane(seg[0]);
+        for (int i = 1; i < 7; i++)
+          if (i != 3 && i != 5)
+            expect_lane(seg[i], lane, {name, ": old and new stream in their lane"});
+      end
+      expect_records(seg[4], $sformatf(" 3f@%0d 3f@%0d 3f@%0d 3f@%0d 3f@%0d", base + 6, base + 7, base + 8, base + 9,
+                                       base + 10), {name, ": first segment of the new stream"});
+      expect_records(seg[5], "", {name, ": second segment of the new stream"});
+      expect_records(seg[6], $sformatf(" 15@%0d", base + 26), {name, ": pattern across the new stream's segments"});
+      case (how)
+        START_RESIDENT: begin
+          expect_lane(seg[4], lane, {name, ": start in the flow's own lane"});
+          expect_lane(seg[6], lane, {name, ": rest of the new stream"});
+          expect_steps({name, ": start"}, 1, 0, 0, 0, 0);
+        end
+        START_EVICTED: expect_steps({name, ": new stream restored from the table"}, 1, 1, 0, 0, 0);
+        START_BUSY: expect_steps({name, ": start behind the old stream"}, 1, 0, 0, 0, 0);
+        default: begin
+          if (seg_lane(seg[4]) == lane || seg_lane(seg[4]) < 0)
+            err($sformatf("%s: start stayed in lane %0d, which could not start it", name, lane));
+          expect_lane(seg[6], seg_lane(seg[4]), {name, ": rest of the new stream"});
+          expect_steps({name, ": start into another lane"}, 1, 0, 0, 0, 0);
+        end
+      endcase
+    endtask
+
+    // RESERVED ENTRY
+    // V is placed in way 0 and pushed out of its lane, and three flows of its group hold ways 1 to 3
+    // from lanes 1 to 3. A then evicts V, and V, sent right behind A, must miss on its own tag.
+    task reserved_case();
+      int g [4];
+      int a;
+      int v;
+      int x;
+      int seg [8];
+      logic [15:0] flow;
+      clear_table();
+      new_group(g);
+      v = g[0];
+      flow = flow_of[v] ^ 16'h9000;
+      if (fidx[flow] >= 0)
+        err("reserved entry: fifth flow of the group already in use");
+      a = add_flow(flow);
+      mark_counters();
+
+      seg[0] = send_text(v, "zzsel", T_BODY, 0);
+      wait_idle();
+      expect_records(seg[0], " 3f@0 3f@1", "reserved entry: V");
+      expect_steps("reserved entry: V", 1, 0, 0, 0, 0);
+      push_out("reserved entry: V");
+
+      x = new_flow();
+      seg[0] = send_text(x, z_text(64), T_BODY, 0);
+      for (int t = 1; t < 4; t++)
+        seg[t] = send_text(g[t], z_text(64), T_BODY, 0);
+      wait_idle();
+      for (int t = 0; t < 4; t++)
+        expect_lane(seg[t], t, "reserved entry: lanes 0 to 3");
+      expect_steps("reserved entry: ways 1 to 3", 4, 0, 0, 0, 0);
+
+      seg[4] = send_text(a, {z_text(61), "sel"}, T_BODY, 0);
+      seg[5] = send_text(v, "ectzzsel", T_BODY, 0);
+      m_known[v] = 1'b0;
+      wait_idle();
+      expect_lane(seg[4], 0, "reserved entry: A");
+      expect_lane(seg[5], 1, "reserved entry: V behind A");
+      expect_records(seg[5], " 00@5 3f@8 3f@9", "reserved entry: V misses its own tag");
+      expect_steps("reserved entry: A evicts V, V unplaced", 2, 0, 1, 1, 1);
+
+      push_out("reserved entry: A");
+      seg[6] = send_text(a, "ectzz", T_BODY, 0);
+      wait_idle();
+      expect_records(seg[6], " 15@66 3f@67 3f@68", "reserved entry: A's pattern across its segments");
+      expect_steps("reserved entry: A restored", 1, 1, 0, 0, 0);
+      seg[7] = send_text(v, "ectz", T_BODY, 0);
+      wait_idle();
+      expect_lane(seg[7], 1, "reserved entry: unplaced V stays");
+      expect_records(seg[7], " 15@15 3f@16", "reserved entry: V continues");
+      expect_steps("reserved entry: V resident", 0, 0, 0, 0, 0);
+
+      // A new stream may take unplaced V out of its busy lane, since the old context is dropped. The
+      // fillers left lane 0 without a free slot, so V goes to lane 2.
+      seg[0] = send_text(g[1], z_text(64), T_BODY, 0);
+      new_stream(v, 32'd0);
+      seg[1] = send_text(v, "zzsel", T_BODY, 0);
+      wait_idle();
+      expect_lane(seg[0], 1, "reserved entry: companion of V");
+      expect_lane(seg[1], 2, "reserved entry: new stream of unplaced V");
+      expect_records(seg[1], " 3f@0 3f@1", "reserved entry: new stream of unplaced V");
+      expect_steps("reserved entry: new stream of unplaced V", 1, 0, 0, 1, 0);
+    endtask
+
+    // IDLE FLOW ON AN IDLE ENGINE
+    // F and G are resident in lane 2. F alone stays there at the resident latency, and moves only
+    // while G keeps lane 2 from starting it, as a restore within the limit.
+    task stay_case();
+      int p [2];
+      int f;
+      int g;
+      int seg [4];
+      int lat;
+      int slot;
+      clear_table();
+      p[0] = new_flow();
+      p[1] = new_flow();
+      f = new_flow();
+      g = new_flow();
+      mark_counters();
+      seg[0] = send_text(p[0], z_text(64), T_BODY, 0);
+      seg[1] = send_text(p[1], z_text(64), T_BODY, 0);
+      seg[2] = send_text(f, z_text(16), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 3; i++)
+        expect_lane(seg[i], i, "idle flow stays: F placed in lane 2");
+      seg[0] = send_text(p[0], z_text(64), T_BODY, 0);
+      seg[1] = send_text(p[1], z_text(64), T_BODY, 0);
+      seg[2] = send_text(g, z_text(16), T_BODY, 0);
+      wait_idle();
+      for (int i = 0; i < 3; i++)
+        expect_lane(seg[i], i, "idle flow stays: G placed in lane 2");
+      expect_steps("idle flow stays: placing", 4, 0, 0, 0, 0);
+
+      for (int i = 0; i < 3; i++) begin
+        latency_trial(f, z_text(8), T_BODY, "idle flow stays", lat, slot);
+        if (slot != 2 || lat != RESIDENT_LATENCY)
+          err($sformatf("idle flow on an idle engine: %0d cycles in lane %0d, expected %0d in lane 2", lat, slot,
+                        RESIDENT_LATENCY));
+      end
+      note($sformatf("idle flow on an idle engine: %0d cycles west to east in its own lane", lat));
+      expect_steps("idle flow stays", 0, 0, 0, 0, 0);
+
+      seg[0] = send_text(g, z_text(64), T_BODY, 0);
+      seg[1] = send_text(f, z_text(16), T_BODY, 0);
+      wait_idle();
+      expect_lane(seg[0], 2, "move: G");
+      expect_lane(seg[1], 0, "move: F behind G");
+      collect(seg[1]);
+      lat = int'(seg_seen[0].cycle - seg_seen[0].hs);
+      note($sformatf("idle flow moved out of a busy lane: %0d cycles west to east", lat));
+      if (lat > RESTORED_LATENCY_MAX)
+        err($sformatf("idle flow moved out of a busy lane: %0d cycles west to east, above %0d", lat,
+                      RESTORED_LATENCY_MAX));
+      expect_steps("move", 1, 1, 0, 0, 0);
+      latency_trial(f, z_text(8), T_BODY, "moved flow stays", lat, slot);
+      if (slot != 0 || lat != RESIDENT_LATENCY)
+        err($sformatf("moved flow on an idle engine: %0d cycles in lane %0d, expected %0d in lane 0", lat, slot,
+                      RESIDENT_LATENCY));
+      expect_steps("moved flow stays", 0, 0, 0, 0, 0);
+    endtask
+
+    // FIVE FLOWS
+    // Five flows in turn: after the first rounds every flow uses every lane, and no lane takes its
+    // segments from only two of them for long.
+    task five_case();
+      localparam int ROUNDS = 30;
+      localparam int WARM = 4;
+      localparam int LONGEST = 8;
+      int f [5];
+      int seg [5][ROUNDS];
+      int uses [5][4];
+      longint order [4][$];
+      int lane;
+      int run;
+      int longest;
+      int x;
+      int y;
+      int j;
+      string text;
+      clear_table();
+      for (int i = 0; i < 5; i++)
+        f[i] = new_flow();
+      mark_counters();
+      for (int r = 0; r < ROUNDS; r++)
+        for (int i = 0; i < 5; i++)
+          seg[i][r] = send_text(f[i], z_text(64), T_BODY, 0);
+      wait_idle();
+
+      for (int i = 0; i < 5; i++)
+        for (int k = 0; k < 4; k++)
+          uses[i][k] = 0;
+      for (int r = WARM; r < ROUNDS; r++)
+        for (int i = 0; i < 5; i++) begin
+          lane = seg_lane(seg[i][r]);
+          collect(seg[i][r]);
+          if (lane < 0 || seg_seen.size() == 0) begin
+            err($sformatf("five flows: segment %0d of flow %04h in lane %0d", r, flow_of[f[i]], lane));
+            continue;
+          end
+          uses[i][lane]++;
+          order[lane].push_back(longint'(seg_seen[0].cycle) * 8 + i);
+        end
+      for (int i = 0; i < 5; i++) begin
+        text = $sformatf("five flows: flow %04h segments per lane", flow_of[f[i]]);
+        for (int k = 0; k < 4; k++) begin
+          text = {text, $sformatf(" %0d", uses[i][k])};
+          if (uses[i][k] == 0)
+            err($sformatf("five flows: flow %04h never in lane %0d after round %0d", flow_of[f[i]], k, WARM));
+        end
+        note(text);
+      end
+
+      // longest run of a lane's segments drawn from two flows only
+      longest = 0;
+      for (int k = 0; k < 4; k++) begin
+        order[k].sort();
+        for (int i = 0; i < order[k].size(); i++) begin
+          x = int'(order[k][i] % 8);
+          y = -1;
+          j = i;
+          while (j < order[k].size() && (int'(order[k][j] % 8) == x || int'(order[k][j] % 8) == y || y < 0)) begin
+            if (int'(order[k][j] % 8) != x)
+              y = int'(order[k][j] % 8);
+            j++;
+          end
+          run = j - i;
+          if (run > longest)
+            longest = run;
+        end
+      end
+      note($sformatf("five flows: longest run of one lane's segments from two flows %0d", longest));
+      if (longest > LONGEST)
+        err($sformatf("five flows: a lane took %0d segments in a row from two flows, above %0d", longest, LONGEST));
+
+      // each flow's first restore is fresh and every move hits its own entry
+      read_counters();
+      if (counter_now[0] - counter_now[1] - counter_mark[0] + counter_mark[1] != 32'd5)
+        err($sformatf("five flows: %0d restores and %0d hits, expected five more restores than hits",
+                      counter_now[0] - counter_mark[0], counter_now[1] - counter_mark[1]));
+      for (int i = 2; i < 5; i++)
+        if (counter_now[i] != counter_mark[i])
+          err($sformatf("five flows: counter %0d rose from %0d to %0d", i, counter_mark[i], counter_now[i]));
+      exp_restore += counter_now[0] - counter_mark[0];
+      exp_hit += counter_now[1] - counter_mark[1];
+      counter_mark = counter_now;
+    endtask
+
+    // CLEAR WITH CACHED CONTEXTS
+    // Contexts cached in all four lanes, each inside a pattern, an escape or a chunk, then a
+    // new rule set and a CLEAR. Every flow comes back fresh under the new table, with a lost-context
+    // report unless its stream starts again at offset 0, and later restores from the table continue
+    // the new state, not the old one.
+    task clear_case();
+      int c [7];
+      int seg [7];
+      ctx_t old [7];
+      string cached [7];
+      string fresh_text [7];
+      string later_text [7];
+      logic [1:0] typ [7];
+      logic [31:0] offset;
+      logic [31:0] d;
+      string lost;
+      clear_table();
+      for (int i = 0; i < 7; i++)
+        c[i] = new_flow();
+      typ = '{T_URI, T_URI, T_CHUNK, T_BODY, T_URI, T_CHUNK, T_BODY};
+      cached[0] = {z_text(61), "sel"};
+      cached[1] = {z_text(62), "%7"};
+      cached[2] = {"ff\r\n", z_text(57), "sel"};
+      cached[3] = {z_text(61), "sel"};
+      cached[4] = {z_text(10), "%"};
+      cached[5] = "ff\r\nzz";
+      cached[6] = "zzsel";
+      fresh_text = '{"ectzzsel", "azzsel", "5;%%\r\nectzz\r\n3\r\nsel", "ectzsel", "7azzsel", "5;%%\r\nectzz\r\n3\r\nsel",
+                     "ectzzsel"};
+      later_text = '{"ectz", "ectz", "\r\n3\r\nect\r\n", "ectz", "ectz", "\r\n3\r\nect\r\n", "ectz"};
+      mark_counters();
+      for (int i = 0; i < 4; i++)
+        seg[i] = send_text(c[i], cached[i], typ[i], 0);
+      wait_idle();
+      for (int i = 0; i < 4; i++)
+        expect_lane(seg[i], i, "clear: cached in lanes 0 to 3");
+      for (int i = 4; i < 7; i++) begin
+        seg[i] = send_text(c[i], cached[i], typ[i], 0);
+        wait_idle();
+        expect_lane(seg[i], 0, "clear: cached in lane 0");
+      end
+      expect_steps("clear: cached", 7, 0, 0, 0, 0);
+      for (int i = 0; i < 7; i++)
+        old[i] = m_ctx[c[i]];
+
+      // new rule set, then CLEAR, with the engine disabled and drained
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      wait_status_idle();
+      foreach (live_states[i])
+        for (int k = 0; k < 16; k++)
+          if (tt[live_states[i]][k][15])
+            tt[live_states[i]][k][14:9] = tt[live_states[i]][k][14:9] ^ 6'h10;
+      foreach (live_states[i])
+        for (int h = 0; h < 2; h++)
+          write_tt_word(live_states[i], h, OKAY);
+      wr_expect(A_CLEAR, 32'd1, OKAY, "CLEAR");
+      forget_contexts();
+      wait_ready();
+      rd_value(A_STATUS, d);
+      if (d[1] != 1'b1)
+        err($sformatf("clear: STATUS %08h after CLEAR, expected IDLE", d));
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+
+      // the last flow's stream starts again at offset 0, without seg_start
+      restart(c[6]);
+      for (int i = 0; i < 7; i++)
+        expect_sensitive(old[i], fresh_text[i], typ[i], g_off[c[i]], $sformatf("clear: flow %04h", flow_of[c[i]]));
+
+      // each flow alone: not resident any more, so restored fresh into lane 0
+      for (int i = 0; i < 7; i++) begin
+        offset = g_off[c[i]];
+        seg[i] = send_text(c[i], fresh_text[i], typ[i], 0);
+        wait_idle();
+        expect_lane(seg[i], 0, "clear: restored fresh");
+        lost = (offset == 32'd0) ? "" : $sformatf(" 00@%0d", offset);
+        expect_records(seg[i], {lost, model_records('0, fresh_text[i], typ[i], offset)}, "clear: first segment after CLEAR");
+      end
+      expect_steps("clear: restored fresh", 7, 0, 0, 0, 6);
+
+      // out to the table and back, continuing from the state after CLEAR
+      push_out("clear");
+      for (int i = 0; i < 7; i++) begin
+        seg[i] = send_text(c[i], later_text[i], typ[i], 0);
+        wait_idle();
+        if (records_of(seg[i]).len() < 3 || records_of(seg[i]).substr(1, 2) != "05")
+          err($sformatf("clear: flow %04h did not continue its pattern under the new rule set:%s", flow_of[c[i]],
+                        records_of(seg[i])));
+      end
+      expect_steps("clear: restored from the table", 7, 7, 0, 0, 0);
+    endtask
+
+    task test_review();
+      init_dut();
+      log_on = 1'b1;
+      exact_table = 1'b1;
+      start_case("start while resident", START_RESIDENT);
+      start_case("start after eviction", START_EVICTED);
+      start_case("start while busy", START_BUSY);
+      start_case("start in a busy lane", START_MOVED);
+      reserved_case();
+      stay_case();
+      five_case();
+      clear_case();
       finish_test();
     endtask
 
@@ -3116,8 +3738,8 @@ package cme_tb_pkg;
     endfunction
 
     // A flow of a group is placed in way 1 behind the group's resident first flow and stops inside an
-    // escape. The first flow then loads its own lane, so the second one moves on its next segment and
-    // completes the escape from the context restored out of way 1.
+    // escape. The first flow then keeps their lane busy, so the second one moves on its next segment
+    // and completes the escape from the context restored out of way 1.
     task way_one_escape(bit digit);
       int g [4];
       int owner;
@@ -3134,7 +3756,7 @@ package cme_tb_pkg;
       mark_counters();
       void'(send_text(owner, plain_text(20), T_BODY, 0));
       wait_idle();
-      head = plain_text(30 + urand(200));
+      head = plain_text(30 + urand(32));
       v = accepting_byte(state_after(mover, head));
       h = hex2(v);
       if (digit)
@@ -3182,6 +3804,8 @@ package cme_tb_pkg;
       logic [1:0] typ;
       for (int s = 0; s < count; s++) begin
         fi = flows[urand(n)];
+        if (urand(25) == 0)
+          new_stream(fi, (urand(2) == 0) ? 32'd0 : rand32());
         len = len_min + urand(len_max - len_min + 1);
         case (g_profile[fi])
           PROFILE_URI: begin
@@ -3270,32 +3894,45 @@ package cme_tb_pkg;
       end
     endtask
 
-    // Eight flows fill the first lane on an idle engine, then one of them stays busy while new flows
-    // keep taking victims in that lane, and three more busy flows keep the other lanes as loaded.
+    // Eight flows fill lane 0 on an idle engine, and three more take lanes 1 to 3. In each round the
+    // three keep their lanes busy, then one of the eight sends a short segment to lane 0, so the new
+    // flow right behind it finds lane 0 first to start it and takes a victim there while the busy
+    // slot must be skipped.
     task busy_victims(int rounds);
       int fill [8];
       int other [3];
       int x;
+      int seg [$];
+      int taken;
       clear_table();
       for (int i = 0; i < 8; i++) begin
         fill[i] = new_flow();
         void'(send_seg(fill[i], 8, T_BODY, 0));
         wait_idle();
       end
-      for (int i = 0; i < 3; i++)
+      void'(send_seg(fill[6], 64, T_BODY, 0));
+      for (int i = 0; i < 3; i++) begin
         other[i] = new_flow();
+        void'(send_seg(other[i], 64, T_BODY, 0));
+      end
       for (int r = 0; r < rounds; r++) begin
-        void'(send_seg(fill[6], 64, T_BODY, 0));
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i < 3; i++)
           void'(send_seg(other[i], 64, T_BODY, 0));
-          void'(send_seg(other[i], 64, T_BODY, 0));
-        end
+        void'(send_seg(fill[6], 32, T_BODY, 0));
         x = new_flow();
-        void'(send_seg(x, 1 + urand(16), T_BODY, 0));
+        put_text(x, "z");
+        seg.push_back(send_seg(x, 1 + urand(16), T_BODY, 0));
         while (beat_q.size() > 6)
           @(tick);
       end
       wait_idle();
+      taken = 0;
+      foreach (seg[i])
+        if (seg_lane(seg[i]) == 0)
+          taken++;
+      note($sformatf("busy victims: %0d of %0d new flows took a victim in lane 0 beside a busy flow", taken, rounds));
+      if (taken < rounds / 2)
+        err($sformatf("busy victims: only %0d of %0d new flows went to lane 0", taken, rounds));
     endtask
 
     task test_stress();
@@ -3333,20 +3970,21 @@ package cme_tb_pkg;
         stress_segments(f, n, 1, len, len, 3);
       stress_segments(f, n, 700, 1, 64, 3);
 
-      // a few heavy flows, so segments wait for their flow to move while beats keep arriving
+      // a few heavy flows, so segments wait for their own lane while beats keep arriving
       for (int i = 0; i < 6; i++) begin
         heavy[i] = new_flow();
         g_profile[heavy[i]] = (i % 2 == 0) ? PROFILE_URI : PROFILE_CHUNK;
       end
       stress_segments(heavy, 6, 80, 40, 64, 2);
 
-      // a short core reset while records leave, then traffic at once
+      // a core reset of the shortest allowed length while records leave, then traffic at once
       stress_segments(f, n, 30, 16, 64, 1);
       while (beat_q.size() > 6)
         @(tick);
-      core_reset(1 + urand(3));
+      core_reset(4 + urand(3));
       wait_ready();
       stress_segments(f, n, 60, 1, 64, 3);
+      note($sformatf("%0d new streams started", streams_started));
       finish_test();
     endtask
 
@@ -3367,6 +4005,7 @@ package cme_tb_pkg;
         "random": test_random();
         "protocol": test_protocol();
         "stress": test_stress();
+        "review": test_review();
         default: err($sformatf("unknown test %s", test_name));
       endcase
       cycles(4);
@@ -3398,6 +4037,7 @@ module cme_tb;
   logic [15:0] seg_flow = '0;
   logic [31:0] seg_offset = '0;
   logic [1:0] seg_type = '0;
+  logic seg_start = 1'b0;
   logic [3:0] match_valid;
   logic [23:0] match_rule;
   logic [63:0] match_flow;
@@ -3434,6 +4074,7 @@ module cme_tb;
     .seg_flow(seg_flow),
     .seg_offset(seg_offset),
     .seg_type(seg_type),
+    .seg_start(seg_start),
     .match_valid(match_valid),
     .match_rule(match_rule),
     .match_flow(match_flow),
@@ -3514,6 +4155,7 @@ module cme_tb;
     seg_flow = env.seg_flow;
     seg_offset = env.seg_offset;
     seg_type = env.seg_type;
+    seg_start = env.seg_start;
     s_axi_awvalid = env.s_axi_awvalid;
     s_axi_awaddr = env.s_axi_awaddr;
     s_axi_wvalid = env.s_axi_wvalid;

@@ -875,12 +875,21 @@ CLASS_MAP5 = 0x9000_0000 (``/`` is byte 0x2F, the last of 0x28 to 0x2F).
    * - context lost with an escape pending
      - ``a%4`` (13, URI, 0), context lost, then ``1c`` (13, URI, 3)
      - (0, 13, 3), decoded ``a1c`` at 0 3 4
+   * - new stream on a reused handle
+     - ``ab`` (17, body, 0), then ``cab`` (17, body, 4000) with start, then
+       ``c`` (17, body, 4003)
+     - (7, 17, 4003)
+   * - new stream drops a pending escape
+     - ``ab%4`` (18, URI, 0), then ``1c/`` (18, URI, 0) with start
+     - (12, 18, 2), decoded ``ab`` at 0 1, then ``1c/`` at 0 1 2
 
 In the first case ``%63`` decodes to ``c`` at the offset of its ``%``. In the
 second, the first segment saves state 300 (context 0x259_000A), and the body
 segment continues from it. When a context is lost, the segment that follows
 restarts in state 0, so ``c`` alone matches nothing, and a pending escape is
-forgotten.
+forgotten. A start behaves in the same way but gives no rule 0 report, so ``c`` at
+4000 does not complete ``abc`` across the two streams, while ``ab`` at 4001 and
+``c`` at 4003 do.
 
 Flow-table hashes
 -----------------
@@ -908,13 +917,13 @@ with one or two cache slots each.
      - run time
    * - ``context_messages``
      - dispatcher and directory, two lanes, the flow partition as messages
-     - 3,133,769
-     - 109 s
+     - 3,709,017
+     - 178 s
    * - ``flow_pipeline``
      - the flow partition's input, table-read and output stages cycle by cycle,
        with the reservation bits, victim pointer and save queues
-     - 547,154
-     - 14 s
+     - 2,053,391
+     - 85 s
 
 Both check ownership (a flow is resident in at most one slot, a reserved entry
 belongs to exactly one resident flow, a save writes only its own flow's entry),
@@ -934,9 +943,22 @@ What they found and what had to be decided:
   go ahead of saves, so an early done lets a restore read a stale context.
 * Migrating an unplaced flow throws away the only copy of its context, so the
   dispatcher moves only placed flows.
+* A restore with start (``seg_start``) returns a fresh context even on a hit and
+  reserves the hit entry in place. A start is only sent for an idle flow or one
+  that is not resident. Broken copies fail as expected: a start hit that returns
+  the stored context (12 steps), a start that ignores the hit (20 steps), a start
+  lookup that ignores the reserved bit (14 steps) and a start sent for a busy
+  flow (8 steps), counted in ``flow_pipeline``.
+* A flow whose old tag still stands in an entry reserved by another flow misses,
+  because the reserved bit keeps it from hitting. The tag itself is only
+  replaced by the new owner's save. A reserved entry allowed to hit fails in 14
+  steps.
 
 The models leave out the sweep, CLEAR, resets, the counters and the lanes'
-``in_ready`` slack. The dispatcher's least-loaded choice, victim pointer and
+``in_ready``. In ``context_messages`` a start is only checked with one cache
+slot a lane, because two slots with starts grew past the five-minute bound, so
+there a start never moves an unplaced flow. ``flow_pipeline`` checks starts in
+every configuration. The dispatcher's least-loaded choice, victim pointer and
 hysteresis are a free choice, so progress is checked as "can drain" and not under
 fairness. With three flows the fourth way is never used, and the context value
 counts modulo 2. Each counterexample is a step of the bench's ``+test=protocol``

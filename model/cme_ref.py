@@ -281,10 +281,12 @@ class Engine:
         self.bytes = 0
         self.matches = 0
 
-    def segment(self, flow, offset, segment_type, data):
+    def segment(self, flow, offset, segment_type, data, start=False):
         records = []
         word = self.saved.get(flow)
-        if word is None:
+        if start:
+            context = Context(flow)
+        elif word is None:
             context = Context(flow)
             if offset != 0:
                 records.append((LOST_RULE, flow, offset))
@@ -335,7 +337,8 @@ def run_case(case, tables):
         if "segment" in step:
             segment = step["segment"]
             out, found = engine.segment(segment["flow"], segment["offset"],
-                                        TYPE_NAMES[segment["type"]], segment_bytes(segment))
+                                        TYPE_NAMES[segment["type"]], segment_bytes(segment),
+                                        segment.get("start", False))
             decoded.extend(out)
             records.extend(found)
         elif "lose" in step:

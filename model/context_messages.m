@@ -57,6 +57,7 @@ type
     flow: Flow;
     lane: Lane;
     slot: Slot;
+    start: boolean;
     release: boolean;
     releaseFlow: Flow;
     releaseWay: Way;
@@ -68,13 +69,15 @@ type
     value: Value;
     reserved: boolean;
     owner: Flow;      -- checks only
+    stale: boolean;   -- checks only, holds a context of a stream that has ended
   end;
 
 -- STATE
 var
   ways: 1..WAYS;                     -- fixed at start
   slotUsable: array[Slot] of boolean; -- fixed at start
-  west: record valid: boolean; flow: Flow; end;
+  starts: boolean;                   -- fixed at start, segments may carry seg_start
+  west: record valid: boolean; flow: Flow; start: boolean; end;
   directory: array[Lane] of array[Slot] of DirectorySlot;
   requests: array[0..REQUESTS-1] of Request;
   requestCount: 0..REQUESTS;
@@ -200,13 +203,15 @@ begin
   directory[l][s].count := directory[l][s].count + 1;
   west.valid := false;
   undefine west.flow;
+  undefine west.start;
 end;
 
-procedure sendRestore(f: Flow; l: Lane; s: Slot);
+procedure sendRestore(f: Flow; l: Lane; s: Slot; start: boolean);
 begin
   requests[requestCount].flow := f;
   requests[requestCount].lane := l;
   requests[requestCount].slot := s;
+  requests[requestCount].start := start;
   requests[requestCount].release := false;
   requestCount := requestCount + 1;
   cover "two restores in flight" requestCount = REQUESTS;
@@ -218,6 +223,19 @@ begin
   undefine directory[l][s].placed;
   directory[l][s].count := 0;
   sendSegment(l, s, f, true);
+
+  -- The old stream ends here, so any context of it in the table is stale.
+  -- Entries that another flow holds are skipped, because that flow's save
+  -- overwrites them before anything reads them.
+  if start then
+    for w: Way do
+      if table[w].valid & table[w].tag = f then
+        if !table[w].reserved | table[w].owner = f then table[w].stale := true; end;
+      end;
+    end;
+    current[f] := 0;
+    stored[f] := false;
+  end;
 end;
 
 procedure addRelease(f: Flow; w: Way);
@@ -230,12 +248,14 @@ end;
 -- START
 -- Every run covers one or two slots per lane and one, two or four ways. Three
 -- flows never use a fourth way, and only one or two ways can evict a flow or
--- leave one unplaced.
+-- leave one unplaced. Segments with seg_start come only with one slot, because
+-- with two slots they take the run past five minutes.
 ruleset wayChoice: 0..2; slotCount: 1..SLOTS do
   startstate
   var n: 0..SLOTS;
   begin
     ways := (wayChoice = 2 ? WAYS : wayChoice + 1);
+    starts := slotCount = 1;
     n := 0;
     for s: Slot do
       slotUsable[s] := n < slotCount;
@@ -243,6 +263,7 @@ ruleset wayChoice: 0..2; slotCount: 1..SLOTS do
     end;
     west.valid := false;
     undefine west.flow;
+    undefine west.start;
     requestCount := 0;
     undefine requests;
     pointer := 0;
@@ -263,6 +284,7 @@ ruleset wayChoice: 0..2; slotCount: 1..SLOTS do
       undefine table[w].value;
       table[w].reserved := false;
       undefine table[w].owner;
+      table[w].stale := false;
     end;
     for f: Flow do
       undefine current[f];
@@ -272,20 +294,22 @@ ruleset wayChoice: 0..2; slotCount: 1..SLOTS do
 end;
 
 -- INGRESS
-ruleset f: Flow do
+ruleset f: Flow; start: boolean do
   rule "segment arrives"
-    !west.valid
+    !west.valid & (starts | !start)
   ==>
   begin
     west.valid := true;
     west.flow := f;
+    west.start := start;
   end;
 end;
 
 -- DISPATCHER
 ruleset l: Lane; s: Slot do
   rule "send to resident slot"
-    west.valid & directory[l][s].used & directory[l][s].flow = west.flow & fill[l] < BUFFER
+    west.valid & !west.start & directory[l][s].used & directory[l][s].flow = west.flow
+    & fill[l] < BUFFER
   ==>
   begin
     sendSegment(l, s, west.flow, false);
@@ -296,7 +320,7 @@ end;
 -- to any free slot of another lane.
 ruleset l: Lane; s: Slot; m: Lane; t: Slot do
   rule "migrate idle flow"
-    west.valid & directory[l][s].used & directory[l][s].flow = west.flow
+    west.valid & !west.start & directory[l][s].used & directory[l][s].flow = west.flow
     & directory[l][s].count = 0 & m != l & slotUsable[t] & !directory[m][t].used
     & fill[m] < BUFFER & requestCount < REQUESTS
   ==>
@@ -309,7 +333,30 @@ ruleset l: Lane; s: Slot; m: Lane; t: Slot do
     cover "migrate placed flow" placed;
     cover "migrate unplaced flow" !placed;
     clearSlot(l, s);
-    sendRestore(f, m, t);
+    sendRestore(f, m, t, false);
+    if placed then addRelease(f, way); end;
+  end;
+end;
+
+-- A start for a busy flow waits. An idle flow is restored with start into its
+-- own slot or into a free slot of another lane, placed or not.
+ruleset l: Lane; s: Slot; m: Lane; t: Slot do
+  rule "start idle flow"
+    west.valid & west.start & directory[l][s].used & directory[l][s].flow = west.flow
+    & directory[l][s].count = 0
+    & ((m = l & t = s) | (m != l & slotUsable[t] & !directory[m][t].used))
+    & fill[m] < BUFFER & requestCount < REQUESTS
+  ==>
+  var f: Flow; way: Way; placed: boolean;
+  begin
+    assert directory[l][s].known "idle slot without disp_rsp";
+    f := west.flow;
+    placed := directory[l][s].placed;
+    if placed then way := directory[l][s].way; end;
+    cover "start in its own slot" m = l;
+    cover "start moves to another lane" m != l;
+    clearSlot(l, s);
+    sendRestore(f, m, t, true);
     if placed then addRelease(f, way); end;
   end;
 end;
@@ -335,7 +382,7 @@ ruleset m: Lane; s: Slot do
       cover "victim unplaced" !placed;
       clearSlot(m, s);
     end;
-    sendRestore(west.flow, m, s);
+    sendRestore(west.flow, m, s, west.start);
     if placed then addRelease(victim, way); end;
   end;
 end;
@@ -348,7 +395,15 @@ end;
 rule "serve restore"
   requestCount > 0
 ==>
-var r: Request; chosen: Way; found: boolean; hit: boolean; w: Way; first: boolean;
+var
+  r: Request;
+  chosen: Way;
+  found: boolean;
+  hit: boolean;
+  w: Way;
+  first: boolean;
+  loaded: Value;
+  loadedStale: boolean;
 begin
   r := requests[0];
   for i := 0 to REQUESTS-1 do
@@ -397,9 +452,25 @@ begin
     w := (w + 1) % ways;
   end;
 
+  cover "flow misses on its own old tag in a reserved entry"
+    !hit & exists v: Way do
+      v < ways & table[v].valid & table[v].tag = r.flow & table[v].reserved
+    end;
+
   -- data
-  if hit then
-    assert stored[r.flow] & table[chosen].value = current[r.flow]
+  if hit & !r.start then
+    loaded := table[chosen].value;
+    loadedStale := table[chosen].stale;
+  else
+    loaded := 0;
+    loadedStale := false;
+  end;
+  if r.start then
+    cover "start hit" hit;
+    cover "start miss" found & !hit;
+    cover "start unplaced" !found;
+  elsif hit then
+    assert stored[r.flow] & table[chosen].value = current[r.flow] & !table[chosen].stale
       "restore returns a context other than the last save";
     cover "hit" true;
   else
@@ -415,6 +486,7 @@ begin
     assert !table[chosen].reserved "entry reserved twice";
     table[chosen].reserved := true;
     table[chosen].owner := r.flow;
+    table[chosen].stale := false;
   end;
 
   -- ctx_load
@@ -430,15 +502,16 @@ begin
       end;
     end;
     slot.context.flow := r.flow;
-    if hit then
-      slot.context.value := table[chosen].value;
-    else
-      slot.context.value := 0;
-    end;
+    slot.context.value := loaded;
     slot.placed := found;
     if found then slot.way := chosen; else undefine slot.way; end;
-    slot.fresh := !hit;
+    slot.fresh := !hit & !r.start;
     slot.waiting := false;
+
+    if r.start then
+      assert slot.context.value = 0 & !loadedStale & !slot.fresh
+        "start restore returns the old stream's context";
+    end;
   end;
 
   -- disp_rsp
@@ -470,6 +543,7 @@ ruleset l: Lane do
       table[save.way].valid := true;
       table[save.way].tag := save.context.flow;
       table[save.way].value := save.context.value;
+      table[save.way].stale := false;
       stored[save.context.flow] := true;
     else
       stored[save.context.flow] := false;

@@ -17,6 +17,7 @@ type
     valid: boolean;
     flow: Flow;
     lane: Lane;
+    start: boolean;     -- disp_req_start
     release: boolean;
     releaseFlow: Flow;
     releaseWay: Way;
@@ -79,6 +80,7 @@ var
   owner: array[Way] of Flow;
   current: array[Flow] of Value;
   stored: array[Flow] of boolean;
+  stale: array[Way] of boolean;     -- holds a context of a stream that has ended
 
 -- HELPERS
 function idle(f: Flow): boolean;
@@ -112,6 +114,7 @@ begin
   r.valid := false;
   undefine r.flow;
   undefine r.lane;
+  undefine r.start;
   undefine r.release;
   undefine r.releaseFlow;
   undefine r.releaseWay;
@@ -128,12 +131,24 @@ begin
   flows[f].outstanding := 0;
 end;
 
-procedure presentRestore(f: Flow; l: Lane);
+procedure presentRestore(f: Flow; l: Lane; start: boolean);
 begin
   port.valid := true;
   port.flow := f;
   port.lane := l;
+  port.start := start;
   port.release := false;
+  -- The old stream ends here, so any context of it in the table is stale.
+  -- Entries that another flow holds are skipped, because that flow's save
+  -- overwrites them before anything reads them.
+  if start then
+    for w: Way do
+      if table[w].valid & table[w].tag = f then
+        if !reserved[w] | owner[w] = f then stale[w] := true; end;
+      end;
+    end;
+    stored[f] := false;
+  end;
   flows[f].resident := true;
   flows[f].lane := l;
   flows[f].known := false;
@@ -175,6 +190,7 @@ ruleset wayChoice: 0..2 do
       table[w].valid := false;
       undefine table[w].tag;
       undefine table[w].value;
+      stale[w] := false;
       reserved[w] := false;
       undefine owner[w];
     end;
@@ -188,17 +204,19 @@ end;
 
 -- DISPATCHER
 -- The dispatcher may send one restore a cycle, for any flow that the
--- protocol lets it restore, and may pick any idle flow as the victim.
-ruleset f: Flow; l: Lane do
+-- protocol lets it restore, and may pick any idle flow as the victim. A
+-- restore with start may be sent for a flow that is not resident, or for an
+-- idle flow into its own lane or the other one, placed or not.
+ruleset f: Flow; l: Lane; start: boolean do
   rule "restore new flow"
     !port.valid & !flows[f].resident
   ==>
   begin
-    presentRestore(f, l);
+    presentRestore(f, l, start);
   end;
 end;
 
-ruleset f: Flow; l: Lane; v: Flow do
+ruleset f: Flow; l: Lane; v: Flow; start: boolean do
   rule "restore new flow over a victim"
     !port.valid & !flows[f].resident & idle(v)
   ==>
@@ -207,7 +225,7 @@ ruleset f: Flow; l: Lane; v: Flow do
     placed := flows[v].placed;
     if placed then way := flows[v].way; end;
     leave(v);
-    presentRestore(f, l);
+    presentRestore(f, l, start);
     if placed then presentRelease(v, way); end;
   end;
 end;
@@ -220,7 +238,23 @@ ruleset f: Flow; l: Lane do
   begin
     placed := flows[f].placed;
     if placed then way := flows[f].way; end;
-    presentRestore(f, l);
+    presentRestore(f, l, false);
+    if placed then presentRelease(f, way); end;
+  end;
+end;
+
+-- A start for a busy flow waits, so only an idle flow gets one.
+ruleset f: Flow; l: Lane do
+  rule "start idle flow"
+    !port.valid & idle(f)
+  ==>
+  var placed: boolean; way: Way;
+  begin
+    placed := flows[f].placed;
+    if placed then way := flows[f].way; end;
+    cover "start in its own lane" l = flows[f].lane;
+    cover "start moves an unplaced flow" l != flows[f].lane & !placed;
+    presentRestore(f, l, true);
     if placed then presentRelease(f, way); end;
   end;
 end;
@@ -269,6 +303,8 @@ var
   served: boolean;
   next: Lane;
   save: Save;
+  loaded: Value;
+  loadedStale: boolean;
 begin
   -- E3: restore decision
   if access = RESTORE then
@@ -313,9 +349,28 @@ begin
       w := (w + 1) % ways;
     end;
 
-    -- data
-    if hit then
+    cover "flow misses on its own old tag in a reserved entry"
+      !hit & exists v: Way do v < ways & table[v].valid & table[v].tag = r.flow & view[v] end;
+
+    -- ctx_load data
+    if hit & !r.start then
+      loaded := table[chosen].value;
+      loadedStale := stale[chosen];
+    else
+      loaded := 0;
+      loadedStale := false;
+    end;
+
+    -- checks
+    if r.start then
+      assert loaded = 0 & !loadedStale
+        "start restore returns the old stream's context";
+      cover "start hit" hit;
+      cover "start miss" found & !hit;
+      cover "start unplaced" !found;
+    elsif hit then
       assert stored[r.flow] & table[chosen].value = current[r.flow]
+        & !stale[chosen]
         "restore returns a context other than the last save";
       cover "hit" true;
     else
@@ -324,8 +379,8 @@ begin
       if !isundefined(current[r.flow]) then
         cover "lost context reported" true;
       end;
-      current[r.flow] := 0;
     end;
+    current[r.flow] := loaded;
   end;
 
   -- E2: table access and reserved bits
@@ -373,10 +428,14 @@ begin
       reserved[r.releaseWay] := false;
       undefine owner[r.releaseWay];
     end;
+    -- Nothing reads a reserved entry before its owner's save overwrites it, so
+    -- its value is dropped here. The tag stays for the lookups of other flows.
     if found then
       assert !reserved[chosen] "entry reserved twice";
       reserved[chosen] := true;
       owner[chosen] := r.flow;
+      undefine table[chosen].value;
+      stale[chosen] := false;
       flows[r.flow].way := chosen;
     end;
     if r.release then
@@ -425,6 +484,7 @@ begin
       table[save.way].valid := true;
       table[save.way].tag := save.flow;
       table[save.way].value := save.value;
+      stale[save.way] := false;
       stored[save.flow] := true;
     else
       stored[save.flow] := false;

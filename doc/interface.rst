@@ -343,7 +343,7 @@ reached through a handshake across the two clocks.
      - STATUS
      - RO
      - AXI, sampled from the core
-     - 0x6 until the first sweep ends
+     - 0x4 while ``rst_n`` is asserted, then 0x6 until the first sweep ends
      - bit 0 READY (core out of reset, sweep done), bit 1 IDLE (no segment
        held anywhere), bit 2 SWEEP (core in reset or sweep running)
    * - 0x000C
@@ -475,7 +475,7 @@ Resets
      - transition tables, class maps, CTRL, TT_ADDR
      - ``seg_ready`` low. Records still in flight are dropped. Core-side
        accesses complete with SLVERR, including one pending as ``rst_n``
-       asserts. STATUS reads 0x6.
+       asserts. STATUS reads 0x4, since IDLE is held at 0 in reset.
    * - ``axi_rst_n`` alone
      - AXI slave, CTRL, TT_ADDR
      - contexts, tables, class maps, counters

@@ -3935,6 +3935,56 @@ package cme_tb_pkg;
         err($sformatf("busy victims: only %0d of %0d new flows went to lane 0", taken, rounds));
     endtask
 
+    // ESCAPES QUEUED BEHIND A SEGMENT
+    // A flow's segment ends on a percent sign, and its next segment of eight bytes is taken
+    // while the first one still decodes in lane 0, so it waits there whole and completes the
+    // escape with its first two bytes.
+    task escape_behind(int rounds);
+      int fi;
+      int seg;
+      string head;
+      string digits;
+      for (int r = 0; r < rounds; r++) begin
+        fi = new_flow();
+        head = plain_text(16 + urand(24));
+        digits = hex2(accepting_byte(state_after(fi, head)));
+        void'(send_text(fi, {head, "%"}, T_URI, 0));
+        seg = send_text(fi, {digits, plain_text(6)}, T_URI, 0);
+        wait_idle();
+        expect_lane(seg, 0, "escape behind a segment");
+      end
+    endtask
+
+    // Three short URI segments of a flow back to back in lane 0, the second ending inside an
+    // escape and the third completing it. The third starts while the saves of the two ahead of
+    // it are still outstanding.
+    task escape_after_saves(int rounds);
+      int fi;
+      int seg;
+      string first;
+      string head;
+      string digits;
+      bit digit;
+      for (int r = 0; r < rounds; r++) begin
+        fi = new_flow();
+        digit = r[0];
+        first = plain_text(1 + urand(2));
+        head = plain_text(1 + urand(3));
+        digits = hex2(accepting_byte(state_after(fi, {first, head})));
+        void'(send_text(fi, first, T_URI, 0));
+        if (digit) begin
+          void'(send_text(fi, {head, "%", string'(digits[0])}, T_URI, 0));
+          seg = send_text(fi, string'(digits[1]), T_URI, 0);
+        end
+        else begin
+          void'(send_text(fi, {head, "%"}, T_URI, 0));
+          seg = send_text(fi, digits, T_URI, 0);
+        end
+        wait_idle();
+        expect_lane(seg, 0, "escape completed behind two saves");
+      end
+    endtask
+
     task test_stress();
       int f [48];
       int heavy [48];
@@ -3984,6 +4034,11 @@ package cme_tb_pkg;
       core_reset(4 + urand(3));
       wait_ready();
       stress_segments(f, n, 60, 1, 64, 3);
+
+      // escapes that meet queued segments and outstanding saves in lane 0
+      wait_idle();
+      escape_behind(4);
+      escape_after_saves(8);
       note($sformatf("%0d new streams started", streams_started));
       finish_test();
     endtask

@@ -254,7 +254,11 @@ taken after it.
 
 A flow gives peak throughput only alongside others. One flow is processed by one
 lane at a time, so at least four active flows are needed for four decoded bytes
-a cycle.
+a cycle. With 64-byte segments any four or more flows reach it. With
+shorter segments and five to seven active flows the rate is lower (2.5, 3.0 and
+3.5 bytes a cycle at 32 bytes), because a flow whose segment is shorter than its
+save round trip is still busy when its next segment arrives, and must follow it
+into the same lane.
 
 
 Match records

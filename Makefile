@@ -3,15 +3,15 @@ LEVELS := cme_lane cme_flow cme_top
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-parallel bench-check early-check $(addprefix early-,$(LEVELS)) model check-model clean
+.PHONY: ci ci-parallel bench-check early-check $(addprefix early-,$(LEVELS)) model check-model signoff clean
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the two partitions' placement; the top is synthesized from the
 # partitions' views, then every level's constraints are judged early and the placed partitions
 # are held to the floorplan and scan targets.
 ci: check-model
-	$(MAKE) -j3 ci-parallel
-	$(MAKE) synth-cme_top
+	$(MAKE) -j3 ci-parallel VIEW_STAGE=placed
+	$(MAKE) synth-cme_top VIEW_STAGE=placed
 	$(MAKE) early-check check-cme_lane check-cme_flow
 
 ci-parallel: bench-check views-cme_lane views-cme_flow
@@ -21,7 +21,7 @@ check-model:
 
 bench-check:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/$$level.function || exit 1; \
 	done
 
@@ -39,8 +39,23 @@ early-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
+# SIGN-OFF
+# Every level from its sources to GDS, the partitions first since the top reads their views, then
+# the whole sign-off of each level and our own checks. Every step runs, and the target fails if
+# any of them failed.
+signoff:
+	$(MAKE) final-cme_lane final-cme_flow
+	$(MAKE) final-cme_top
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) four-state flat-timing || status=1; \
+	exit $$status
+
 -include model/model.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf build/*

@@ -27,8 +27,5 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)/flow.sdc
 # SOURCES BY LEVEL
 # Each partition reads its own units and the shared files. The top reads the rest, so that its
 # partition instances bind to the partitions' views.
-SHARED_UNITS = cme_pkg cme_clock_gate cme_sram_256x128
-LANE_UNITS = cme_lane cme_input_buffer cme_normalizer cme_compactor cme_lane_loader cme_class_map \
-  cme_dfa cme_context_cache cme_record_stage
-FLOW_UNITS = cme_flow cme_flow_lookup cme_flow_save_arbiter cme_flow_save_queue cme_flow_sweep cme_flow_way
+include $(PROJECT_ROOT)/flow/units.mk
 unit_files = $(foreach unit,$(1),$(PROJECT_ROOT)/rtl/$(unit).sv)

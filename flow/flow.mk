@@ -7,6 +7,7 @@ export PROJECT_ROOT
 
 FLOW_LEVELS := cme_lane cme_flow cme_top
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 # Four threads a run, so that two runs side by side stay within eight.
 # The placer's results depend on the thread count, so it is pinned.
@@ -16,7 +17,7 @@ FLOW_THREADS := 4
 # with '=', so it must come from the command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-STAGES := floorplan macros pins taps pdn scan gpl repair placed
+STAGES := floorplan macros pins taps pdn scan gpl repair placed chains tree cts grt route final
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl
 
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
@@ -24,11 +25,17 @@ orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
 # Every stage's database is kept, though make reaches it through pattern rules.
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(foreach stage,synth $(STAGES),build/$(level)/$(stage).odb))
 
-.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) gpl-$(level) place-$(level) clean-$(level))
+.PHONY: $(foreach level,$(FLOW_LEVELS),synth-$(level) floorplan-$(level) gpl-$(level) place-$(level) route-$(level) final-$(level) clean-$(level))
 
 # SYNTHESIS
+# Each level is synthesized again only when its own sources change.
+include flow/units.mk
+synth_sources_cme_lane := $(foreach unit,$(SHARED_UNITS) $(LANE_UNITS),rtl/$(unit).sv)
+synth_sources_cme_flow := $(foreach unit,$(SHARED_UNITS) $(FLOW_UNITS),rtl/$(unit).sv)
+synth_sources_cme_top := $(filter-out $(foreach unit,$(LANE_UNITS) $(FLOW_UNITS),rtl/$(unit).sv),$(wildcard rtl/*.sv))
+
 define synth_rule
-build/$(1)/synth.odb: flow/common.mk flow/$(1)/config.mk $(wildcard rtl/*.sv) constraints/$(1)/flow.sdc
+build/$(1)/synth.odb: flow/common.mk flow/units.mk flow/$(1)/config.mk $(synth_sources_$(1)) constraints/$(1)/flow.sdc
 	mkdir -p build/$(1)
 	$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(PROJECT_ROOT)/flow/$(1)/config.mk \
@@ -58,6 +65,40 @@ $(eval $(call stage_rule,pdn,scan))
 $(eval $(call stage_rule,scan,gpl))
 $(eval $(call stage_rule,gpl,repair))
 $(eval $(call stage_rule,repair,placed))
+$(eval $(call stage_rule,placed,chains))
+$(eval $(call stage_rule,chains,tree))
+$(eval $(call stage_rule,tree,cts))
+$(eval $(call stage_rule,cts,grt))
+$(eval $(call stage_rule,grt,route))
+$(eval $(call stage_rule,route,final))
+
+# The chain order is written beside the chains stage's database, and the final stage writes the
+# final database, DEF and netlist.
+$(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/chains.txt: build/$(level)/chains.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval \
+  build/$(level)/final/$(level).odb build/$(level)/final/$(level).def build/$(level)/final/$(level).v: \
+    build/$(level)/final.odb))
+
+# GDS
+# The platform's KLayout technology finds its LEFs relative to the DEF's folder, so its copy is
+# written there. The SRAMs have no layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+define gds_rule
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$(1)/final/$(1).lyt \
+	  --lef-files $$(KLAYOUT_LEFS) --reference-dir build/$(1)/final
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
+	  -rd in_def=build/$(1)/final/$(1).def -rd in_files="$$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=build/$(1)/final/$(1).lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1
+endef
+$(foreach level,cme_lane cme_flow,$(eval $(call gds_rule,$(level))))
 
 # Level plans are read by the floorplan, macro and pin stages.
 $(foreach level,$(FLOW_LEVELS),\
@@ -70,24 +111,32 @@ synth-$(1): build/$(1)/synth.odb
 floorplan-$(1): build/$(1)/pdn.odb
 gpl-$(1): build/$(1)/gpl.odb
 place-$(1): build/$(1)/placed.odb
+route-$(1): build/$(1)/final.odb
+final-$(1): build/$(1)/final/$(1).gds build/$(1)/chains.txt views-$(1)
 clean-$(1):
 	rm -rf build/$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rule,$(level))))
 
+# The top's own stages after placement.
+-include flow/cme_top/stages.mk
+
 # PARTITION VIEWS
-# An abstract and a timing view of each placed partition, one corner a session.
+# An abstract and a timing view of each routed partition, one corner a session. CI takes them
+# from the placed database (VIEW_STAGE=placed), so that the top can be synthesized early.
+VIEW_STAGE ?= final
+
 define views_rule
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/placed.odb flow/views.tcl $$(STAGE_SCRIPTS)
-	DESIGN=$(1) INPUT_STAGE=placed TIMING_CORNER=slow \
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(STAGE_SCRIPTS)
+	DESIGN=$(1) INPUT_STAGE=$$(VIEW_STAGE) TIMING_CORNER=slow \
 	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/views_slow.log flow/views.tcl
 
-build/$(1)/$(1)_fast.lib: build/$(1)/placed.odb flow/views.tcl $$(STAGE_SCRIPTS)
-	DESIGN=$(1) INPUT_STAGE=placed TIMING_CORNER=fast \
+build/$(1)/$(1)_fast.lib: build/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(STAGE_SCRIPTS)
+	DESIGN=$(1) INPUT_STAGE=$$(VIEW_STAGE) TIMING_CORNER=fast \
 	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/views_fast.log flow/views.tcl
 
-build/$(1)/$(1)_typical.lib: build/$(1)/placed.odb flow/views.tcl $$(STAGE_SCRIPTS)
-	DESIGN=$(1) INPUT_STAGE=placed TIMING_CORNER=typical \
+build/$(1)/$(1)_typical.lib: build/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(STAGE_SCRIPTS)
+	DESIGN=$(1) INPUT_STAGE=$$(VIEW_STAGE) TIMING_CORNER=typical \
 	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/views_typical.log flow/views.tcl
 
 .PHONY: views-$(1)
@@ -108,8 +157,12 @@ check-$(1): | build/$(1)/placed.odb
 	DESIGN=$(1) $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
-picture-$(1): | build/$(1)/placed.odb
+picture-$(1):
 	DESIGN=$(1) PICTURE=$$(PROJECT_ROOT)/runs/$(1)_placed.png QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+
+routed-picture-$(1):
+	DESIGN=$(1) PICTURE_STAGE=route PICTURE=$$(PROJECT_ROOT)/runs/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rule,$(level))))

@@ -1,8 +1,9 @@
 source flow/settings.tcl
-read_db $build_dir/placed.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_db $build_dir/$stage.odb
 
 # PLACEMENT VIEW
-# Cells, macros and pins, with the supply grid and routing hidden.
+# Cells, macros and pins, with the supply grid hidden. A routed stage shows its signal wires too.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
@@ -11,6 +12,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible false
+if {$stage eq "route"} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::fit
 
 # The offscreen view needs the area and size spelled out.

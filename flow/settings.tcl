@@ -2,24 +2,35 @@ set design $::env(DESIGN)
 set build_dir build/$design
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/$design/flow.sdc
+set partitions {cme_lane cme_flow}
 
 # LIBRARIES
 # Stages time at the slow corner. A session of the fast or typical corner alone writes that view.
 # The flop and clock flavour comes first.
 set timing_corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
-set lib_corner [dict get {slow SS typical TT fast FF} $timing_corner]
 set vt_flavours {LVT RVT SLVT}
 set lib_dir $platform_dir/lib/NLDM
-set liberty_files {}
-foreach vt $vt_flavours {
-  lappend liberty_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+proc corner_liberty_files {corner} {
+  global lib_dir vt_flavours
+  set lib_corner [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt $vt_flavours {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
+  }
+  lappend files $lib_dir/fakeram_256x128.lib
+  if {$::design eq "cme_top"} {
+    foreach partition $::partitions {
+      lappend files build/$partition/${partition}_$corner.lib
+    }
+  }
+  return $files
 }
-lappend liberty_files $lib_dir/fakeram_256x128.lib
+set liberty_files [corner_liberty_files $timing_corner]
 set lef_files {}
 foreach tag {L R SL} {
   lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -61,14 +72,43 @@ set slew_margin 38             ;# repairs every net to 125 ps under the SDC's 20
 set setup_margin 0
 set wns_goal -48.0
 
+# SCAN CHAINS
+set scan_chains 4
+set scan_port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, not at the platform's average.
+# Leaves are kept well under the 125 ps of the later stepping, which may only resize clock cells.
+set tree_stages {tree cts grt route final}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 20  ;# um, so that a leaf's wire stays short on M5
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_gate ICGx4_ASAP7_75t_R
+set sram_clock_tolerance 12    ;# half a clock buffer at the slow corner, in ps
+set clock_buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_slew_goal 90
+set repair_corners {slow fast}
+set hold_margin 5              ;# the later stepping's hold uncertainty is 5 ps higher
+
+# GLOBAL ROUTE
+set routing_adjustment 0.25    ;# the platform's own, on every signal layer
+
+# DETAILED ROUTE
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its
 # abstract and its timing view at the session's corner.
-set partitions {cme_lane cme_flow}
 if {$design eq "cme_top"} {
   set max_routing_layer M7
   foreach partition $partitions {
-    lappend liberty_files build/$partition/${partition}_$timing_corner.lib
     lappend lef_files build/$partition/$partition.lef
   }
 }

@@ -1,6 +1,6 @@
 # OPEN AND SAVE A STAGE
 
-proc open_stage {{constraints ""}} {
+proc open_stage {{constraints ""} {corners ""}} {
   global build_dir platform_dir liberty_files lef_files dont_use_cells sdc_file
   read_db $build_dir/$::env(INPUT_STAGE).odb
 
@@ -11,13 +11,31 @@ proc open_stage {{constraints ""}} {
     }
   }
 
+  # Repair stages time the slow and fast corners together. There is no generated clock in a
+  # partition, so no latency mixes the two.
   source $platform_dir/liberty_suppressions.tcl
-  foreach lib $liberty_files {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_liberty_files $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib $liberty_files {
+      read_liberty $lib
+    }
   }
   set_dont_use $dont_use_cells
+
+  # Port budgets count from the registers' mean clock arrival once the tree is built.
+  set ::clock_tree_built [expr {$::env(INPUT_STAGE) in $::tree_stages}]
   read_constraints [expr {$constraints eq "" ? $sdc_file : $constraints}]
   source $platform_dir/setRC.tcl
+  if {$::clock_tree_built} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_propagated_clock [all_clocks]
+  }
   if {[ord::db_has_core_rows]} {
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock M4-$::max_routing_layer
   }
@@ -191,6 +209,86 @@ proc report_stage {} {
   set metrics [open $build_dir/metrics.txt a]
   puts $metrics $line
   close $metrics
+}
+
+# CLOCK DRIVERS
+# The tree builder leaves some leaves, and the SRAMs' clock gates, over the slew goal. Their
+# drivers go up one size a round, within their own kind and flavour, until every clock pin meets
+# it. The caller estimates parasitics first and legalizes after.
+proc next_clock_size {master_name} {
+  global clock_buffer_sizes clock_gate_sizes
+  if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_.*)$} $master_name -> cell flavour]} {
+    return ""
+  }
+  foreach sizes [list $clock_buffer_sizes $clock_gate_sizes] {
+    set index [lsearch -exact $sizes $cell]
+    if {$index >= 0 && $index < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$index + 1}]]$flavour
+    }
+  }
+  return ""
+}
+
+proc resize_clock_drivers {{parasitics placement}} {
+  for {set round 0} {$round < 4} {incr round} {
+    set resized 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set pin [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$driver eq "" || $worst <= $::clock_slew_goal} {
+        continue
+      }
+      set larger [next_clock_size [[$driver getMaster] getName]]
+      if {$larger ne ""} {
+        replace_cell [get_cells [string map {\\ {}} [$driver getName]]] [lindex [get_lib_cells */$larger] 0]
+        incr resized
+      }
+    }
+    puts "CLOCK DRIVERS round $round: $resized resized"
+    if {$resized == 0} {
+      break
+    }
+    estimate_parasitics -$parasitics
+  }
+}
+
+# CLOCK TREE SUMMARY
+# Skew and insertion delay at the registers, each SRAM's arrival, and the slowest transition on
+# a clock net, at each corner of the session.
+proc report_clock_tree {} {
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_latency
+  set clock_pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        lappend clock_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set worst 0.0
+  foreach pin [get_pins $clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+      puts [format "SRAM CLOCK ARRIVAL %s %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+    }
+  }
+  puts [format "CLOCK SLEW worst %.1f ps on %d clock pins, goal %.1f ps" $worst [llength $clock_pins] $::clock_slew_goal]
 }
 
 # MACRO LEGALITY

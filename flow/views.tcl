@@ -17,12 +17,20 @@ foreach line [split $text "\n"] {
 close $target
 
 open_stage $model_sdc
-estimate_parasitics -placement
+
+# PARASITICS
+# The routed partition is extracted with the platform's rules. ASAP7 has one set, so every
+# corner reads the same. CI writes its views from the placed database, which has no wires yet.
+if {$::env(INPUT_STAGE) eq "placed"} {
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
 
 # VIEWS
-# One corner a session, so that each view holds its own corner's delays. Before the partition's
-# clock tree the clock-tree-path arcs measure its unbuffered clock net, and the top, timed with
-# ideal clocks until its own tree, leaves them out.
+# One corner a session, so that each view holds its own corner's delays, with the partition's
+# propagated clock tree inside every arc.
 write_timing_model -library_name ${design}_$timing_corner $build_dir/${design}_$timing_corner.lib
 if {$timing_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

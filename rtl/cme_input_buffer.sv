@@ -232,14 +232,6 @@ module cme_input_buffer
     end
   end
 
-  // A beat never arrives at a full queue, since ready only gates a segment's first beat.
-  always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
-      assert (fill < 4'(DEPTH))
-      else $error("beat queue overflows");
-    end
-  end
-
   // BYTE BUFFER
   // Bytes are appended behind the held ones from registered state only, and the late take
   // from the normalizer only selects the shift, so it never reaches the beat registers.

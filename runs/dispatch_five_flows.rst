@@ -72,6 +72,10 @@ segments, 5, 6 and 7 flows give 2.5, 3.0 and 3.5 bytes a cycle (2.86, 3.43 and
 3.60 before), and 48-byte segments with five flows give 3.76. With 10-byte
 segments and 64 flows (``+test=switch10``) the rate stays 4.0.
 
-The queue bound has an assertion in ``cme_input_buffer``, seen to fire with a
-queue of three entries in the workload run. A queue of five entries still
-passed every run, so the six-entry bound is the counted one, not a measured one.
+An assertion on the queue bound in ``cme_input_buffer`` fired as it should
+with a queue of three entries in the workload run, and a queue of five entries
+still passed every run, so the six-entry bound is the counted one, not a
+measured one. The assertion was then taken out again: signoff's gate-level runs
+start every flop at random values or at ones, and it fired at time 0, before
+the first reset had reached the lane (the flow partition's first whole run,
+``gatesim`` on all twelve runs). The bound now rests on the count alone.

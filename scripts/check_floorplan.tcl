@@ -268,6 +268,65 @@ foreach inst $cells {
 result "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] without scan_en [lrange $loose 0 2]"
 
+# SCAN CHAINS
+# Once stitched, chain k runs from scan_in[k] to scan_out[k] through buffers alone, every scan flop
+# lies on exactly one chain, the lengths differ by one at most, and the order is the one in
+# chains.txt. A placed database has no chains yet.
+proc next_links {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[next_links [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+set first_input [[$block findBTerm "scan_in\[0\]"] getNet]
+if {[llength [next_links $first_input]] > 0} {
+  set listing [open [file dirname $check_db]/chains.txt]
+  set listed {}
+  foreach line [split [string trim [read $listing]] "\n"] {
+    lassign $line chain position name
+    dict lappend listed $chain $name
+  }
+  close $listing
+  set faults {}
+  set lengths {}
+  set on_chains 0
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set order {}
+    set links [next_links [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    while {[llength $links] == 1 && ![string match scan_out* [lindex $links 0]]} {
+      set flop [lindex $links 0]
+      lappend order [string map {\\ {}} [$flop getName]]
+      set links [next_links [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $links] != 1 || [lindex $links 0] ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at [lrange $links 0 1]"
+    }
+    if {![dict exists $listed $chain] || $order ne [dict get $listed $chain]} {
+      lappend faults "chain $chain differs from chains.txt"
+    }
+    lappend lengths [llength $order]
+    incr on_chains [llength $order]
+  }
+  set balanced [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+  result "scan chains" [expr {[llength $faults] == 0 && $balanced && $on_chains == $scan_flops}] \
+    "lengths [join $lengths { }], $on_chains of $scan_flops scan flops on chains [lrange $faults 0 2]"
+}
+
 # ROUTING LAYERS
 # The settings stop signal routing at the level's top layer, and no pin of the level lies above it.
 set top_layer [dict get $top_layers $design]

@@ -43,6 +43,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops and stitches the four chains after synthesis. The RTL has the scan ports, with scan_out tied low."
 
+# STRUCTURE
+# A context word has zeros in bits 127:96 and its valid bit (16) set in every copy that a restore
+# returns, so those load bits are constants and the same save bits are never read.
+[[allow]]
+what = "constant_output"
+names = ["lane*_load_data[16]", "lane*_load_data[96]", "lane*_load_data[97]", "lane*_load_data[98]", "lane*_load_data[99]", "lane*_load_data[100]", "lane*_load_data[101]", "lane*_load_data[102]", "lane*_load_data[103]", "lane*_load_data[104]", "lane*_load_data[105]", "lane*_load_data[106]", "lane*_load_data[107]", "lane*_load_data[108]", "lane*_load_data[109]", "lane*_load_data[110]", "lane*_load_data[111]", "lane*_load_data[112]", "lane*_load_data[113]", "lane*_load_data[114]", "lane*_load_data[115]", "lane*_load_data[116]", "lane*_load_data[117]", "lane*_load_data[118]", "lane*_load_data[119]", "lane*_load_data[120]", "lane*_load_data[121]", "lane*_load_data[122]", "lane*_load_data[123]", "lane*_load_data[124]", "lane*_load_data[125]", "lane*_load_data[126]", "lane*_load_data[127]"]
+reason = "bits 127:96 of a context word are zero and bit 16 (valid) is one in every restored context"
+
+[[allow]]
+what = "unread_input"
+names = ["lane*_save_data[96]", "lane*_save_data[97]", "lane*_save_data[98]", "lane*_save_data[99]", "lane*_save_data[100]", "lane*_save_data[101]", "lane*_save_data[102]", "lane*_save_data[103]", "lane*_save_data[104]", "lane*_save_data[105]", "lane*_save_data[106]", "lane*_save_data[107]", "lane*_save_data[108]", "lane*_save_data[109]", "lane*_save_data[110]", "lane*_save_data[111]", "lane*_save_data[112]", "lane*_save_data[113]", "lane*_save_data[114]", "lane*_save_data[115]", "lane*_save_data[116]", "lane*_save_data[117]", "lane*_save_data[118]", "lane*_save_data[119]", "lane*_save_data[120]", "lane*_save_data[121]", "lane*_save_data[122]", "lane*_save_data[123]", "lane*_save_data[124]", "lane*_save_data[125]", "lane*_save_data[126]", "lane*_save_data[127]"]
+reason = "bits 127:96 of a context word are zero, so the table is written with zeros there"
+
 # POWER
 [power]
 mode = "func"

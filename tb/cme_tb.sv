@@ -987,8 +987,10 @@ package cme_tb_pkg;
     // RESET AND ENABLE TRACKING
     bit rst_req = 1'b0;
     bit axi_rst_req = 1'b0;
-    logic [7:0] rst_hist = 8'h00;      // rst_n as sampled by the last clk edges, bit 0 newest
-    logic [7:0] axi_rst_hist = 8'h00;  // axi_rst_n as sampled by the last axi_clk edges
+    // Nothing is known of the resets before time 0, so the checks of outputs in reset wait for
+    // the pins to be sampled low, as they would after a release.
+    logic [7:0] rst_hist = 8'hFF;      // rst_n as sampled by the last clk edges, bit 0 newest
+    logic [7:0] axi_rst_hist = 8'hFF;  // axi_rst_n as sampled by the last axi_clk edges
     bit judge;
     bit axi_judge;
     int unsigned release_cycle;
@@ -1449,7 +1451,7 @@ package cme_tb_pkg;
         axi_sample();
     endfunction
 
-    // SCRIPT HELPERS
+    // SCRIPT TASKS
 
     task cycles(int n);
       repeat (n) @(tick);

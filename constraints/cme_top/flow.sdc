@@ -20,7 +20,7 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition 200 [current_design]
 
 # The flow reads a copy of this file from its results folder, so it repeats the func constraints
-# and sources only the port budget helper, by its full path.
+# and sources only the port budget procedure, by its full path.
 source /opt/signoff/sdc.tcl
 
 # DRIVE AND LOAD
@@ -63,3 +63,13 @@ set_input_delay {*}$axi -max [expr {0.30 * $axi_period}] [get_ports {scan_in[23]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$axi -max [expr {0.30 * $axi_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
+
+# SHIFT TIMING
+# Scan enable and the scan inputs change only while the chains shift at 100 MHz, so their setup
+# paths here get the shift period in whole cycles of their launch clock (ten of clk, five of axi_clk),
+# with hold kept at the launch edge for hold repair. Without this the flow chases paths into the
+# partitions' scan pins that exist only at the shift period.
+set_multicycle_path -setup -start 10 -from $core_scan_inputs
+set_multicycle_path -hold -start 9 -from $core_scan_inputs
+set_multicycle_path -setup 5 -from [get_ports {scan_in[23]}]
+set_multicycle_path -hold 4 -from [get_ports {scan_in[23]}]

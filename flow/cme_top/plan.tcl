@@ -71,3 +71,22 @@ set seam_top $north_y
 puts [format "PLAN %s: lanes %.2f x %.2f um, flow partition %.2f x %.2f um, die %.2f x %.2f um (%.2f:1)" \
   $design $lane_width $lane_height $flow_width $flow_height $die_width $die_height \
   [expr {$die_width / $die_height}]]
+
+# CHANNEL BLOCKAGES
+# The vertical channels beside u_flow carry every wire between lanes 2 and 3 and the top region,
+# and the context buses whose pins on a lane and on u_flow stand at different heights. Cells
+# there took the lower layers from those wires and global routing overflowed in them, so the
+# placer keeps logic out, south of the seam, with soft blockages that the legalizer may still use
+# for repair buffers. A strip along the south edge stays open for the scan port buffers.
+set scan_strip 5.4
+if {$::env(OUTPUT_STAGE) eq "macros"} {
+  foreach x [list [expr {$west_x + $lane_width}] [expr {$column_x + $flow_width}]] \
+    width [list [expr {$column_x - $west_x - $lane_width}] [expr {$east_x - $column_x - $flow_width}]] {
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] \
+      [ord::microns_to_dbu [expr {$south_y + $scan_strip}]] [ord::microns_to_dbu [expr {$x + $width}]] \
+      [ord::microns_to_dbu $seam_bottom]]
+    $blockage setSoft
+    puts [format "BLOCKAGE channel at x %.2f to %.2f, y %.2f to %.2f um" $x [expr {$x + $width}] \
+      [expr {$south_y + $scan_strip}] $seam_bottom]
+  }
+}

@@ -1,0 +1,183 @@
+set signoff_dir [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff"}]
+set work_dir [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/checks/flat_timing"}]
+set modes {func shift}
+set corners {SS FF}
+set partitions {u_lane0 cme_lane u_lane1 cme_lane u_lane2 cme_lane u_lane3 cme_lane u_flow cme_flow}
+file mkdir $work_dir
+
+# SESSIONS
+# Each mode and corner is timed in a session of its own, so that no corner's clock latency leaks
+# into another. The sessions run side by side, and each prints one RESULT line and leaves its exit
+# code beside its log.
+if {![info exists ::env(FLAT_MODE)]} {
+  # Whatever stops the sessions or the summary fails the check.
+  if {[catch {
+    set sessions {}
+    foreach mode $modes {
+      foreach corner $corners {
+        set log $work_dir/$mode.$corner.log
+        file delete $log $log.rc
+        exec env FLAT_MODE=$mode FLAT_CORNER=$corner sh -c "sta -no_init -exit [info script] >$log 2>&1; echo \$? >$log.rc" &
+        lappend sessions $mode $corner $log
+      }
+    }
+    set deadline [expr {[clock seconds] + 3 * 3600}]
+    foreach {mode corner log} $sessions {
+      while {(![file exists $log.rc] || [file size $log.rc] == 0) && [clock seconds] < $deadline} {
+        after 2000
+      }
+    }
+
+    set problems {}
+    set results {}
+    foreach {mode corner log} $sessions {
+      if {![file exists $log.rc]} {
+        lappend problems "$mode $corner: the session ran past three hours, see $log"
+        continue
+      }
+      set stream [open $log.rc]
+      if {[string trim [read $stream]] ne "0"} {
+        lappend problems "$mode $corner: the session failed, see $log"
+      }
+      close $stream
+      set stream [open $log]
+      set text [read $stream]
+      close $stream
+      foreach line [regexp -all -inline -line {^(?:PATH|ERROR|Error).*$} $text] {
+        puts "  $line"
+      }
+      if {![regexp -line {^RESULT (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $text -> - - setup total hold unannotated]} {
+        lappend problems "$mode $corner: no result, see $log"
+        continue
+      }
+      dict set results "$mode $corner" [list $setup $total $hold $unannotated]
+    }
+
+    # The top's own figures leave out the paths inside the partitions, so flat timing may be worse.
+    set report_file $signoff_dir/cme_top/report.json
+    if {[file exists $report_file]} {
+      set stream [open $report_file]
+      set report [read $stream]
+      close $stream
+    }
+    puts [format "  %-6s %-6s %10s %10s %10s %14s %14s" mode corner setup_ns tns_ns hold_ns top_setup_ns top_hold_ns]
+    dict for {key values} $results {
+      lassign $key mode corner
+      lassign $values setup total hold unannotated
+      set alone {}
+      foreach side {setup hold} {
+        set pattern "\"${side}_slack_${mode}_${corner}_ns\":\[^0-9-\]*(-?\[0-9.eE+-\]+)"
+        if {[info exists report] && [regexp $pattern $report -> value]} {
+          lappend alone [format %.4f $value]
+        } else {
+          lappend alone -
+        }
+      }
+      puts [format "  %-6s %-6s %10.4f %10.4f %10.4f %14s %14s" $mode $corner $setup $total $hold {*}$alone]
+      if {$setup < 0 || $hold < 0} {
+        lappend problems "$mode $corner: setup $setup ns, hold $hold ns"
+      }
+      if {$unannotated > 0} {
+        lappend problems "$mode $corner: $unannotated drivers have no parasitics"
+      }
+    }
+    if {[dict size $results] != [llength $modes] * [llength $corners] && [llength $problems] == 0} {
+      lappend problems "some sessions gave no result"
+    }
+    foreach problem $problems {
+      puts "  $problem"
+    }
+    if {[llength $problems] > 0} {
+      set more [expr {[llength $problems] > 1 ? " (and [expr {[llength $problems] - 1}] more)" : ""}]
+      puts "FAIL flat-timing: [lindex $problems 0]$more"
+      exit 1
+    }
+  } message]} {
+    puts "FAIL flat-timing: $message"
+    exit 1
+  }
+  puts "PASS flat-timing: setup and hold met in [join $modes {, }] at [join $corners {, }]"
+  exit 0
+}
+
+# ONE SESSION
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libraries $lib_dir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date.lib.gz
+  }
+  lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+lappend libraries $lib_dir/fakeram_256x128.lib
+set netlists {}
+foreach level {cme_lane cme_flow cme_top} {
+  lappend netlists $signoff_dir/$level/layout/final.v
+}
+set parasitics [list {} $signoff_dir/cme_top/parasitics/$corner.spef]
+foreach {instance level} $partitions {
+  lappend parasitics $instance $signoff_dir/$level/parasitics/$corner.spef
+}
+foreach path [concat $libraries $netlists [dict values $parasitics] constraints/cme_top/$mode.sdc] {
+  if {![file exists $path]} {
+    puts "ERROR $path is missing"
+    exit 1
+  }
+}
+
+# DESIGN
+foreach library $libraries {
+  read_liberty $library
+}
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design cme_top
+foreach {instance spef} $parasitics {
+  if {$instance eq ""} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+# CONSTRAINTS
+# The top's SDC measures port budgets from the propagated tree.
+set ::clock_tree_built 1
+read_sdc constraints/cme_top/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The partitions' SRAMs are timed here, and their Liberty is typical only, so they take the 10%
+# derate that the partitions' own constraints give them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# REPORTS
+# A driver that no SPEF annotates fails the check, since its net would be timed without wires.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts [join [lrange [split $annotation "\n"] 0 12] "\n"]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "ERROR report_parasitic_annotation gave no count"
+  exit 1
+}
+foreach side {max min} name {setup hold} {
+  report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 4 \
+    > $work_dir/$mode.$corner.$name.rpt
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    lappend worst [list [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $worst] 0 4] {
+    lassign $path slack from to
+    puts [format "PATH %s %s %s %.4f ns %s -> %s" $name $mode $corner [expr {$slack / 1000.0}] $from $to]
+  }
+}
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set total [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "RESULT %s %s %.4f %.4f %.4f %d" $mode $corner $setup $total $hold $unannotated]

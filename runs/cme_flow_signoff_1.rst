@@ -78,7 +78,8 @@ Causes and next steps:
 * Gatesim. The bench started its reset history as if ``rst_n`` had been low
   before time 0, so with every flop at a random value or at ones it judged the
   east slots in the first cycle, before the reset had reached the match merge.
-  The bench now starts that history released. The first whole run before it
+  The bench now starts that history released, and ``gatesim`` alone then passed
+  24 of 24 (``build/signoff/gs_flow``). The first whole run before it
   also failed gatesim at time 0 on an assertion of the lane's queue bound, for
   the same reason, and that assertion was taken out.
 * An earlier whole run of the same database (``build/signoff/cme_flow``) failed

@@ -30,8 +30,9 @@ Closed since the last status:
   checked in CI, and mutants pass at every level (lane 26 of 30, top 26, flow partition 27).
 - The flow partition is routed to GDS with no router violation and has had its first whole
   sign-off run in both modes: DRC, LVS, routing, antennas, grid, IR drop (0.45%, limit 0.75%),
-  power, equivalence and crossings pass. Its slack misses by 18.1 ps (setup, SS) and 1.3 ps
-  (hold, FF).
+  power, equivalence and crossings pass, and so does the gate-level bench once the bench's
+  own reset fault was fixed (a run of `gatesim` alone). Its slack misses by 18.1 ps (setup, SS)
+  and 1.3 ps (hold, FF).
 
 Open:
 

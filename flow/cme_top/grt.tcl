@@ -3,22 +3,6 @@ source flow/stage.tcl
 open_stage "" $repair_corners
 set_max_transition -clock_path $clock_slew_goal [all_clocks]
 
-# CHANNEL MOUTHS AGAIN
-# Repair after the tree buffered long nets along their estimates across u_flow again, so every
-# net is cut at the channel mouths once more and repaired on placement parasitics, which then
-# follow the route.
-source flow/cme_top/sides.tcl
-set round 0
-while {$round < 3 && [isolate_sides mouth_$round] > 0} {
-  incr round
-}
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
 # ROUTE
 # Signals use M2 to M7, the tree M4 to M7. A route with overflow stops the stage.
 # The vertical channels beside u_flow carry about 650 wires across each cut, more than the
@@ -32,7 +16,8 @@ estimate_parasitics -global_routing
 # NO REPAIR ON ROUTED PARASITICS
 # Every change during repair reroutes its nets, and with the channels full each reroute ran the
 # router's overflow iterations again. One repair_design on routed parasitics had not ended after
-# 45 minutes, so the top is repaired above, on placement parasitics, and routed once.
+# 45 minutes, so the top is repaired at the tree stage, on placement parasitics that follow the
+# detours around u_flow, and routed once.
 
 # ANTENNAS
 # The technology LEF states the rules, and a diode goes in only where one is broken. The kit's

@@ -36,10 +36,12 @@ Closed since the last status:
 
 Open:
 
-- The lane's detailed route had not ended at this status (over two hours at four threads), so
-  the lane has no GDS or whole run yet, and the top is not routed. The top was placed and its
-  trees built against the lanes' earlier views; the lane has since shrunk to 131.78 x 90.74 um,
-  which takes the outline to about 2.06:1 and calls for the top plan to be derived again.
+- The lane's detailed route had not ended at this status (two runs of over an hour each at
+  four threads, against 53 minutes for the flow partition), so the lane has no GDS or whole run
+  yet. The top was placed, its trees built and its global route made without overflow against
+  the lanes' earlier views, and its detailed route had just started. The lane has since shrunk
+  to 131.78 x 90.74 um, which takes the outline to about 2.06:1 and calls for the top plan to
+  be derived again.
 - RTL freeze is not declared: the top has not been timed on real clocks with the new
   dispatcher.
 - Our own checks (scan shift through every chain, four-state simulation, flat timing and the

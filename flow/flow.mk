@@ -13,11 +13,14 @@ PYTHON_EXE ?= python3
 # The placer's results depend on the thread count, so it is pinned.
 FLOW_THREADS := 4
 
+# Detailed routing and the ECO after it take eight, pinned likewise.
+ROUTE_THREADS := 8
+
 # Yosys would map every flop to DFFHQx4, which has no scan twin. The platform sets this list
 # with '=', so it must come from the command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-STAGES := floorplan macros pins taps pdn scan gpl repair placed chains tree cts grt route final
+STAGES := floorplan macros pins taps pdn scan gpl repair placed chains tree cts grt route eco final
 STAGE_SCRIPTS := flow/settings.tcl flow/stage.tcl
 
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
@@ -69,8 +72,15 @@ $(eval $(call stage_rule,placed,chains))
 $(eval $(call stage_rule,chains,tree))
 $(eval $(call stage_rule,tree,cts))
 $(eval $(call stage_rule,cts,grt))
-$(eval $(call stage_rule,grt,route))
-$(eval $(call stage_rule,route,final))
+$(eval $(call stage_rule,eco,final))
+
+build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+	DESIGN=$* INPUT_STAGE=grt OUTPUT_STAGE=route \
+	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/route.log flow/route.tcl
+
+build/%/eco.odb: build/%/route.odb flow/eco.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+	DESIGN=$* INPUT_STAGE=route OUTPUT_STAGE=eco \
+	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/eco.log flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the
 # final database, DEF and netlist.
@@ -104,6 +114,11 @@ $(foreach level,cme_lane cme_flow,$(eval $(call gds_rule,$(level))))
 $(foreach level,$(FLOW_LEVELS),\
   $(eval build/$(level)/floorplan.odb build/$(level)/macros.odb build/$(level)/pins.odb: \
     $(wildcard flow/$(level)/*.tcl)))
+
+# The flow partition lines up its lane 2 and 3 pins with the lane's own.
+build/cme_lane/pin_plan.txt: build/cme_lane/pins.odb flow/pin_plan.tcl
+	DESIGN=cme_lane $(OPENROAD) -no_init -exit -log build/cme_lane/pin_plan.log flow/pin_plan.tcl
+build/cme_flow/pins.odb: build/cme_lane/pin_plan.txt
 
 # LEVEL TARGETS
 define level_rule

@@ -375,3 +375,29 @@ proc check_supplies {args} {
   check_power_grid -net VDD {*}$args
   check_power_grid -net VSS {*}$args
 }
+
+# DETAILED ROUTE AND ANTENNAS
+# Each antenna repair reroutes the nets that it touched. The router's violations are counted
+# from its report for the run table.
+proc route_details {} {
+  global build_dir design
+  set drc_report $build_dir/$::env(OUTPUT_STAGE)_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+  check_antennas -report_file $build_dir/$::env(OUTPUT_STAGE)_antennas.rpt
+
+  set violations 0
+  if {[file exists $drc_report]} {
+    set report [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  set metrics [open $build_dir/metrics.txt a]
+  puts $metrics "$::env(OUTPUT_STAGE) drc=$violations"
+  close $metrics
+  puts "ROUTE $design: $violations router violations"
+}

@@ -35,10 +35,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_io_pin_constraint -region left:* -pin_names $west_names
-set_io_pin_constraint -region right:* -pin_names $east_names
 set_io_pin_constraint -region top:* -pin_names $north_names
 set_io_pin_constraint -region bottom:[expr {$channel_west + 2.0}]-[expr {$channel_east - 2.0}] -pin_names $scan_names
+
+# LANE 2 AND 3 PINS
+# Lanes 2 and 3 stand mirrored about x at the top, level with this partition and beside it, so a
+# lane pin at height h faces this partition's edge at the lane's height less h. Each context pin
+# goes there, on the lane pin's layer and with its size, so that the buses cross the channels
+# straight.
+set lane_plan [open $build_dir/../cme_lane/pin_plan.txt]
+set lane_pins [dict create]
+while {[gets $lane_plan line] >= 0} {
+  lassign $line name layer x0 y0 x1 y1
+  dict set lane_pins $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $lane_plan
+set lane_height [lindex [dict get $lane_pins die] 4]
+foreach name [concat $west_names $east_names] {
+  regsub {^lane[23]_} $name ctx_ lane_name
+  if {![dict exists $lane_pins $lane_name]} {
+    utl::error FLW 13 "$name: no lane pin $lane_name in the lane's pin plan"
+  }
+  lassign [dict get $lane_pins $lane_name] layer x0 y0 x1 y1
+  set x [expr {[string match lane2_* $name] ? 0.0 : $die_width}]
+  set y [expr {$lane_height - ($y0 + $y1) / 2}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+}
 
 # PLACEMENT
 # The pins are assigned against a first placement of the cells. Their spacing is the north

@@ -45,6 +45,36 @@ foreach inst [$block getInsts] {
   $input disconnect
 }
 
+# WORD GATES
+# The class map gates each of its 32 words alone, and its flops are interleaved bit by bit, so
+# the placer put the 32 gates side by side, and the builder put the roots of their 32 subtrees
+# beside them. Their wires overflowed global routing there tenfold. Each gate moves first to one
+# of its own flops, the n-th of 32 by height, so that the subtrees start apart.
+set word_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $word_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend word_gates [$inst getName]
+  }
+}
+set gate_index 0
+foreach name [lsort -dictionary $word_gates] {
+  set gate [$block findInst $name]
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend sinks [[$iterm getInst] getLocation]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set pick [expr {int([llength $sinks] * ($gate_index + 0.5) / [llength $word_gates])}]
+  $gate setLocation {*}[lindex $sinks $pick]
+  incr gate_index
+}
+if {[llength $word_gates] > 0} {
+  detailed_placement
+}
+puts "WORD GATES: [llength $word_gates] spread"
+
 # TREE
 # The tree is built with the slow corner alone, since with two corners loaded the builder finds
 # no layout for its dummy loads (CTS-0118). The leaf slew goal binds the tree builder and the

@@ -160,12 +160,65 @@ proc report_arrivals {label} {
 }
 report_arrivals "after the tree"
 
+# PARTITION CLOCK PINS
+# The builder drives the partitions' pins from one macro branch across the die, and their slew
+# reached 125 ps at the slow corner. Each pin gets a strong buffer of its own beside it.
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set partition_clock_buffer BUFx12_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
+      -location [iterm_centre [$inst findITerm clk]] -buffer_name ${name}_clock_buffer \
+      -net_name ${name}_clock
+  }
+}
+estimate_parasitics -placement
+
+# REGISTER TREE DELAY
+# Where the latest partition's registers are clocked after the top's, the top's register
+# tree gets buffers at its root, one at a time, until none is over by half a buffer. Partitions
+# still early are then delayed below.
+set balance_tolerance 12       ;# half a clock buffer at the slow corner, in ps
+proc latest_partition {} {
+  global block
+  set latest -1e9
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise] +
+        [partition_insertion [$master getName]])}]
+    }
+  }
+  return $latest
+}
+set register_root [$block findNet clk_regs]
+set delay_buffers 0
+while {$register_root ne "NULL" && [latest_partition] > [mean_arrival $core_pins] + $balance_tolerance &&
+    $delay_buffers < 10} {
+  set driver ""
+  foreach iterm [$register_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -net [$register_root getName] \
+    -location [iterm_centre [$driver findITerm Y]] \
+    -buffer_name register_clock_delay_$delay_buffers -net_name register_clock_delay_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+}
+puts "REGISTER CLOCK DELAY: $delay_buffers buffers"
+
 # PARTITION CLOCK DELAY
 # The builder clocks every partition's pin alike and balances them against the largest insertion
 # among them, so a partition with a shorter tree of its own has its registers clocked early.
 # Buffers go in ahead of its clock pin, one at a time, until its registers are within half a
 # buffer of the top's.
-set balance_tolerance 12       ;# half a clock buffer at the slow corner, in ps
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -176,10 +229,8 @@ foreach inst [$block getInsts] {
   set delay_buffers 0
   while {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion <
       [mean_arrival $core_pins] - $balance_tolerance && $delay_buffers < 10} {
-    set box [[$inst findITerm clk] getBBox]
     insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $name/clk] \
-      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -location [iterm_centre [$inst findITerm clk]] \
       -buffer_name ${name}_clock_delay_$delay_buffers -net_name ${name}_clock_delay_$delay_buffers
     incr delay_buffers
     estimate_parasitics -placement

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # Repairs are timed on the extracted wires, and new nets on none until they are routed.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZE
@@ -62,6 +62,12 @@ puts "ECO [llength $changed] cells new or resized, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 route_details
 
+global_connect
+check_supplies
+save_stage
+
+# FIGURES ON THE NEW WIRES
+# Extraction drops the router's patches, so it comes after the database is written.
 puts "ECO AFTER"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_routed.spef
@@ -69,7 +75,3 @@ foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/eco_routed.spef
 }
 report_stage
-
-global_connect
-check_supplies
-save_stage

@@ -72,7 +72,17 @@ $(eval $(call stage_rule,placed,chains))
 $(eval $(call stage_rule,chains,tree))
 $(eval $(call stage_rule,tree,cts))
 $(eval $(call stage_rule,cts,grt))
-$(eval $(call stage_rule,eco,final))
+# The ECO routes the whole level again, which costs the lane and the top as long as their first
+# detailed route, so their final stage reads the routed database.
+FINAL_INPUT_cme_flow := eco
+FINAL_INPUT_cme_lane := route
+FINAL_INPUT_cme_top := route
+define final_rule
+build/$(1)/final.odb: build/$(1)/$$(FINAL_INPUT_$(1)).odb flow/final.tcl $$(STAGE_SCRIPTS) constraints/$(1)/flow.sdc
+	DESIGN=$(1) INPUT_STAGE=$$(FINAL_INPUT_$(1)) OUTPUT_STAGE=final \
+	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/final.log flow/final.tcl
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call final_rule,$(level))))
 
 build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
 	DESIGN=$* INPUT_STAGE=grt OUTPUT_STAGE=route \

@@ -99,6 +99,7 @@ set hold_margin 5              ;# the later stepping's hold uncertainty is 5 ps 
 set routing_adjustment 0.25    ;# the platform's own, on every signal layer
 
 # DETAILED ROUTE
+set eco_setup_margin 20        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
 set fill_cells {}
 foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

@@ -72,9 +72,10 @@ $(eval $(call stage_rule,placed,chains))
 $(eval $(call stage_rule,chains,tree))
 $(eval $(call stage_rule,tree,cts))
 $(eval $(call stage_rule,cts,grt))
-# The ECO routes the whole level again, which costs the lane and the top as long as their first
-# detailed route, so their final stage reads the routed database.
-FINAL_INPUT_cme_flow := eco
+# The ECO routes the whole level again. On the flow partition that moved setup from -14.9 to
+# -27.7 ps at no margin and to -71.5 ps at 20 ps, so every level's final stage reads the routed
+# database until the ECO keeps the wires of the nets that it does not touch.
+FINAL_INPUT_cme_flow := route
 FINAL_INPUT_cme_lane := route
 FINAL_INPUT_cme_top := route
 define final_rule

@@ -44,17 +44,17 @@ stage = "layout"
 reason = "The flow swaps in scan flops and stitches the four chains after synthesis. The RTL has the scan ports, with scan_out tied low."
 
 # STRUCTURE
-# A context word has zeros in bits 127:96 and its valid bit (16) set in every saved copy, so
-# those save bits are constants and the same load bits are never read.
+# A context word has zeros in bits 127:96, and its chunk state (71:68) takes only eight values,
+# so bit 71 is zero too. Those save bits are constants and the same load bits are never read.
 [[allow]]
 what = "constant_output"
-names = ["ctx_save_data[16]", "ctx_save_data[96]", "ctx_save_data[97]", "ctx_save_data[98]", "ctx_save_data[99]", "ctx_save_data[100]", "ctx_save_data[101]", "ctx_save_data[102]", "ctx_save_data[103]", "ctx_save_data[104]", "ctx_save_data[105]", "ctx_save_data[106]", "ctx_save_data[107]", "ctx_save_data[108]", "ctx_save_data[109]", "ctx_save_data[110]", "ctx_save_data[111]", "ctx_save_data[112]", "ctx_save_data[113]", "ctx_save_data[114]", "ctx_save_data[115]", "ctx_save_data[116]", "ctx_save_data[117]", "ctx_save_data[118]", "ctx_save_data[119]", "ctx_save_data[120]", "ctx_save_data[121]", "ctx_save_data[122]", "ctx_save_data[123]", "ctx_save_data[124]", "ctx_save_data[125]", "ctx_save_data[126]", "ctx_save_data[127]"]
-reason = "bits 127:96 of a context word are zero and bit 16 (valid) is one in every saved context"
+names = ["ctx_save_data[71]", "ctx_save_data[96]", "ctx_save_data[97]", "ctx_save_data[98]", "ctx_save_data[99]", "ctx_save_data[100]", "ctx_save_data[101]", "ctx_save_data[102]", "ctx_save_data[103]", "ctx_save_data[104]", "ctx_save_data[105]", "ctx_save_data[106]", "ctx_save_data[107]", "ctx_save_data[108]", "ctx_save_data[109]", "ctx_save_data[110]", "ctx_save_data[111]", "ctx_save_data[112]", "ctx_save_data[113]", "ctx_save_data[114]", "ctx_save_data[115]", "ctx_save_data[116]", "ctx_save_data[117]", "ctx_save_data[118]", "ctx_save_data[119]", "ctx_save_data[120]", "ctx_save_data[121]", "ctx_save_data[122]", "ctx_save_data[123]", "ctx_save_data[124]", "ctx_save_data[125]", "ctx_save_data[126]", "ctx_save_data[127]"]
+reason = "bits 127:96 of a context word are zero, and so is bit 71, the top bit of a chunk state that takes eight values"
 
 [[allow]]
 what = "unread_input"
-names = ["ctx_load_data[96]", "ctx_load_data[97]", "ctx_load_data[98]", "ctx_load_data[99]", "ctx_load_data[100]", "ctx_load_data[101]", "ctx_load_data[102]", "ctx_load_data[103]", "ctx_load_data[104]", "ctx_load_data[105]", "ctx_load_data[106]", "ctx_load_data[107]", "ctx_load_data[108]", "ctx_load_data[109]", "ctx_load_data[110]", "ctx_load_data[111]", "ctx_load_data[112]", "ctx_load_data[113]", "ctx_load_data[114]", "ctx_load_data[115]", "ctx_load_data[116]", "ctx_load_data[117]", "ctx_load_data[118]", "ctx_load_data[119]", "ctx_load_data[120]", "ctx_load_data[121]", "ctx_load_data[122]", "ctx_load_data[123]", "ctx_load_data[124]", "ctx_load_data[125]", "ctx_load_data[126]", "ctx_load_data[127]"]
-reason = "bits 127:96 of a context word are zero, so the lane keeps no copy of them"
+names = ["ctx_load_data[71]", "ctx_load_data[96]", "ctx_load_data[97]", "ctx_load_data[98]", "ctx_load_data[99]", "ctx_load_data[100]", "ctx_load_data[101]", "ctx_load_data[102]", "ctx_load_data[103]", "ctx_load_data[104]", "ctx_load_data[105]", "ctx_load_data[106]", "ctx_load_data[107]", "ctx_load_data[108]", "ctx_load_data[109]", "ctx_load_data[110]", "ctx_load_data[111]", "ctx_load_data[112]", "ctx_load_data[113]", "ctx_load_data[114]", "ctx_load_data[115]", "ctx_load_data[116]", "ctx_load_data[117]", "ctx_load_data[118]", "ctx_load_data[119]", "ctx_load_data[120]", "ctx_load_data[121]", "ctx_load_data[122]", "ctx_load_data[123]", "ctx_load_data[124]", "ctx_load_data[125]", "ctx_load_data[126]", "ctx_load_data[127]"]
+reason = "bits 127:96 and bit 71 of a context word are zero, so the lane keeps no copy of them"
 
 # POWER
 [power]

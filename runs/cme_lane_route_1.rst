@@ -53,3 +53,23 @@ channel, or one gate for the map with word enables), and the channels need room 
 hold buffers of the SRAM inputs and the front end for those of the ports (about 1,900 of the
 3,499 hold buffers after the tree stand within 10 um of the port edge). None of these was
 tried in this pass.
+
+Detailed route and whole run
+----------------------------
+
+With the gates spread, detailed routing at eight threads ended in 2 h 13 min with no router
+violation (1,245 after the first iteration, 723 of them in the front end and 459 in channel 2,
+mostly on M2 and M3). The whole run (``signoff run signoff/cme_lane.toml --record``) passes
+DRC, LVS, routing, the grid, IR drop, power, equivalence, crossings, the gate-level bench and
+mutants, with setup at +18.4 ps. It fails where the crossing is::
+
+   fail hold/func/FF: -0.113 ns, u_class_map/g_word[0].word[22] to u_class_map/g_word[29].word[22]/SI; 14 of 9156 endpoints
+   fail pulse_width/func/SS: -0.016545 ns, u_class_map/g_word[29].word[30]/CLK; 6 of 4267 endpoints
+   fail slew/func/TT: 482.05 ps (at most 60), u_class_map/g_word[29].word[30]/CLK; 79 of 4267 pins over
+   fail slew/func/SS: 21 pins over; worst u_dfa/g_bank[1].u_table/u_macro/wd_in[65] 0.5628 ns
+
+and on the structure check, whose allow lists named save bit 16 where the netlist has bit 71
+constant; the lists were corrected after the run. Scan shift passes on the final netlist
+(chains of 1,066 and 1,067 flops), and ``make measures-cme_lane`` meets all six of its limits
+(hold buffers 9.3% of cell area). Not done: the ECO that would repair word 29's subtree and the
+21 slew pins, and a second whole run.

@@ -23,3 +23,21 @@ flow-grt-1,cme_flow,grt,20378,2958.0,,1.0,0.0,3.8,0,,,
 flow-route-1,cme_flow,route,20378,2958.0,,1.0,0.0,23.6,0,0,53,
 flow-signoff-1,cme_flow,signoff,20638,2969.4,74.6,-18.1,-199.7,-1.3,0,0,,cme_flow_signoff_1.rst
 top-place-3,cme_top,placed,18643,2587.9,,-32.8,-81.9,23.5,0,,,
+lane-place-5,cme_lane,placed,17022,2782.8,,45.5,0.0,15.0,0,,,cme_lane_route_1.rst
+lane-tree-fence,cme_lane,tree,18730,3084.6,,-148.3,-14593.4,-72.7,,,,cme_lane_route_1.rst
+lane-grt-fence,cme_lane,grt (GRT-0229),,,,,,,5247,,,cme_lane_route_1.rst
+lane-cts-3,cme_lane,cts,21470,3226.1,,1.4,0.0,2.2,,,,cme_lane_route_1.rst
+lane-grt-3,cme_lane,grt,22285,3300.0,,-100.2,-447.3,-199.8,0,,,cme_lane_route_1.rst
+lane-route-2,cme_lane,route,22285,3300.0,,,,,0,0,133,cme_lane_route_1.rst
+lane-signoff-1,cme_lane,signoff,22285,3301.5,62.2,18.4,,-113.1,0,0,,cme_lane_route_1.rst
+flow-place-4,cme_flow,placed,17077,2630.9,,-3.8,-6.5,11.5,0,,,cme_flow_route_2.rst
+flow-cts-2,cme_flow,cts,19347,2826.7,,3.5,0.0,2.9,,,,cme_flow_route_2.rst
+flow-grt-2,cme_flow,grt,19832,2886.8,,4.5,0.0,5.1,0,,,cme_flow_route_2.rst
+flow-route-2,cme_flow,route (extracted),19832,2886.8,,-14.9,-20.7,0.1,0,0,,cme_flow_route_2.rst
+flow-eco-1,cme_flow,eco (set aside),19993,2904.9,,-27.7,-422.4,4.1,,0,,cme_flow_route_2.rst
+flow-eco-2,cme_flow,eco (set aside),19994,2905.1,,-71.5,-907.0,4.8,,0,,cme_flow_route_2.rst
+flow-signoff-2,cme_flow,signoff,19832,2898.1,52.4,-14.9,-20.7,0.1,0,0,,cme_flow_route_2.rst
+top-place-4,cme_top,placed,17975,2509.5,,5.6,0.0,23.2,0,,,cme_top_route_1.rst
+top-cts-1,cme_top,cts,19750,2756.0,,1.1,0.0,4.5,,,,cme_top_route_1.rst
+top-grt-1,cme_top,grt,19750,2756.0,,-29.3,-645.7,-12.1,0,,,cme_top_route_1.rst
+top-route-1,cme_top,route (not ended),19750,2756.0,,,,,,4,150,cme_top_route_1.rst

@@ -1,14 +1,27 @@
 name,figure,value
 cme_flow,bench_decoded_bytes_per_cycle,4
-cme_flow,cell_area_um2,2969.41
+cme_flow,cell_area_um2,2898.14
 cme_flow,core_area_um2,11589.4
 cme_flow,die_area_um2,12541.1
 cme_flow,excepted_endpoints,0
 cme_flow,exceptions,2
-cme_flow,hold_slack_ns,-0.001288
+cme_flow,hold_slack_ns,6.5e-05
 cme_flow,period_ns,0.969697
-cme_flow,power_mw,21.9818
-cme_flow,setup_slack_ns,-0.01805
+cme_flow,power_mw,19.9862
+cme_flow,setup_slack_ns,-0.01486
 cme_flow,synth_cells,15799
 cme_flow,timed_endpoints,15204
-cme_flow,wire_length_um,177596
+cme_flow,wire_length_um,181456
+cme_lane,bench_decoded_bytes_per_cycle,4
+cme_lane,cell_area_um2,3301.48
+cme_lane,core_area_um2,11477.4
+cme_lane,die_area_um2,11958.6
+cme_lane,excepted_endpoints,0
+cme_lane,exceptions,2
+cme_lane,hold_slack_ns,-0.113144
+cme_lane,period_ns,0.969697
+cme_lane,power_mw,31.5099
+cme_lane,setup_slack_ns,0.018445
+cme_lane,synth_cells,16902
+cme_lane,timed_endpoints,18642
+cme_lane,wire_length_um,136735

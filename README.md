@@ -23,8 +23,9 @@ stands in `signoff/pending` with its figure.
 Closed since the last status:
 
 - Both partitions are routed to GDS with no router violation and have had a whole sign-off
-  run. In each, DRC, LVS, routing, antennas, the grid, IR drop, power, equivalence, crossings,
-  the gate-level bench and mutants pass.
+  run. In each, DRC, LVS, routing, the grid, IR drop, power, equivalence, crossings, the
+  gate-level bench and mutants pass (antennas are not judged, since the kit has no antenna
+  rules).
 - The flow partition passes every check but slack: setup misses by 14.9 ps at SS (7 of 7,162
   endpoints, the lookup's way select into the load data register), and hold passes. Its lane 2
   and 3 pins now face the lanes' own pins, so the context buses cross the top's channels
@@ -48,7 +49,7 @@ Open:
   first attempt crashed the router.
 - The top was placed, its trees built and its global route made without overflow against the
   partitions' global-route views of this pass (setup -29.3 ps, hold -12.1 ps, no repair on routed
-  parasitics). Its detailed route stood at 4 violations after 33 iterations when this status
+  parasitics). Its detailed route stood at 4 violations after 34 iterations when this status
   was written (2.5 hours at eight threads), so the top has no final database, GDS or whole run
   ([runs/cme_top_route_1.rst](runs/cme_top_route_1.rst)).
 - RTL freeze is not declared: the top has not had a whole run, and the class map may change.

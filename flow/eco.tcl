@@ -1,8 +1,15 @@
 source flow/settings.tcl
 source flow/stage.tcl
 open_stage "" $repair_corners
-set_max_transition -clock_path $clock_slew_goal [all_clocks]
 set block [ord::get_db_block]
+
+# ECO ON THE ROUTED DATABASE: VT SWAPS
+# A cell of another Vt flavour has the same footprint and pins, so swapping it changes no wire
+# and the routed database stays routed. Earlier forms of this stage rerouted: every net again
+# (setup 13 ps worse on the flow partition), or only the changed nets (the router stopped on pins
+# it did not reach); and the resizer's own repair on extracted wires stopped with RSZ-0074 or a
+# crash. So the stage swaps cells on the failing paths to the next faster flavour itself, one
+# path at a time, on the extracted wires.
 
 # PARASITICS
 # The routed database is extracted with the platform's rules, which every corner reads alike.
@@ -14,64 +21,88 @@ foreach corner $repair_corners {
 }
 puts "ECO BEFORE"
 report_stage
+report_parasitic_annotation
 
-# CELLS BEFORE REPAIR
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+# FLAVOURS
+# RVT, then LVT, then SLVT, by the suffix of the master's name.
+set faster {_R _L _L _SL}
+proc faster_master {master_name} {
+  foreach {suffix next} $::faster {
+    if {[string match *$suffix $master_name] && ![string match *_SL $master_name]} {
+      set candidate [string range $master_name 0 end-[string length $suffix]]$next
+      return [[ord::get_db] findMaster $candidate]
+    }
+  }
+  return NULL
 }
 
-# REPAIR
-# Repairs are timed on the extracted wires, and new nets on none until they are routed.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-
-# LEGALIZE
-# Only new and resized cells may move; the rest are locked while the legalizer runs.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# SWAPS
+# Each round takes the worst setup path under the margin and swaps every cell on it that has a
+# faster flavour, unless the cell's output is within the hold margin at the fast corner. The
+# clock tree is left alone, since the later stepping may only resize clock cells.
+set swapped [dict create]
+set rounds 0
+while {$rounds < 400} {
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set changed 0
+  # The path's pins are read before any swap, which frees the timer's paths.
+  set path_end [lindex $path_ends 0]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set pin_names [lmap point [get_property $path_end points] {get_full_name [get_property $point pin]}]
+  foreach pin_name $pin_names {
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set clock_driver 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_driver 1
+      }
+    }
+    if {$clock_driver} {
+      continue
+    }
+    set master [$inst getMaster]
+    set next [faster_master [$master getName]]
+    if {$next eq "NULL"} {
+      continue
+    }
+    set hold_slack [get_property $pin slack_min]
+    if {$hold_slack ne "" && $hold_slack < $hold_margin} {
+      continue
+    }
+    $inst swapMaster $next
+    dict set swapped [$inst getName] [$next getName]
+    incr changed
+  }
+  incr rounds
+  # A swap drops the parasitics of the cell's nets in the timer; the wires are unchanged, so
+  # the extracted ones are read again.
+  if {$changed > 0} {
+    foreach corner $repair_corners {
+      read_spef -corner $corner $build_dir/eco_routed.spef
+    }
+  }
+  if {$changed == 0} {
+    puts "ECO: no faster flavour left on the path to $endpoint"
+    break
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
+puts "ECO [dict size $swapped] cells swapped to a faster flavour in $rounds rounds, no wire changed"
 
-# REROUTE
-# The router stopped on nets whose wires were kept (pins it did not reach, then a crash), so
-# every signal net loses its wires, keeps its guide, and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO [llength $changed] cells new or resized, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-route_details
-
-global_connect
-check_supplies
 save_stage
 
-# FIGURES ON THE NEW WIRES
-# Extraction drops the router's patches, so it comes after the database is written.
 puts "ECO AFTER"
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/eco_routed.spef
-}
 report_stage
+report_parasitic_annotation
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end

@@ -72,12 +72,11 @@ $(eval $(call stage_rule,placed,chains))
 $(eval $(call stage_rule,chains,tree))
 $(eval $(call stage_rule,tree,cts))
 $(eval $(call stage_rule,cts,grt))
-# The ECO routes the whole level again. On the flow partition that moved setup from -14.9 to
-# -27.7 ps at no margin and to -71.5 ps at 20 ps, so every level's final stage reads the routed
-# database until the ECO keeps the wires of the nets that it does not touch.
-FINAL_INPUT_cme_flow := route
-FINAL_INPUT_cme_lane := route
-FINAL_INPUT_cme_top := route
+# Every level's final stage reads the ECO's database: Vt swaps on the failing setup paths of the
+# routed database, which change no wire (a level that meets the margin passes through unchanged).
+FINAL_INPUT_cme_flow := eco
+FINAL_INPUT_cme_lane := eco
+FINAL_INPUT_cme_top := eco
 define final_rule
 build/$(1)/final.odb: build/$(1)/$$(FINAL_INPUT_$(1)).odb flow/final.tcl $$(STAGE_SCRIPTS) constraints/$(1)/flow.sdc
 	DESIGN=$(1) INPUT_STAGE=$$(FINAL_INPUT_$(1)) OUTPUT_STAGE=final \
@@ -91,7 +90,7 @@ build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%
 
 build/%/eco.odb: build/%/route.odb flow/eco.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
 	DESIGN=$* INPUT_STAGE=route OUTPUT_STAGE=eco \
-	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/eco.log flow/eco.tcl
+	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log build/$*/eco.log flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the
 # final database, DEF and netlist.

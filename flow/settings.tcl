@@ -99,7 +99,8 @@ set hold_margin 5              ;# the later stepping's hold uncertainty is 5 ps 
 set routing_adjustment 0.25    ;# the platform's own, on every signal layer
 
 # DETAILED ROUTE
-set eco_setup_margin 20        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
+set route_end_iteration 64     ;# the router's own last iteration
+set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
 set fill_cells {}
 foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -110,6 +111,9 @@ foreach flavour {L R SL} {
 # abstract and its timing view at the session's corner.
 if {$design eq "cme_top"} {
   set max_routing_layer M7
+  # The first top route reached 4 violations at its 11th iteration (2 h 20 min at eight threads)
+  # and kept them to the 37th; what is left after the 14th is read from the DRC report.
+  set route_end_iteration 14
   foreach partition $partitions {
     lappend lef_files build/$partition/$partition.lef
   }

@@ -380,13 +380,14 @@ proc check_supplies {args} {
 # Each antenna repair reroutes the nets that it touched. The router's violations are counted
 # from its report for the run table.
 proc route_details {} {
-  global build_dir design
+  global build_dir design route_end_iteration
   set drc_report $build_dir/$::env(OUTPUT_STAGE)_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+    -droute_end_iter $route_end_iteration
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iteration
   }
   check_antennas -report_file $build_dir/$::env(OUTPUT_STAGE)_antennas.rpt
 

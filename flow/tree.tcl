@@ -50,30 +50,79 @@ foreach inst [$block getInsts] {
 # the placer put the 32 gates side by side, and the builder put the roots of their 32 subtrees
 # beside them. Their wires overflowed global routing there tenfold. Each gate moves first to one
 # of its own flops, the n-th of 32 by height, so that the subtrees start apart.
+# A word's flops also lie on both sides of the S1 and S2 pair: the first routed lane took one
+# word's subtree round the pair (482 ps of clock slew, hold -113 ps at FF). So a gate is cloned
+# for each gap between macro columns that holds some of its flops, each clone on the same enable,
+# test enable and clock, and no subtree crosses a macro.
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_spans [list [$box xMin] [$box xMax]]
+  }
+}
+proc macro_gap {x} {
+  set gap 0
+  foreach span $::macro_spans {
+    if {[lindex $span 1] <= $x} {
+      incr gap
+    }
+  }
+  return $gap
+}
 set word_gates {}
 foreach inst [$block getInsts] {
   if {[string match $word_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
     lappend word_gates [$inst getName]
   }
 }
-set gate_index 0
+set gate_groups {}
+set clones 0
 foreach name [lsort -dictionary $word_gates] {
   set gate [$block findInst $name]
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated_net getITerms] {
     if {[$iterm getInst] ne $gate} {
-      lappend sinks [[$iterm getInst] getLocation]
+      dict lappend groups [macro_gap [lindex [[$iterm getInst] getLocation] 0]] $iterm
     }
   }
-  set sinks [lsort -integer -index 1 $sinks]
-  set pick [expr {int([llength $sinks] * ($gate_index + 0.5) / [llength $word_gates])}]
-  $gate setLocation {*}[lindex $sinks $pick]
+  # The gate keeps its largest group; each other group gets a clone.
+  set order [lsort -integer -decreasing -index 1 [lmap {gap sinks} $groups {list $gap [llength $sinks]}]]
+  lappend gate_groups $gate [dict get $groups [lindex $order 0 0]]
+  foreach entry [lrange $order 1 end] {
+    set gap [lindex $entry 0]
+    set clone [odb::dbInst_create $block [$gate getMaster] ${name}_gap$gap]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block ${name}_gap${gap}_clk]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm [dict get $groups $gap] {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend gate_groups $clone [dict get $groups $gap]
+    incr clones
+  }
+}
+if {$clones > 0} {
+  global_connect
+}
+set gate_index 0
+set gate_count [expr {[llength $gate_groups] / 2}]
+foreach {gate sinks} $gate_groups {
+  set places [lsort -integer -index 1 [lmap iterm $sinks {[$iterm getInst] getLocation}]]
+  set pick [expr {int([llength $places] * ($gate_index + 0.5) / $gate_count)}]
+  $gate setLocation {*}[lindex $places $pick]
+  $gate setPlacementStatus PLACED
   incr gate_index
 }
 if {[llength $word_gates] > 0} {
   detailed_placement
 }
-puts "WORD GATES: [llength $word_gates] spread"
+puts "WORD GATES: [llength $word_gates] spread, $clones clones beyond a macro"
 
 # TREE
 # The tree is built with the slow corner alone, since with two corners loaded the builder finds

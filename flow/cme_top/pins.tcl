@@ -39,8 +39,27 @@ foreach port [get_ports *] {
 set centre [expr {($flow_x0 + $flow_x1) / 2}]
 set_io_pin_constraint -region left:$lane2_y1-$lane0_y0 -pin_names $ingress_names
 set_io_pin_constraint -region right:$lane3_y1-$lane0_y0 -pin_names $record_names
-set_io_pin_constraint -region top:[expr {$centre - 1.0}]-[expr {$centre + 1.0}] -pin_names clk
-set_io_pin_constraint -region top:$flow_x0-$flow_x1 -pin_names $north_names
+set_io_pin_constraint -region top:$flow_x0-$flow_x1 -pin_names [lsearch -all -inline -not -exact $north_names axi_clk]
+
+# CLOCK PINS
+# The tree gives each clock's root net a rule of double spacing, which a pin on the next track
+# breaks: the first top route ended with axi_clk's M5 pin 24 nm from s_axi_rvalid and
+# s_axi_rdata[17] (4 violations left after 34 iterations). The two clock pins are placed first,
+# clk over the middle of u_flow and axi_clk 56 um east of it, each on an M5 track, and the
+# other pins keep three tracks away on each side.
+set m5 [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set m5_grid [$block findTrackGrid $m5]
+set m5_x0 [ord::dbu_to_microns [lindex [$m5_grid getGridX] 0]]
+set m5_pitch [ord::dbu_to_microns [expr {[lindex [$m5_grid getGridX] 1] - [lindex [$m5_grid getGridX] 0]}]]
+set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set clock_keepout [expr {3.5 * $m5_pitch}]
+set exclusions {}
+foreach {clock_name offset} [list clk 1.0 axi_clk 56.5] {
+  set x [expr {$m5_x0 + round(($centre + $offset - $m5_x0) / $m5_pitch) * $m5_pitch}]
+  place_pin -pin_name $clock_name -layer $pin_layer_vertical -location [list $x $die_top] \
+    -pin_size [list [ord::dbu_to_microns [$m5 getWidth]] 0.084] -force_to_die_boundary
+  lappend exclusions -exclude top:[expr {$x - $clock_keepout}]-[expr {$x + $clock_keepout}]
+}
 set_io_pin_constraint -region bottom:$lane2_x1-$flow_x0 -pin_names $scan_input_names
 set_io_pin_constraint -region bottom:$flow_x1-$lane3_x0 -pin_names $scan_output_names
 
@@ -48,7 +67,7 @@ set_io_pin_constraint -region bottom:$flow_x1-$lane3_x0 -pin_names $scan_output_
 # The seams hold about 200 pins each in 10.8 um, so pins there sit on every track of M4 and M6.
 global_placement -skip_io -density $place_density
 place_pins -hor_layers {M4 M6} -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks \
-  -corner_avoidance 0
+  -corner_avoidance 0 {*}$exclusions
 
 # The first placement served the pins only.
 foreach inst [$block getInsts] {

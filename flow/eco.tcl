@@ -12,10 +12,9 @@ set block [ord::get_db_block]
 # path at a time, on the extracted wires.
 
 # PARASITICS
-# The routed database is extracted with the platform's rules, which every corner reads alike.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+# The routed database is extracted in a session of its own (flow/eco_extract.tcl), since
+# extraction changes the database's wires: a database saved after it lost the router's patches
+# (7,370 min-area violations) or had wires that its GDS lacked (3, on M2).
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/eco_routed.spef
 }

@@ -88,16 +88,19 @@ build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%
 	DESIGN=$* INPUT_STAGE=grt OUTPUT_STAGE=route \
 	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/route.log flow/route.tcl
 
-build/%/eco.odb: build/%/route.odb flow/eco.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+build/%/eco.odb: build/%/route.odb flow/eco_extract.tcl flow/eco.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+	DESIGN=$* INPUT_STAGE=route \
+	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log build/$*/eco_extract.log flow/eco_extract.tcl
 	DESIGN=$* INPUT_STAGE=route OUTPUT_STAGE=eco \
 	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log build/$*/eco.log flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the
-# final database, DEF and netlist.
-$(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/chains.txt: build/$(level)/chains.odb))
+# final database, DEF and netlist. The empty recipes make make look at their dates again once the
+# stage has run; without them a GDS was left older than its DEF.
+$(foreach level,$(FLOW_LEVELS),$(eval build/$(level)/chains.txt: build/$(level)/chains.odb ;))
 $(foreach level,$(FLOW_LEVELS),$(eval \
   build/$(level)/final/$(level).odb build/$(level)/final/$(level).def build/$(level)/final/$(level).v: \
-    build/$(level)/final.odb))
+    build/$(level)/final.odb ;))
 
 # GDS
 # The platform's KLayout technology finds its LEFs relative to the DEF's folder, so its copy is

@@ -7,8 +7,8 @@ cme_flow,excepted_endpoints,0
 cme_flow,exceptions,2
 cme_flow,hold_slack_ns,6.5e-05
 cme_flow,period_ns,0.969697
-cme_flow,power_mw,19.9862
-cme_flow,setup_slack_ns,-0.01486
+cme_flow,power_mw,19.9871
+cme_flow,setup_slack_ns,0.014376
 cme_flow,synth_cells,15799
 cme_flow,timed_endpoints,15204
 cme_flow,wire_length_um,181456

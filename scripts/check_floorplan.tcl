@@ -33,6 +33,9 @@ set pin_sides {
   cme_top {scan_* bottom seg_* left rst_n left match_* right * top}
 }
 set max_channel 12.0
+# The outlines as frozen with the RTL, in um: the lane and the flow partition follow from their
+# first syntheses at the starting utilization, and the top from them (2.09:1 against about 2.2:1).
+set outlines {cme_lane {131.784 90.744} cme_flow {120.96 103.68} cme_top {410.454 196.83}}
 
 set macros {}
 set cells {}
@@ -90,6 +93,12 @@ if {[dict exists $utilization_targets $design]} {
     [format "%.1f%% (%.1f um2 of cells over %.1f um2 placeable), target %d%% -%.0f/+%.0f" \
       $utilization $cell_area $placeable $target $utilization_below $utilization_above]
 }
+
+# OUTLINE
+set die [$block getDieArea]
+set outline [list [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
+set planned_outline [dict get $outlines $design]
+result outline [expr {$outline eq $planned_outline}] "[join $outline { x }] um, frozen [join $planned_outline { x }] um"
 
 # KEEP-OUTS
 # No standard cell lies within a macro's halo.

@@ -1,0 +1,65 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was made to fail once, on a copy of its input outside the
+repository, with the commands that ``make`` runs. The passing runs on the real inputs are in the
+level records.
+
+four-state
+----------
+
+A copy of the RTL with the reset of ``s_axi_bvalid`` taken out of ``rtl/cme_axi_slave.sv``
+(``python3 scripts/four_state.py --views rtl --root COPY``)::
+
+   rtl: UNKNOWN cycle 1: seg_ready 0 match_valid 0000 awready 0 wready 0 bvalid x bresp 00 arready 0 rvalid 0 rresp 00
+   ...
+   rtl: 605 cycles with an unknown control output, 0 reads timed out
+   FAIL four-state: rtl: 605 cycles with an unknown control output, 0 reads timed out
+
+The same command on the repository's RTL::
+
+   PASS four-state: no unknown control output after reset (rtl 841 cycles, 5 reads)
+
+scan-shift
+----------
+
+A copy of the flow partition's final netlist (after the Vt-swap ECO) in which one scan flop's
+``SI`` takes the net of the next flop's ``SI``, so that 15 flops fall off chain 0
+(``python3 scripts/scan_shift.py cme_flow --build COPY``)::
+
+   cme_flow chain 0: chains.txt (841 flops) and the netlist (826) differ at position 330
+   cme_flow: 15 scan flops are on no chain, first g_queue[0].u_queue/entry_data[0][11]$_DFFE_PP_
+   chains (length, ~ inverted): 0:826, 1:842, 2:842, 3:842
+   FAIL scan-shift-cme_flow: cme_flow chain 0: chains.txt (841 flops) and the netlist (826) differ at position 330 (and 1 more)
+
+This input stops at the chain trace, before the shift simulation; a chain that is whole but
+shifts wrong was not built as a bad input.
+
+outline (floorplan check)
+-------------------------
+
+The top's floorplan check run on the lane's pins database
+(``DESIGN=cme_top CHECK_DB=build/cme_lane/pins.odb openroad -exit scripts/check_floorplan.tcl``)::
+
+   FAIL outline: 131.784 x 90.744 um, frozen 410.454 x 196.83 um
+
+On each level's own database it passes, for example the top's placed database::
+
+   PASS outline: 410.454 x 196.83 um, frozen 410.454 x 196.83 um
+
+measures
+--------
+
+A copy of the flow partition's sign-off power table (``power/instances.tsv``) in which the total
+power of flow-table macro ``g_way[0]`` reads 3.5 mW, against its 3 mW budget, with the rest of the
+sign-off folder as it was
+(``python3 scripts/measures.py cme_flow --signoff COPY``)::
+
+   power of g_way[1].u_way/u_sram/u_macro  0.202 mW     <= 3 mW    PASS
+   ...
+   FAIL measures-cme_flow: power of g_way[0].u_way/u_sram/u_macro
+
+flat-timing
+-----------
+
+Not yet made to fail on a bad input.

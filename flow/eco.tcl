@@ -36,25 +36,34 @@ proc faster_master {master_name} {
 }
 
 # SWAPS
-# Each round takes the worst setup path under the margin and swaps every cell on it that has a
-# faster flavour, unless the cell's output is within the hold margin at the fast corner. The
-# clock tree is left alone, since the later stepping may only resize clock cells.
+# Each round takes the worst setup paths under the margin (one per endpoint, eco_paths_per_round
+# of them) and swaps every cell on them that has a faster flavour, unless the cell's output is
+# within the hold margin at the fast corner. The clock tree is left alone, since the later
+# stepping may only resize clock cells.
 set swapped [dict create]
 set rounds 0
 while {$rounds < 400} {
-  set path_ends [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin]
+  set path_ends [find_timing_paths -path_delay max -group_path_count $eco_paths_per_round \
+    -endpoint_path_count 1 -slack_max $eco_setup_margin]
   if {[llength $path_ends] == 0} {
     break
   }
+  # The paths' pins are read before any swap, which frees the timer's paths.
+  set endpoint [get_full_name [get_property [lindex $path_ends 0] endpoint]]
+  set pin_names {}
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name ni $pin_names} {
+        lappend pin_names $pin_name
+      }
+    }
+  }
   set changed 0
-  # The path's pins are read before any swap, which frees the timer's paths.
-  set path_end [lindex $path_ends 0]
-  set endpoint [get_full_name [get_property $path_end endpoint]]
-  set pin_names [lmap point [get_property $path_end points] {get_full_name [get_property $point pin]}]
   foreach pin_name $pin_names {
-    set pin [get_pins $pin_name]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+    # A port on the path is no cell's pin.
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
       continue
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -92,7 +101,7 @@ while {$rounds < 400} {
     }
   }
   if {$changed == 0} {
-    puts "ECO: no faster flavour left on the path to $endpoint"
+    puts "ECO: no faster flavour left on the paths, the worst to $endpoint"
     break
   }
 }

@@ -101,6 +101,7 @@ set routing_adjustment 0.25    ;# the platform's own, on every signal layer
 # DETAILED ROUTE
 set route_end_iteration 64     ;# the router's own last iteration
 set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
+set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
 set fill_cells {}
 foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -114,6 +115,9 @@ if {$design eq "cme_top"} {
   # The first top route reached 4 violations at its 11th iteration (2 h 20 min at eight threads)
   # and kept them to the 37th; what is left after the 14th is read from the DRC report.
   set route_end_iteration 14
+  # Each round of the ECO reads the SPEF again (about 20 s at the top), and the top's first
+  # routed database missed setup on hundreds of endpoints.
+  set eco_paths_per_round 25
   foreach partition $partitions {
     lappend lef_files build/$partition/$partition.lef
   }

@@ -41,3 +41,12 @@ top-place-4,cme_top,placed,17975,2509.5,,5.6,0.0,23.2,0,,,cme_top_route_1.rst
 top-cts-1,cme_top,cts,19750,2756.0,,1.1,0.0,4.5,,,,cme_top_route_1.rst
 top-grt-1,cme_top,grt,19750,2756.0,,-29.3,-645.7,-12.1,0,,,cme_top_route_1.rst
 top-route-1,cme_top,route (not ended),19750,2756.0,,,,,,4,150,cme_top_route_1.rst
+flow-eco-3,cme_flow,eco (Vt swaps),19832,2886.8,,14.4,0.0,0.07,,0,8,cme_flow_eco_3.rst
+flow-signoff-3,cme_flow,signoff (PASS),19832,2898.1,52.4,14.4,0.0,0.07,0,0,,cme_flow_eco_3.rst
+lane-cts-2,cme_lane,cts,21519,3285.5,,5.8,0.0,3.2,,,,cme_lane_route_2.rst
+lane-grt-2,cme_lane,grt,22524,3388.1,,-1.9,-1.9,-22.5,0,,,cme_lane_route_2.rst
+lane-route-2,cme_lane,route (extracted),22524,3388.1,,14.4,0.0,1.3,,0,157,cme_lane_route_2.rst
+lane-signoff-2,cme_lane,signoff (OPEN),22524,3389.6,63.9,-2.4,-2.4,1.3,0,0,,cme_lane_route_2.rst
+top-grt-2,cme_top,grt,19722,2758.2,,-32.8,-1006.3,-0.2,0,,,cme_top_route_2.rst
+top-route-2,cme_top,route (extracted),19722,2758.2,,-46.8,-2577.8,-2.5,,3,95,cme_top_route_2.rst
+top-eco-2,cme_top,eco (Vt swaps),19722,2758.2,,10.9,0.0,-2.5,,3,,cme_top_route_2.rst

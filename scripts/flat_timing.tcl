@@ -156,14 +156,43 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # REPORTS
 # A driver that no SPEF annotates fails the check, since its net would be timed without wires.
+# A driver whose pin has no net (the tree builder's dummy loads) has no wire to annotate.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts [join [lrange [split $annotation "\n"] 0 12] "\n"]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   puts "ERROR report_parasitic_annotation gave no count"
   exit 1
 }
+set unannotated 0
+set floating 0
+set in_list 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set in_list 1
+    continue
+  }
+  if {$in_list && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    # The timer gives NULL for the net of a pin that has none.
+    set nets [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ([llength $nets] == 0 || $nets eq "NULL")} {
+      incr floating
+    } else {
+      incr unannotated
+      if {$unannotated <= 10} {
+        puts "UNANNOTATED $pin_name"
+      }
+    }
+  } elseif {$in_list} {
+    set in_list 0
+  }
+}
+if {$unannotated + $floating != $listed} {
+  puts "ERROR report_parasitic_annotation listed $listed drivers and $unannotated + $floating were read"
+  exit 1
+}
+puts "ANNOTATION $listed unannotated drivers listed, $floating of them drive no net"
 foreach side {max min} name {setup hold} {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 4 \
     > $work_dir/$mode.$corner.$name.rpt

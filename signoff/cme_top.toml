@@ -1,4 +1,5 @@
-include = "signoff/cme_top.limits.toml"
+include = ["signoff/cme_top.limits.toml", "signoff/cme_top.sources.toml"]  # the second is generated from the routed grid
+patience = 3  # the top reads its partitions flat in every layout check
 design = "design.json"
 
 [vars]
@@ -44,6 +45,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops and stitches the top's four chains after synthesis. The RTL has all 24 scan ports, with scan_out tied low."
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, as the interface states, so bit 0 of each response is zero"
 
 # POWER
 [power]

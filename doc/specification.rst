@@ -296,7 +296,7 @@ It is skewed-associative: way w indexes its entries with its own hash of the
      - ``rotl8(lo, 7) ^ rotl8({3'b0, hi}, 1)``
 
 The eight flows ``f ^ t*0x2400`` (t from 0 to 7) have the same key and so share
-all four entries. We checked over all 65,536 handles that no other flows do.
+all four entries. A search over all 65,536 handles found no other flows that do.
 
 Each entry has a reserved bit in flops. It is set when a restore places a flow
 in the entry and cleared by a release or the sweep. A reserved entry is never a
@@ -585,7 +585,7 @@ size the floorplan ahead of the first synthesis.
 Area per level
 --------------
 
-We take an average placed cell of 0.125 um². About a fifth of the cells are scan
+The estimate takes an average placed cell of 0.125 um². About a fifth of the cells are scan
 flops (``SDFHx1``, 1.35 x 0.27 um = 0.365 um²), and the rest average 0.065 um²
 (from ``INVx1`` at 0.044 um² to ``AO22x1`` at 0.131 um²):
 0.2 x 0.365 + 0.8 x 0.065 = 0.125 um².
@@ -617,7 +617,7 @@ flops (``SDFHx1``, 1.35 x 0.27 um = 0.365 um²), and the rest average 0.065 um²
 Utilization is standard-cell area over placeable area. Placeable area is the
 core less each macro with its halo and less the rows beside a macro that are too
 short to hold cells. With a 2 um halo an 84 um macro leaves 1 um above and below
-it in a 90 um lane, so we count each macro as a column of 20.72 um over the full
+it in a 90 um lane, so each macro counts as a column of 20.72 um over the full
 height.
 
 Lane width and die aspect
@@ -669,7 +669,7 @@ DFA cycle
 ---------
 
 The DFA step is one cycle that starts at the SRAM clock and ends at its address
-pins. We estimate the logic from 15 to 25 ps per simple gate and 30 ps per 2:1
+pins. The logic is estimated from 15 to 25 ps per simple gate and 30 ps per 2:1
 mux at SS.
 
 .. list-table::
@@ -903,7 +903,7 @@ of these flows are enough to force an eviction.
 Protocol model
 ==============
 
-We checked the context protocol with two Murphi models, run by ``make model``
+The context protocol is checked with two Murphi models, run by ``make model``
 (the Debian package rumur, C compiled with -O2 -mcx16), at the smallest size at
 which requests collide: three flows sharing one entry in each way, two lanes
 with one or two cache slots each.
@@ -970,37 +970,49 @@ Measured sizes
 
 The measured figures come from the runs recorded in ``runs/``. The first synthesis of every
 level at four cache slots a lane (the plan's value) gave 18,252 lane cells against the plan's
-21,000 and 12,312 top cells against 11,000. We set ``LANE_CONTEXTS`` to 8, which comes nearest
+21,000 and 12,312 top cells against 11,000. ``LANE_CONTEXTS`` is set to 8, which comes nearest
 the plan's 51,000 unique and 114,000 placed cells (``runs/lane_contexts.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - synthesized cells
-     - placed cells
-     - placed area
+     - routed cells
+     - routed cell area
      - die
-     - utilization
+     - utilization after routing
    * - ``cme_lane``
-     - 20,370
-     - 20,496
-     - 3,355 um2
-     - 142.58 x 90.74 um
-     - 53.6%
+     - 22,524
+     - 3,388 um2
+     - 131.784 x 90.744 um
+     - 63.9%
    * - ``cme_flow``
-     - 15,924
-     - 17,287
-     - 2,648 um2
+     - 19,832
+     - 2,887 um2
      - 120.96 x 103.68 um
-     - 48.1%
+     - 52.4%
    * - ``cme_top`` (own)
-     - 16,017
-     - 18,580
-     - 2,589 um2
-     - 432.05 x 196.83 um (2.20:1)
+     - 19,722
+     - 2,758 um2
+     - 410.454 x 196.83 um (2.09:1)
      - n/a
 
-That is 56,363 unique and 117,851 placed cells after placement. The top's own count is over its plan because
-its directory holds 32 entries at eight slots a lane, and because the flow buffers the long
-seams between the partitions.
+That is 62,078 unique and 129,650 placed cells after routing. The top's own count is over its
+plan because its directory holds 32 entries at eight slots a lane, and because the flow buffers
+the long seams between the partitions. The lane's floorplan was sized at 54% of its placeable
+area and the flow partition's at 48%; scan, the clock trees and repair added the rest.
+
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit c49fdcf, the last commit that changed ``rtl/``. The first full
+pass took every level through scan, clock trees, routing, GDS and a whole sign-off run in both
+modes, and none of its findings asks for an RTL change: what is open (slew on long nets, the
+top's setup and hold on a few endpoints, the top's IR drop, three spacing violations at the
+partitions' edges, and a counter check in the bench) is a matter of layout, flow or bench. A
+later RTL change needs a reason from a report, a review or a failing test.
+
+With the freeze the outline joins the limits: the floorplan check (``scripts/check_floorplan.tcl``)
+holds each level to the die above, 131.784 x 90.744 um for a lane, 120.96 x 103.68 um for the
+flow partition and 410.454 x 196.83 um for the top.

@@ -62,4 +62,14 @@ sign-off folder as it was
 flat-timing
 -----------
 
-Not yet made to fail on a bad input.
+A copy of the sign-off folders in which the top's SS parasitics are cut off after their first
+2 MB (``SIGNOFF_DIR=COPY sta -exit scripts/flat_timing.tcl``); the SS sessions stop reading
+them::
+
+   Error: 1670 .../cme_top/parasitics/SS.spef line 79116, syntax error
+   func SS: the session failed, see .../func.SS.log
+   func SS: no result, see .../func.SS.log
+   FAIL flat-timing: func SS: the session failed, see .../func.SS.log (and 7 more)
+
+The check fails on the real folders too, on setup and hold (``runs/flat_timing_1.rst``); a
+passing run has not been seen.

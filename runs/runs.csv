@@ -50,3 +50,4 @@ lane-signoff-2,cme_lane,signoff (OPEN),22524,3389.6,63.9,-2.4,-2.4,1.3,0,0,,cme_
 top-grt-2,cme_top,grt,19722,2758.2,,-32.8,-1006.3,-0.2,0,,,cme_top_route_2.rst
 top-route-2,cme_top,route (extracted),19722,2758.2,,-46.8,-2577.8,-2.5,,3,95,cme_top_route_2.rst
 top-eco-2,cme_top,eco (Vt swaps),19722,2758.2,,10.9,0.0,-2.5,,3,,cme_top_route_2.rst
+top-signoff-1,cme_top,signoff (FAIL on stale pending rows),19722,2758.6,16.5,-79.9,-238.1,-2.5,0,3,,cme_top_route_2.rst

@@ -24,10 +24,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Vias between M6 and M7 straps get a wider cut pitch, since the default array breaks the
 # via spacing rule, and so do those between M8 and M9.
+# M8 and M9 carry no signals, so each rail's straps there stand every 6.4 um, a quarter of
+# each layer: with them every 25 um the first routed top dropped 9% from its feed points, most
+# of it spreading through the thin M9 and M8 straps (0.4 ohm a square).
 if {$top_level} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -118,6 +118,11 @@ if {$design eq "cme_top"} {
   # Each round of the ECO reads the SPEF again (about 20 s at the top), and the top's first
   # routed database missed setup on hundreds of endpoints.
   set eco_paths_per_round 25
+  # The top's long nets were repaired to 125 ps on placement parasitics and routed at up to 297 ps
+  # (74 pins over the 200 ps limit at SS), so the top repairs them to 80 ps.
+  set slew_margin 60
+  # Its first routed hold missed by 2.5 ps at FF on two scan-input paths with a 5 ps margin.
+  set hold_margin 12
   foreach partition $partitions {
     lappend lef_files build/$partition/$partition.lef
   }

@@ -165,6 +165,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   exit 1
 }
 set unannotated 0
+set unannotated_by_owner {}
 set floating 0
 set in_list 0
 foreach line [split $annotation "\n"] {
@@ -183,6 +184,8 @@ foreach line [split $annotation "\n"] {
       if {$unannotated <= 10} {
         puts "UNANNOTATED $pin_name"
       }
+      set owner [regsub {/[^/]+$} $pin_name {}]
+      dict incr unannotated_by_owner $owner
     }
   } elseif {$in_list} {
     set in_list 0
@@ -193,6 +196,9 @@ if {$unannotated + $floating != $listed} {
   exit 1
 }
 puts "ANNOTATION $listed unannotated drivers listed, $floating of them drive no net"
+foreach {owner count} $unannotated_by_owner {
+  puts "UNANNOTATED_OWNER $owner $count"
+}
 foreach side {max min} name {setup hold} {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {slew cap} -digits 4 \
     > $work_dir/$mode.$corner.$name.rpt

@@ -3623,6 +3623,8 @@ package cme_tb_pkg;
       init_dut();
       log_on = 1'b1;
       exact_table = 1'b1;
+      // counter steps count from here; counter_mark holds no value before its first mark
+      mark_counters();
       start_case("start while resident", START_RESIDENT);
       start_case("start after eviction", START_EVICTED);
       start_case("start while busy", START_BUSY);

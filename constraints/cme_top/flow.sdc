@@ -65,11 +65,11 @@ set_output_delay {*}$axi -max [expr {0.30 * $axi_period}] [get_ports {scan_out[2
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
 
 # SHIFT TIMING
-# Scan enable and the scan inputs change only while the chains shift at 100 MHz, so their setup
-# paths here get the shift period in whole cycles of their launch clock (ten of clk, five of axi_clk),
-# with hold kept at the launch edge for hold repair. Without this the flow chases paths into the
-# partitions' scan pins that exist only at the shift period.
-set_multicycle_path -setup -start 10 -from $core_scan_inputs
-set_multicycle_path -hold -start 9 -from $core_scan_inputs
-set_multicycle_path -setup 5 -from [get_ports {scan_in[23]}]
-set_multicycle_path -hold 4 -from [get_ports {scan_in[23]}]
+# Scan enable changes only while the chains shift at 100 MHz, so its setup paths here get the
+# shift period in whole cycles of clk, with hold kept at the launch edge for hold repair; in
+# mission mode it is held low by case analysis and not timed. The scan inputs keep one cycle:
+# the partitions' views give their scan_in pins a setup check whatever scan enable holds, so
+# mission-mode sign-off times scan_in into a partition in one clk cycle (the first routed top
+# missed it by 80 ps into lane 3 when the flow gave those paths ten).
+set_multicycle_path -setup -start 10 -from [get_ports scan_en]
+set_multicycle_path -hold -start 9 -from [get_ports scan_en]

@@ -25,9 +25,12 @@ proc straps {net_name} {
 
 # LATTICE
 # The package feeds each rail at bumps on a 50 um lattice centred on the die, the VSS lattice
-# offset from the VDD one by half a pitch each way. A bump lands on the rail's strap nearest to
-# it, at the bump's height.
+# offset from the VDD one by half a pitch each way. A bump's pad is taken as 16 um square: it
+# lands on every strap of its rail under it, and feeds each such strap at points 1.6 um apart
+# along the pad's height. A bump with no strap of its rail under it stops the stage.
 set pitch 50.0
+set pad 16.0
+set point_step 1.6
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
@@ -48,24 +51,31 @@ puts $output "\[power.sources\]"
 foreach net_name {VDD VSS} offset {0.0 25.0} {
   set rail_straps [straps $net_name]
   set points {}
+  set bumps 0
   foreach x [lattice 0.0 $die_width $offset] {
     foreach y [lattice 0.0 $die_height $offset] {
-      set best ""
+      set landed 0
       foreach strap $rail_straps {
         lassign $strap strap_x bottom top
-        if {$y < $bottom || $y > $top} {
+        if {abs($strap_x - $x) > $pad / 2} {
           continue
         }
-        if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
-          set best $strap
+        for {set step [expr {-$pad / 2 + $point_step / 2}]} {$step < $pad / 2} {set step [expr {$step + $point_step}]} {
+          set point_y [expr {$y + $step}]
+          if {$point_y - $point_step / 2 < $bottom || $point_y + $point_step / 2 > $top} {
+            continue
+          }
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          set landed 1
         }
       }
-      if {$best ne "" && abs([lindex $best 0] - $x) <= $pitch / 2} {
-        lappend points [format {["M9", %.3f, %.3f]} [lindex $best 0] $y]
+      if {!$landed} {
+        utl::error FLW 81 [format "%s bump at %.1f %.1f lands on no strap of its rail" $net_name $x $y]
       }
+      incr bumps
     }
   }
   puts $output "$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "SOURCES $net_name: [llength $points] points on [llength $rail_straps] M9 straps"
+  puts "SOURCES $net_name: $bumps bumps, [llength $points] points on [llength $rail_straps] M9 straps"
 }
 close $output

@@ -499,7 +499,9 @@ Power plan
 ==========
 
 The top carries its grid up to M9. For static IR analysis the supplies are fed
-at points on the M9 straps, on a lattice of 50 um for each rail. The partitions'
+at points on the M9 straps, on a lattice of 50 um for each rail. Each bump's pad
+is taken as 16 um square and feeds every strap of its rail under it. M8 and M9
+carry no signals, so each rail has a strap on them every 6.4 um. The partitions'
 supply pins are their M6 straps, which the top reaches from M7. The drops of the
 two levels add, so the 2.5% limit per rail is split into 1.75% for the top and
 0.75% inside each partition. Each transition-table macro is budgeted at 4 mW and

@@ -71,5 +71,16 @@ them::
    func SS: no result, see .../func.SS.log
    FAIL flat-timing: func SS: the session failed, see .../func.SS.log (and 7 more)
 
-The check fails on the real folders too, on setup and hold (``runs/flat_timing_1.rst``); a
-passing run has not been seen.
+Since commit 2b65caa the check also sets aside drivers whose net has no load (the flow
+partition's 128 unused SRAM read bits), and counts the rest of the unannotated drivers by their
+owner. A copy of the folders of the third top pass in which the lane's SS parasitics lack one
+net (``*D_NET *1``, the lane's ``_00_``, driven by ``reset_n``) fails on it in both SS
+sessions::
+
+   UNANNOTATED u_lane0/reset_n$_DFF_P_/QN   (and the same in u_lane1 to u_lane3)
+   ANNOTATION 1668 unannotated drivers listed, 1536 of them drive no net, 128 a net with no load
+   func SS: 4 drivers have no parasitics
+   FAIL flat-timing: func SS: setup -0.0993 ns, hold 0.0120 ns (and 4 more)
+
+The check fails on the real folders too, on setup and hold (``runs/flat_timing_1.rst``,
+``runs/flat_timing_2.rst``); a passing run has not been seen.

@@ -51,3 +51,13 @@ top-grt-2,cme_top,grt,19722,2758.2,,-32.8,-1006.3,-0.2,0,,,cme_top_route_2.rst
 top-route-2,cme_top,route (extracted),19722,2758.2,,-46.8,-2577.8,-2.5,,3,95,cme_top_route_2.rst
 top-eco-2,cme_top,eco (Vt swaps),19722,2758.2,,10.9,0.0,-2.5,,3,,cme_top_route_2.rst
 top-signoff-1,cme_top,signoff (FAIL on stale pending rows),19722,2758.6,16.5,-79.9,-238.1,-2.5,0,3,,cme_top_route_2.rst
+lane-signoff-3,cme_lane,signoff (OPEN; bench of 2b65caa),22524,3389.6,63.9,-2.4,-2.4,1.3,0,0,,cme_top_route_3.rst
+flow-signoff-4,cme_flow,signoff (PASS; bench of 2b65caa),19832,2898.1,52.4,14.4,0.0,0.07,0,0,,cme_top_route_3.rst
+lane-trial-3a,cme_lane,grt (trial: second slew repair),22584,3401.4,,0.7,0.0,-28.2,0,,,cme_lane_trial_3.rst
+lane-trial-3b,cme_lane,grt (trial: second slew repair and cloned loader gates),23030,3421.3,,-1.4,-2.1,-89.6,0,,,cme_lane_trial_3.rst
+top-place-5,cme_top,placed,21583,2903.8,,-0.1,-0.1,22.9,,,,cme_top_route_3.rst
+top-cts-3,cme_top,cts,23887,3206.9,,-15.1,-123.2,11.7,,,,cme_top_route_3.rst
+top-grt-3,cme_top,grt,23887,3206.9,,-26.8,-766.1,6.8,0,,,cme_top_route_3.rst
+top-route-3,cme_top,route (extracted),23887,3206.9,,-64.1,-1637.1,-0.6,,23,114,cme_top_route_3.rst
+top-eco-3,cme_top,eco (Vt swaps),23887,3206.9,,-1.6,-1.6,-0.6,,23,,cme_top_route_3.rst
+top-signoff-2,cme_top,signoff (FAIL: drc),23887,3207.3,19.2,-5.8,-5.8,3.3,0,23,,cme_top_route_3.rst

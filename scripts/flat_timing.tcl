@@ -167,6 +167,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
 set unannotated 0
 set unannotated_by_owner {}
 set floating 0
+set unloaded 0
 set in_list 0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
@@ -175,10 +176,18 @@ foreach line [split $annotation "\n"] {
   }
   if {$in_list && [regexp {^\s+(\S+)$} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
-    # The timer gives NULL for the net of a pin that has none.
+    # The timer gives NULL for the net of a pin that has none. A net with no load but its
+    # driver (the unused read bits of the flow partition's SRAMs) has no wire to time either.
     set nets [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    set loads 0
+    if {$pin ne "" && [llength $nets] > 0 && $nets ne "NULL"} {
+      set loads [llength [get_pins -quiet -of_objects $nets -filter "direction != output"]]
+      incr loads [llength [get_ports -quiet -of_objects $nets]]
+    }
     if {$pin ne "" && ([llength $nets] == 0 || $nets eq "NULL")} {
       incr floating
+    } elseif {$pin ne "" && $loads == 0} {
+      incr unloaded
     } else {
       incr unannotated
       if {$unannotated <= 10} {
@@ -191,11 +200,11 @@ foreach line [split $annotation "\n"] {
     set in_list 0
   }
 }
-if {$unannotated + $floating != $listed} {
-  puts "ERROR report_parasitic_annotation listed $listed drivers and $unannotated + $floating were read"
+if {$unannotated + $floating + $unloaded != $listed} {
+  puts "ERROR report_parasitic_annotation listed $listed drivers and $unannotated + $floating + $unloaded were read"
   exit 1
 }
-puts "ANNOTATION $listed unannotated drivers listed, $floating of them drive no net"
+puts "ANNOTATION $listed unannotated drivers listed, $floating of them drive no net, $unloaded a net with no load"
 foreach {owner count} $unannotated_by_owner {
   puts "UNANNOTATED_OWNER $owner $count"
 }

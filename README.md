@@ -23,7 +23,7 @@ later RTL change needs a reason from a report, a review or a failing test. Cover
 with the bench (`make ci`), and each level's outline is held by the floorplan check.
 
 The figures come from the runs on the RTL of commit c49fdcf and the bench and flow scripts of
-commit 2b65caa, each naming its run: the lane and flow partition as routed before
+commit 2b65caa (our own checks as committed with this status), each naming its run: the lane and flow partition as routed before
 ([runs/cme_lane_route_2.rst](runs/cme_lane_route_2.rst),
 [runs/cme_flow_eco_3.rst](runs/cme_flow_eco_3.rst)) with their whole runs repeated on that
 bench, and the top built again on them ([runs/cme_top_route_3.rst](runs/cme_top_route_3.rst)).

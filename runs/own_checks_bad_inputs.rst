@@ -47,6 +47,44 @@ On each level's own database it passes, for example the top's placed database::
 
    PASS outline: 410.454 x 196.83 um, frozen 410.454 x 196.83 um
 
+outline ratio, die area and partner pins (floorplan check)
+----------------------------------------------------------
+
+The top's placed database as built fails the ratio, since its outline of 410.454 x 196.83 um
+was frozen before the ratio joined the check
+(``DESIGN=cme_top CHECK_DB=build/cme_top/placed.odb openroad -exit scripts/check_floorplan.tcl``)::
+
+   FAIL outline ratio: 2.085:1 (410.454 x 196.83 um), planned 2.15 to 2.25
+   PASS die area: 80790 um2, goal at most 85500 um2
+
+The die area fails on the top's placed database read as a lane
+(``DESIGN=cme_lane CHECK_DB=build/cme_top/placed.odb``), and on the lane's own database in a
+copy of the repository whose lane limits file has no ``die_area_um2`` goal::
+
+   FAIL die area: 80790 um2, goal at most 12100 um2
+   FAIL die area: 11959 um2, no die_area_um2 maximum read from signoff/cme_lane.limits.toml
+
+For the partner pins, two copies of the top's placed database were made. In the first,
+``u_lane2`` is moved 1.08 um north. In the second, the flow partition's pins
+``lane2_load_data[0]`` and ``lane2_load_data[1]`` trade nets, so that only those two pairs
+are misaligned::
+
+   FAIL partner pins u_flow-u_lane2: 270 pin pairs, offset mean 1.080 um, worst 1.080 um (ctx_load_data\[256\]), 270 over 0.096 um or on other layers ...
+   FAIL partner pins u_flow-u_lane2: 270 pin pairs, offset mean 0.014 um, worst 1.872 um (ctx_load_data\[256\]), 2 over 0.096 um or on other layers {ctx_load_data\[256\] 1.872 um M4/M4} {ctx_load_data\[257\] 1.872 um M4/M4}
+
+On the top's placed and final databases every partner pin stands exactly opposite its
+partner::
+
+   PASS partner pins u_flow-u_lane2: 270 pin pairs, offset mean 0.000 um, worst 0.000 um (ctx_load_data\[256\]), 0 over 0.096 um or on other layers
+   PASS partner pins u_flow-u_lane3: 270 pin pairs, offset mean 0.000 um, worst 0.000 um (ctx_load_data\[384\]), 0 over 0.096 um or on other layers
+   PASS partner pins u_lane0-u_lane2: 1 pin pairs, offset mean 0.000 um, worst 0.000 um (net11777), 0 over 0.096 um or on other layers
+   PASS partner pins u_lane1-u_lane3: 1 pin pairs, offset mean 0.000 um, worst 0.000 um (net8700), 0 over 0.096 um or on other layers
+   INFO partner pins: nets between partitions on edges that don't face, 2 clock nets left out: u_flow-u_lane0 81, u_flow-u_lane1 75, u_lane0-u_lane2 8, u_lane1-u_lane3 7
+
+The clock is not a partner net. Lanes 2 and 3 take ``clk`` at y 65.68 um on their port edges,
+and the flow partition on its north edge, 40.1 um higher. A pin moved onto another layer was
+not built as a bad input.
+
 measures
 --------
 

@@ -33,9 +33,10 @@ set pin_sides {
   cme_top {scan_* bottom seg_* left rst_n left match_* right * top}
 }
 set max_channel 12.0
-# The outlines as frozen with the RTL, in um: the lane and the flow partition follow from their
-# first syntheses at the starting utilization, and the top from them (2.09:1 against about 2.2:1).
-set outlines {cme_lane {131.784 90.744} cme_flow {120.96 103.68} cme_top {410.454 196.83}}
+# The outlines as derived at RTL freeze, in um: the lane and the flow partition follow from their
+# first syntheses at the starting utilization, the flow partition as tall as a lane, and the top
+# from them.
+set outlines {cme_lane {131.784 90.744} cme_flow {138.24 90.72} cme_top {427.734 196.83}}
 
 set macros {}
 set cells {}
@@ -99,6 +100,48 @@ set die [$block getDieArea]
 set outline [list [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
 set planned_outline [dict get $outlines $design]
 result outline [expr {$outline eq $planned_outline}] "[join $outline { x }] um, frozen [join $planned_outline { x }] um"
+
+# OUTLINE RATIO AND DIE AREA
+# The top is a rectangle of about 2.2:1, long west to east. Every level's die stays within the
+# die_area_um2 goal of its limits file.
+set outline_ratios {cme_top {2.15 2.25}}
+lassign $outline width height
+if {[dict exists $outline_ratios $design]} {
+  lassign [dict get $outline_ratios $design] ratio_min ratio_max
+  set ratio [expr {$width / $height}]
+  result "outline ratio" [expr {$ratio >= $ratio_min && $ratio <= $ratio_max}] \
+    [format "%.3f:1 (%s x %s um), planned %.2f to %.2f" $ratio $width $height $ratio_min $ratio_max]
+}
+
+set limits_file signoff/$design.limits.toml
+set area_goal ""
+if {[file readable $limits_file]} {
+  set limits [open $limits_file]
+  set table ""
+  set figure ""
+  set maximum ""
+  foreach line [concat [split [read $limits] "\n"] {{[end]}}] {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {[string match {\[*} $line]} {
+      if {$table eq {[[goal]]} && $figure eq "die_area_um2"} {
+        set area_goal $maximum
+      }
+      set table $line
+      set figure ""
+      set maximum ""
+    } elseif {$table eq {[[goal]]}} {
+      regexp {^figure\s*=\s*"([^"]*)"$} $line -> figure
+      regexp {^max\s*=\s*([0-9.eE+-]+)$} $line -> maximum
+    }
+  }
+  close $limits
+}
+set area [expr {$width * $height}]
+if {![string is double -strict $area_goal]} {
+  result "die area" 0 [format "%.0f um2, no die_area_um2 maximum read from %s" $area $limits_file]
+} else {
+  result "die area" [expr {$area <= $area_goal}] [format "%.0f um2, goal at most %s um2" $area $area_goal]
+}
 
 # KEEP-OUTS
 # No standard cell lies within a macro's halo.
@@ -276,6 +319,149 @@ foreach inst $cells {
 }
 result "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2], [llength $loose] without scan_en [lrange $loose 0 2]"
+
+# PARTNER PINS
+# Where two partitions' pin edges face each other across a plain channel, each net's two pins
+# must stand opposite each other on one layer, so that the top routes the channel straight.
+# The tolerance of two M4 tracks (0.096 um) allows a pin snapped one track off its partner's
+# grid, and stays under the 0.144 um between neighbouring pins, so a pin that sits in its
+# neighbour's place fails. Clock nets come from the clock tree and are left out.
+set partner_tolerance 0.096
+proc edge_of {inst iterm} {
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  expr {
+    [$pin xMin] <= [$box xMin] ? "left" :
+    [$pin xMax] >= [$box xMax] ? "right" :
+    [$pin yMin] <= [$box yMin] ? "bottom" :
+    [$pin yMax] >= [$box yMax] ? "top" : "inside"}
+}
+
+proc pin_layers {iterm} {
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  lsort -unique $layers
+}
+
+# The gap between the facing edges of two boxes, or an empty string where the edges given
+# don't face each other across a channel of positive width with overlapping spans.
+proc facing_gap {first first_edge second second_edge} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  switch "$first_edge $second_edge" {
+    "right left" {set gap [expr {[$b xMin] - [$a xMax]}]; set axis y}
+    "left right" {set gap [expr {[$a xMin] - [$b xMax]}]; set axis y}
+    "top bottom" {set gap [expr {[$b yMin] - [$a yMax]}]; set axis x}
+    "bottom top" {set gap [expr {[$a yMin] - [$b yMax]}]; set axis x}
+    default {return ""}
+  }
+  if {$axis eq "y"} {
+    set overlap [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+  } else {
+    set overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+  }
+  if {$gap <= 0 || $gap > [ord::microns_to_dbu $::max_channel] || $overlap <= 0} {
+    return ""
+  }
+  list $gap $axis
+}
+
+if {$design eq "cme_top"} {
+  set clock_ports {}
+  if {[file readable $sdc_file]} {
+    set constraints [open $sdc_file]
+    foreach line [split [read $constraints] "\n"] {
+      if {[regexp {^create_clock\s.*\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> ports]} {
+        lappend clock_ports {*}$ports
+      }
+    }
+    close $constraints
+  }
+
+  set partner_stats {}
+  set off_partner {}
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || [driving_port $net] in $clock_ports} {
+      incr clock_nets
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $partitions} {
+        lappend pins $iterm
+      }
+    }
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $pins]} {incr j} {
+        set first_pin [lindex $pins $i]
+        set second_pin [lindex $pins $j]
+        set first [$first_pin getInst]
+        set second [$second_pin getInst]
+        if {$first eq $second} {
+          continue
+        }
+        if {[$first getName] > [$second getName]} {
+          lassign [list $second_pin $first_pin $second $first] first_pin second_pin first second
+        }
+        set pair "[$first getName]-[$second getName]"
+        set facing [facing_gap $first [edge_of $first $first_pin] $second [edge_of $second $second_pin]]
+        if {$facing eq ""} {
+          dict set off_partner $pair [$net getName] 1
+          continue
+        }
+        set a [$first_pin getBBox]
+        set b [$second_pin getBBox]
+        if {[lindex $facing 1] eq "y"} {
+          set offset [expr {abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])}]
+        } else {
+          set offset [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax])}]
+        }
+        set offset [expr {[microns $offset] / 2.0}]
+        set same_layer [expr {[pin_layers $first_pin] eq [pin_layers $second_pin]}]
+        if {![dict exists $partner_stats $pair]} {
+          dict set partner_stats $pair [list 0 0.0 0.0 "" {}]
+        }
+        lassign [dict get $partner_stats $pair] count total worst worst_net faults
+        incr count
+        set total [expr {$total + $offset}]
+        if {$worst_net eq "" || $offset > $worst} {
+          set worst $offset
+          set worst_net [$net getName]
+        }
+        if {$offset > $partner_tolerance || !$same_layer} {
+          lappend faults [format "%s %.3f um %s/%s" [$net getName] $offset \
+            [join [pin_layers $first_pin] ,] [join [pin_layers $second_pin] ,]]
+        }
+        dict set partner_stats $pair [list $count $total $worst $worst_net $faults]
+      }
+    }
+  }
+
+  if {[llength $clock_ports] == 0} {
+    result "partner pins" 0 "no clock port read from $sdc_file"
+  } elseif {[dict size $partner_stats] == 0} {
+    result "partner pins" 0 "no partition pins face each other across a channel"
+  }
+  foreach pair [lsort [dict keys $partner_stats]] {
+    lassign [dict get $partner_stats $pair] count total worst worst_net faults
+    result "partner pins $pair" [expr {[llength $faults] == 0}] \
+      [format "%d pin pairs, offset mean %.3f um, worst %.3f um (%s), %d over %.3f um or on other layers %s" \
+        $count [expr {$total / $count}] $worst $worst_net [llength $faults] $partner_tolerance [lrange $faults 0 2]]
+  }
+  set listing {}
+  foreach pair [lsort [dict keys $off_partner]] {
+    lappend listing "$pair [dict size [dict get $off_partner $pair]]"
+  }
+  puts "INFO partner pins: nets between partitions on edges that don't face, $clock_nets clock nets left out: [join $listing {, }]"
+}
 
 # SCAN CHAINS
 # Once stitched, chain k runs from scan_in[k] to scan_out[k] through buffers alone, every scan flop

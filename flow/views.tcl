@@ -26,6 +26,11 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+  # The timer takes the extracted parasitics only from a SPEF, so they are written and read
+  # back. Without this the models had no wires, and their clock insertion was 90 ps short.
+  write_spef $build_dir/views_$timing_corner.spef
+  read_spef $build_dir/views_$timing_corner.spef
 }
 
 # VIEWS
@@ -34,6 +39,39 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 write_timing_model -library_name ${design}_$timing_corner $build_dir/${design}_$timing_corner.lib
 if {$timing_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
+
+# PLANNED BLOCKAGE
+# The writer blocks the bounding box of all shapes, which reaches every edge that has pins. The
+# partition routes only in its own area (flow/margins.tcl), so the abstract blocks that instead,
+# and leaves the rest of the margin to the top.
+if {$timing_corner eq "slow"} {
+  source flow/margins.tcl
+  set obstruction ""
+  foreach rect [margin_own_rects] {
+    append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+  }
+  set source [open $build_dir/$design.lef]
+  set text [read $source]
+  close $source
+  set obs_start [string first "  OBS" $text]
+  if {$obs_start < 0} {
+    utl::error FLW 91 "$design.lef: the abstract has no OBS section"
+  }
+  set obs_end [expr {[string first "  END" $text $obs_start] + 5}]
+  set layers [regexp -all -inline -line {^\s*LAYER\s+\S+\s*;} [string range $text $obs_start $obs_end]]
+  if {[llength $layers] == 0} {
+    utl::error FLW 92 "$design.lef: the OBS section names no layer"
+  }
+  set section "  OBS\n"
+  foreach layer $layers {
+    append section "[string trimright $layer]\n$obstruction"
+  }
+  append section "  END"
+  set target [open $build_dir/$design.lef w]
+  puts -nonewline $target "[string range $text 0 [expr {$obs_start - 1}]]$section[string range $text $obs_end end]"
+  close $target
+  puts "ABSTRACT: [llength $layers] layers blocked over [llength [margin_own_rects]] rectangles"
 }
 
 # MIRRORING

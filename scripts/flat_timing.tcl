@@ -30,6 +30,8 @@ if {![info exists ::env(FLAT_MODE)]} {
 
     set problems {}
     set results {}
+    set boundary_skew {}
+    set mean_arrival {}
     foreach {mode corner log} $sessions {
       if {![file exists $log.rc]} {
         lappend problems "$mode $corner: the session ran past three hours, see $log"
@@ -51,6 +53,18 @@ if {![info exists ::env(FLAT_MODE)]} {
         continue
       }
       dict set results "$mode $corner" [list $setup $total $hold $unannotated]
+      if {$mode eq "func"} {
+        if {![regexp -line {^SKEW_LIMIT (\S+)$} $text -> skew_limit]} {
+          lappend problems "$mode $corner: no boundary skew, see $log"
+        }
+        foreach {- level arrival} [regexp -all -inline -line {^ARRIVAL (\S+) (\S+) \d+$} $text] {
+          dict set mean_arrival $level $corner $arrival
+        }
+        foreach {- launch capture count low high} [regexp -all -inline -line \
+            {^SKEW (\S+) (\S+) (\d+) (-?[0-9.]+) (-?[0-9.]+)$} $text] {
+          dict set boundary_skew "$launch $capture" $corner [list $count $low $high]
+        }
+      }
     }
 
     # The top's own figures leave out the paths inside the partitions, so flat timing may be worse.
@@ -84,6 +98,48 @@ if {![info exists ::env(FLAT_MODE)]} {
     if {[dict size $results] != [llength $modes] * [llength $corners] && [llength $problems] == 0} {
       lappend problems "some sessions gave no result"
     }
+
+    # Both levels count their port budgets from the registers' mean clock arrival, and sign-off
+    # keeps each level's port registers within 5% of the period of that mean. The top's tree is
+    # to bring every partition's mean to the top's, so the two ends of a path across a boundary
+    # are held to 5% of the period of each other, at each corner.
+    set expected {}
+    foreach {instance level} $partitions {
+      lappend expected [list top $instance] [list $instance top]
+      if {$level eq "cme_lane"} {
+        lappend expected [list $instance u_flow] [list u_flow $instance]
+      }
+    }
+    if {[info exists skew_limit]} {
+      puts "  mean clk arrival at each level's registers (ps):"
+      puts [format "  %-8s %8s %8s" level SS FF]
+      dict for {level values} $mean_arrival {
+        set row {}
+        foreach corner $corners {
+          lappend row [expr {[dict exists $values $corner] ? [dict get $values $corner] : "-"}]
+        }
+        puts [format "  %-8s %8s %8s" $level {*}$row]
+      }
+      puts [format "  boundary skew, launch less capture clock arrival (ps), limit %.1f:" $skew_limit]
+      puts [format "  %-8s %-8s %8s %8s %8s %8s %8s %8s" launch capture paths_SS low_SS high_SS paths_FF low_FF high_FF]
+      foreach boundary $expected {
+        set cells {}
+        foreach corner $corners {
+          if {![dict exists $boundary_skew $boundary $corner]} {
+            lappend cells - - -
+            lappend problems "boundary [join $boundary { -> }] at $corner: no timed path found"
+            continue
+          }
+          lassign [dict get $boundary_skew $boundary $corner] count low high
+          lappend cells $count $low $high
+          set worst [expr {abs($low) > abs($high) ? $low : $high}]
+          if {abs($worst) > $skew_limit} {
+            lappend problems "boundary [join $boundary { -> }] at $corner: skew $worst ps, over the $skew_limit ps limit"
+          }
+        }
+        puts [format "  %-8s %-8s %8s %8s %8s %8s %8s %8s" {*}$boundary {*}$cells]
+      }
+    }
     foreach problem $problems {
       puts "  $problem"
     }
@@ -96,7 +152,7 @@ if {![info exists ::env(FLAT_MODE)]} {
     puts "FAIL flat-timing: $message"
     exit 1
   }
-  puts "PASS flat-timing: setup and hold met in [join $modes {, }] at [join $corners {, }]"
+  puts "PASS flat-timing: setup and hold met in [join $modes {, }] at [join $corners {, }], boundary skew within limit"
   exit 0
 }
 
@@ -224,4 +280,73 @@ foreach side {max min} name {setup hold} {
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set total [expr {[sta::total_negative_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+
+# BOUNDARY SKEW
+# For the paths that cross a partition's pins, the launching register's clock arrival less the
+# capturing one's, each the mean of its early and late arrival as in the port budgets. The paths
+# are collected by name first, because reading a pin's arrival starts a new search, which frees
+# the path ends that find_timing_paths returned.
+if {$mode eq "func"} {
+  proc owner {name} {
+    foreach {instance level} $::partitions {
+      if {[string match $instance/* $name]} {
+        return $instance
+      }
+    }
+    return top
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [regsub {/[^/]+$} [get_full_name $pin] {}] $pin
+  }
+  set crossing {}
+  foreach {instance level} $partitions {
+    foreach direction {input output} {
+      set pins [get_pins $instance/* -filter "direction == $direction"]
+      foreach side {max min} {
+        foreach path_end [find_timing_paths -path_delay $side -through $pins -group_path_count 500 \
+            -endpoint_path_count 1] {
+          lappend crossing [list [regsub {/[^/]+$} [get_full_name [get_property $path_end startpoint]] {}] \
+            [regsub {/[^/]+$} [get_full_name [get_property $path_end endpoint]] {}]]
+        }
+      }
+    }
+  }
+  set skew {}
+  foreach pair [lsort -unique $crossing] {
+    lassign $pair from to
+    if {![dict exists $clock_pins $from] || ![dict exists $clock_pins $to]} {
+      continue
+    }
+    set boundary [list [owner $from] [owner $to]]
+    if {[lindex $boundary 0] eq [lindex $boundary 1]} {
+      continue
+    }
+    set launch [dict get $clock_pins $from]
+    set capture [dict get $clock_pins $to]
+    set difference [expr {([get_property $launch arrival_max_rise] + [get_property $launch arrival_min_rise] -
+      [get_property $capture arrival_max_rise] - [get_property $capture arrival_min_rise]) / 2.0}]
+    dict lappend skew $boundary [list $difference $from $to]
+  }
+  set arrivals {}
+  dict for {name pin} $clock_pins {
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+      dict lappend arrivals [owner $name] \
+        [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    }
+  }
+  dict for {level values} $arrivals {
+    puts [format "ARRIVAL %s %.1f %d" $level [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+  puts [format "SKEW_LIMIT %.1f" [expr {0.05 * [get_property [get_clocks clk] period]}]]
+  dict for {boundary rows} $skew {
+    set rows [lsort -real -index 0 $rows]
+    lassign [lindex $rows 0] low low_from low_to
+    lassign [lindex $rows end] high high_from high_to
+    puts [format "SKEW %s %s %d %.1f %.1f" {*}$boundary [llength $rows] $low $high]
+    puts "SKEW_PAIR $boundary [format %.1f $low] $low_from -> $low_to"
+    puts "SKEW_PAIR $boundary [format %.1f $high] $high_from -> $high_to"
+  }
+}
+
 puts [format "RESULT %s %s %.4f %.4f %.4f %d" $mode $corner $setup $total $hold $unannotated]

@@ -50,7 +50,8 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) four-state flat-timing || status=1; \
+	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) abstract-cme_lane abstract-cme_flow \
+	  four-state flat-timing || status=1; \
 	exit $$status
 
 -include model/model.mk

@@ -84,6 +84,9 @@ build/$(1)/final.odb: build/$(1)/$$(FINAL_INPUT_$(1)).odb flow/final.tcl $$(STAG
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call final_rule,$(level))))
 
+# The partitions keep their wires out of the margin that the top routes in.
+$(foreach level,cme_lane cme_flow,$(eval build/$(level)/grt.odb: flow/margins.tcl))
+
 build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
 	DESIGN=$* INPUT_STAGE=grt OUTPUT_STAGE=route \
 	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/route.log flow/route.tcl
@@ -155,7 +158,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rule,$(level))))
 VIEW_STAGE ?= final
 
 define views_rule
-build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/$$(VIEW_STAGE).odb flow/views.tcl $$(STAGE_SCRIPTS)
+build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib &: build/$(1)/$$(VIEW_STAGE).odb flow/views.tcl flow/margins.tcl $$(STAGE_SCRIPTS)
 	DESIGN=$(1) INPUT_STAGE=$$(VIEW_STAGE) TIMING_CORNER=slow \
 	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log build/$(1)/views_slow.log flow/views.tcl
 

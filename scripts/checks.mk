@@ -10,7 +10,8 @@ CHECK_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
 check_tool = command -v $(1) >/dev/null || { echo "FAIL $(2): $(1) is not installed"; exit 1; }
 
-.PHONY: four-state flat-timing $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level))
+.PHONY: four-state flat-timing $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level)) \
+  abstract-cme_lane abstract-cme_flow
 
 define own_check_rule
 scan-shift-$(1):
@@ -32,3 +33,12 @@ flat-timing:
 	@$(call check_tool,sta,$@)
 	$(CHECK_ENV) SIGNOFF_DIR=$(CHECK_SIGNOFF) WORK_DIR=$(CHECK_WORK)/flat_timing \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# A partition's routed wires stay inside the area that its abstract blocks.
+define abstract_check_rule
+abstract-$(1):
+	@$$(call check_tool,$$(CHECK_PYTHON),$$@)
+	$$(CHECK_PYTHON) scripts/check_abstract.py $(1) --lef $$(CHECK_BUILD)/$(1)/$(1).lef \
+	  --def $$(CHECK_BUILD)/$(1)/final/$(1).def
+endef
+$(foreach level,cme_lane cme_flow,$(eval $(call abstract_check_rule,$(level))))

@@ -6,6 +6,8 @@
 #   u_lane0 R0  | top logic  | u_lane1 MY
 #   ------------+            +------------   seam: ingress on the west, records on the east
 #   u_lane2 MX  | u_flow R0  | u_lane3 R180
+#
+# u_flow is as tall as a lane, so the seams and the top region meet above it.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

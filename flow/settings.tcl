@@ -88,7 +88,8 @@ set clock_cluster_diameter 20  ;# um, so that a leaf's wire stays short on M5
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set sram_clock_gate ICGx4_ASAP7_75t_R
 set sram_clock_tolerance 12    ;# half a clock buffer at the slow corner, in ps
-set word_gate_pattern u_class_map/*  ;# clock gates spread before the tree
+set word_gate_patterns {u_class_map/* u_loader/*}  ;# clock gates spread and cloned before the tree
+set enable_buffer BUFx4_ASAP7_75t_R
 set clock_buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 set clock_slew_goal 90

@@ -49,11 +49,14 @@ foreach inst [$block getInsts] {
 # The class map gates each of its 32 words alone, and its flops are interleaved bit by bit, so
 # the placer put the 32 gates side by side, and the builder put the roots of their 32 subtrees
 # beside them. Their wires overflowed global routing there tenfold. Each gate moves first to one
-# of its own flops, the n-th of 32 by height, so that the subtrees start apart.
+# of its own flops, the n-th of its block's gates by height, so that the subtrees start apart.
 # A word's flops also lie on both sides of the S1 and S2 pair: the first routed lane took one
 # word's subtree round the pair (482 ps of clock slew, hold -113 ps at FF). So a gate is cloned
-# for each gap between macro columns that holds some of its flops, each clone on the same enable,
-# test enable and clock, and no subtree crosses a macro.
+# for each gap between macro columns that holds some of its flops, each clone on the same test
+# enable and clock, and no subtree crosses a macro. The loader's gates reach across a macro
+# column in the same way and are cloned alike.
+# A shared enable then crossed the pair to two or three gates (660 ps at the routed ENA pins),
+# so each gate of a cloned group takes its enable from a buffer of its own beside it.
 set macro_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -71,14 +74,19 @@ proc macro_gap {x} {
   return $gap
 }
 set word_gates {}
-foreach inst [$block getInsts] {
-  if {[string match $word_gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend word_gates [$inst getName]
+foreach pattern $word_gate_patterns {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend word_gates [list $pattern [$inst getName]]
+    }
   }
 }
 set gate_groups {}
+set enable_gates {}
+set gate_counts [dict create]
 set clones 0
-foreach name [lsort -dictionary $word_gates] {
+foreach entry [lsort -dictionary -index 1 $word_gates] {
+  lassign $entry pattern name
   set gate [$block findInst $name]
   set gated_net [[$gate findITerm GCLK] getNet]
   set groups [dict create]
@@ -89,9 +97,13 @@ foreach name [lsort -dictionary $word_gates] {
   }
   # The gate keeps its largest group; each other group gets a clone.
   set order [lsort -integer -decreasing -index 1 [lmap {gap sinks} $groups {list $gap [llength $sinks]}]]
-  lappend gate_groups $gate [dict get $groups [lindex $order 0 0]]
-  foreach entry [lrange $order 1 end] {
-    set gap [lindex $entry 0]
+  lappend gate_groups $pattern $gate [dict get $groups [lindex $order 0 0]]
+  dict incr gate_counts $pattern
+  if {[llength $order] > 1} {
+    lappend enable_gates $gate
+  }
+  foreach group [lrange $order 1 end] {
+    set gap [lindex $group 0]
     set clone [odb::dbInst_create $block [$gate getMaster] ${name}_gap$gap]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -103,26 +115,42 @@ foreach name [lsort -dictionary $word_gates] {
       $iterm disconnect
       $iterm connect $clone_net
     }
-    lappend gate_groups $clone [dict get $groups $gap]
+    lappend gate_groups $pattern $clone [dict get $groups $gap]
+    lappend enable_gates $clone
+    dict incr gate_counts $pattern
     incr clones
   }
+}
+set gate_indices [dict create]
+foreach {pattern gate sinks} $gate_groups {
+  set places [lsort -integer -index 1 [lmap iterm $sinks {[$iterm getInst] getLocation}]]
+  set gate_index [expr {[dict exists $gate_indices $pattern] ? [dict get $gate_indices $pattern] : 0}]
+  set pick [expr {int([llength $places] * ($gate_index + 0.5) / [dict get $gate_counts $pattern])}]
+  $gate setLocation {*}[lindex $places $pick]
+  $gate setPlacementStatus PLACED
+  dict set gate_indices $pattern [expr {$gate_index + 1}]
+}
+
+# ENABLE BUFFERS
+foreach gate $enable_gates {
+  set enable [$gate findITerm ENA]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] "[$gate getName]_enable"]
+  set local_net [odb::dbNet_create $block "[$gate getName]_enable"]
+  [$buffer findITerm A] connect [$enable getNet]
+  $enable disconnect
+  $enable connect $local_net
+  [$buffer findITerm Y] connect $local_net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
 }
 if {$clones > 0} {
   global_connect
 }
-set gate_index 0
-set gate_count [expr {[llength $gate_groups] / 2}]
-foreach {gate sinks} $gate_groups {
-  set places [lsort -integer -index 1 [lmap iterm $sinks {[$iterm getInst] getLocation}]]
-  set pick [expr {int([llength $places] * ($gate_index + 0.5) / $gate_count)}]
-  $gate setLocation {*}[lindex $places $pick]
-  $gate setPlacementStatus PLACED
-  incr gate_index
-}
 if {[llength $word_gates] > 0} {
   detailed_placement
 }
-puts "WORD GATES: [llength $word_gates] spread, $clones clones beyond a macro"
+puts "WORD GATES: [llength $word_gates] spread, $clones clones beyond a macro,\
+  [llength $enable_gates] enable buffers"
 
 # TREE
 # The tree is built with the slow corner alone, since with two corners loaded the builder finds

@@ -51,10 +51,13 @@ if {$srams > 0} {
 }
 
 # PARTITION GRID
-# The top's M7 straps cross each partition's M6 supply pins.
+# The top's M7 straps cross each partition's M6 supply pins. The core's straps stop at this
+# grid's halo, which is kept under the rows' halo above and below a partition: at the rows'
+# own halo the first row's rail there had no via to any strap.
 if {$top_level} {
+  set partition_grid_halo_y [expr {$sram_row_halo_y / 2}]
   define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
-    -halo [list $sram_row_halo_x $sram_row_halo_y $sram_row_halo_x $sram_row_halo_y]
+    -halo [list $sram_row_halo_x $partition_grid_halo_y $sram_row_halo_x $partition_grid_halo_y]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 

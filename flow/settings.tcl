@@ -113,17 +113,9 @@ foreach flavour {L R SL} {
 # abstract and its timing view at the session's corner.
 if {$design eq "cme_top"} {
   set max_routing_layer M7
-  # The first top route reached 4 violations at its 11th iteration (2 h 20 min at eight threads)
-  # and kept them to the 37th; what is left after the 14th is read from the DRC report.
-  set route_end_iteration 14
   # Each round of the ECO reads the SPEF again (about 20 s at the top), and the top's first
   # routed database missed setup on hundreds of endpoints.
   set eco_paths_per_round 25
-  # The top's long nets were repaired to 125 ps on placement parasitics and routed at up to 297 ps
-  # (74 pins over the 200 ps limit at SS), so the top repairs them to 80 ps.
-  set slew_margin 60
-  # Its first routed hold missed by 2.5 ps at FF on two scan-input paths with a 5 ps margin.
-  set hold_margin 12
   foreach partition $partitions {
     lappend lef_files build/$partition/$partition.lef
   }

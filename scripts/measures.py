@@ -13,6 +13,7 @@ TOTAL_IR_LIMIT_PCT = 2.5         # per rail, the top and the worst partition tog
 MACRO_BUDGET_MW = {"cme_lane": 4.0, "cme_flow": 3.0}
 PARTITIONS = ("cme_lane", "cme_flow")
 CORNERS = ("SS", "FF")
+OUTLINE_RATIO = (2.15, 2.25)     # the top, about 2.2:1
 
 
 class Failure(Exception):
@@ -41,6 +42,14 @@ def rail_drops(signoff_dir, design):
     if not drops:
         raise Failure(f"{design} report.json has no ir drop items")
     return drops
+
+
+def area_goal(design):
+    with open(os.path.join("signoff", f"{design}.limits.toml"), "rb") as stream:
+        goals = [goal for goal in tomllib.load(stream).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise Failure(f"signoff/{design}.limits.toml has no single die_area_um2 goal with a max")
+    return float(goals[0]["max"])
 
 
 def level_limit(design):
@@ -88,7 +97,7 @@ def database_figures(design, database, signoff_dir, work):
                 figures[tuple(fields[:3])] = fields[3:]
             else:
                 figures[fields[0]] = fields[1:]
-    for key in ("cells", "slvt", "hold_buffers", "placeable"):
+    for key in ("cells", "slvt", "hold_buffers", "buffers", "die", "placeable"):
         if key not in figures:
             raise Failure(f"the database session gave no {key}")
     return figures
@@ -118,6 +127,16 @@ def main():
         placeable = float(figures["placeable"][0])
         if cells == 0 or placeable <= 0:
             raise Failure(f"no cells ({cells}) or no placeable area ({placeable})")
+        width, height = (float(value) for value in figures["die"])
+        goal = area_goal(design)
+        row("outline", f"{width:.3f} x {height:.3f} um, {width * height:.0f} um2, {width / height:.3f}:1",
+            f"<= {goal:.0f} um2", "PASS" if width * height <= goal else "FAIL")
+        if design == "cme_top":
+            ratio = width / height
+            row("outline ratio", f"{ratio:.3f}:1", f"{OUTLINE_RATIO[0]:g} to {OUTLINE_RATIO[1]:g}",
+                "PASS" if OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1] else "FAIL")
+        buffers = int(figures["buffers"][0])
+        row("cells", f"{cells} ({buffers} buffers, {cells - buffers} without them)", "-", "-")
         row("utilization of placeable area", f"{100 * cell_area / placeable:.1f}% ({cell_area:.0f} of {placeable:.0f} um2)", "-", "-")
         slvt = 100 * int(figures["slvt"][0]) / cells
         row("SLVT share of cells", f"{slvt:.1f}% ({figures['slvt'][0]} of {cells})", f"<= {SLVT_LIMIT_PCT:g}%",

@@ -23,6 +23,7 @@ set cell_area 0.0
 set slvt_count 0
 set hold_count 0
 set hold_area 0.0
+set buffer_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} {
@@ -34,6 +35,9 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
   }
+  if {[regexp {^(BUF|HB)} [$master getName]]} {
+    incr buffer_count
+  }
   if {[regexp {(^|/)hold[0-9]+$} [string map {\\ {}} [$inst getName]]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
@@ -42,6 +46,9 @@ foreach inst [$block getInsts] {
 puts "MEASURE cells $cell_count $cell_area"
 puts "MEASURE slvt $slvt_count"
 puts "MEASURE hold_buffers $hold_count $hold_area"
+puts "MEASURE buffers $buffer_count"
+set die [$block getDieArea]
+puts "MEASURE die [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]"
 
 # PLACEABLE AREA
 # As in the floorplan check: rows long enough to hold cells beside the macros, less hard blockages.

@@ -13,6 +13,21 @@ set db [ord::get_db]
 # corner's slew, so the top's tree aims lower than the partitions'.
 set tree_slew_goal 70
 set_max_transition -clock_path $tree_slew_goal [all_clocks]
+
+# PARTITION CLOCK PINS OFF THE TREE
+# With the partitions' views timed on their wires (lane insertion 329 ps), the builder balanced
+# them against the registers with 32 delay buffers and clocked the top's registers at 907 ps and
+# the lanes' pins 156 to 680 ps apart. So the tree is built for the top's registers alone, and
+# each partition's pin gets a branch of its own from the clock root afterwards.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend partition_pins $pin
+    $pin disconnect
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
@@ -25,6 +40,14 @@ proc pin_centre {bterm} {
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc pin_of {iterm} {
+  get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set port_buffers [dict create]
 foreach clock {clk axi_clk} {
   set port [$block findBTerm $clock]
@@ -32,6 +55,43 @@ foreach clock {clk axi_clk} {
     -location [pin_centre $port] -buffer_name ${clock}_port_buffer -net_name ${clock}_root]
   dict set port_buffers $clock [$block findInst [get_name $buffer]]
 }
+
+# PARTITION BRANCHES
+# Each partition's pin hangs on the clock root through buffers along a straight line from the
+# port buffer, one every branch_step, and a strong buffer beside the pin. The delays below then
+# match its registers to the top's.
+set branch_step 100.0
+set branch_buffer BUFx12_ASAP7_75t_L
+set clock_root [[[dict get $port_buffers clk] findITerm Y] getNet]
+set register_loads {}
+foreach iterm [$clock_root getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend register_loads [pin_of $iterm]
+  }
+}
+lassign [iterm_location [[dict get $port_buffers clk] findITerm Y]] root_x root_y
+foreach pin $partition_pins {
+  set name [[$pin getInst] getName]
+  lassign [iterm_location $pin] pin_x pin_y
+  set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+  set stages [expr {max(1, int(ceil($length / $branch_step)))}]
+  set net $clock_root
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {$root_x + ($pin_x - $root_x) * $fraction}]
+    set y [expr {$root_y + ($pin_y - $root_y) * $fraction}]
+    set buffer [odb::dbInst_create $block [$db findMaster $branch_buffer] ${name}_clock_branch_$stage]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_clock_branch_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $pin connect $net
+  puts [format "BRANCH %s: %.0f um from the clock root in %d buffers" $name $length $stages]
+}
+global_connect
 
 # CLOCK DRIVERS
 # Drivers of clock nets with a pin over the slew goal go up one size a round, within their kind
@@ -48,9 +108,6 @@ proc next_size {master_name} {
     }
   }
   return ""
-}
-proc pin_of {iterm} {
-  get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -160,25 +217,6 @@ proc report_arrivals {label} {
 }
 report_arrivals "after the tree"
 
-# PARTITION CLOCK PINS
-# The builder drives the partitions' pins from one macro branch across the die, and their slew
-# reached 125 ps at the slow corner. Each pin gets a strong buffer of its own beside it.
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set partition_clock_buffer BUFx12_ASAP7_75t_L
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set name [$inst getName]
-    insert_buffer -buffer_cell $partition_clock_buffer -load_pins [get_pins $name/clk] \
-      -location [iterm_centre [$inst findITerm clk]] -buffer_name ${name}_clock_buffer \
-      -net_name ${name}_clock
-  }
-}
-estimate_parasitics -placement
-
 # REGISTER TREE DELAY
 # Where the latest partition's registers are clocked after the top's, the top's register
 # tree gets buffers at its root, one at a time, until none is over by half a buffer. Partitions
@@ -196,19 +234,12 @@ proc latest_partition {} {
   }
   return $latest
 }
-set register_root [$block findNet clk_regs]
 set delay_buffers 0
-while {$register_root ne "NULL" && [latest_partition] > [mean_arrival $core_pins] + $balance_tolerance &&
-    $delay_buffers < 10} {
-  set driver ""
-  foreach iterm [$register_root getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  insert_buffer -buffer_cell [lindex $clock_buffers 1] -net [$register_root getName] \
-    -location [iterm_centre [$driver findITerm Y]] \
-    -buffer_name register_clock_delay_$delay_buffers -net_name register_clock_delay_$delay_buffers
+while {[latest_partition] > [mean_arrival $core_pins] + $balance_tolerance && $delay_buffers < 16} {
+  set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins $register_loads \
+    -location [list $root_x $root_y] \
+    -buffer_name register_clock_delay_$delay_buffers -net_name register_clock_delay_$delay_buffers]
+  set register_loads [get_pins [get_name $buffer]/A]
   incr delay_buffers
   estimate_parasitics -placement
 }
@@ -230,7 +261,7 @@ foreach inst [$block getInsts] {
   while {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion <
       [mean_arrival $core_pins] - $balance_tolerance && $delay_buffers < 10} {
     insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $name/clk] \
-      -location [iterm_centre [$inst findITerm clk]] \
+      -location [iterm_location [$inst findITerm clk]] \
       -buffer_name ${name}_clock_delay_$delay_buffers -net_name ${name}_clock_delay_$delay_buffers
     incr delay_buffers
     estimate_parasitics -placement

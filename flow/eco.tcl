@@ -1,116 +1,95 @@
 source flow/settings.tcl
-source flow/stage.tcl
-open_stage "" $repair_corners
-set block [ord::get_db_block]
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
-# ECO ON THE ROUTED DATABASE: VT SWAPS
-# A cell of another Vt flavour has the same footprint and pins, so swapping it changes no wire
-# and the routed database stays routed. Earlier forms of this stage rerouted: every net again
-# (setup 13 ps worse on the flow partition), or only the changed nets (the router stopped on pins
-# it did not reach); and the resizer's own repair on extracted wires stopped with RSZ-0074 or a
-# crash. So the stage swaps cells on the failing paths to the next faster flavour itself, one
-# path at a time, on the extracted wires.
-
-# PARASITICS
-# The routed database is extracted in a session of its own (flow/eco_extract.tcl), since
-# extraction changes the database's wires: a database saved after it lost the router's patches
-# (7,370 min-area violations) or had wires that its GDS lacked (3, on M2).
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/eco_routed.spef
-}
-puts "ECO BEFORE"
-report_stage
-report_parasitic_annotation
-
-# FLAVOURS
-# RVT, then LVT, then SLVT, by the suffix of the master's name.
-set faster {_R _L _L _SL}
-proc faster_master {master_name} {
-  foreach {suffix next} $::faster {
-    if {[string match *$suffix $master_name] && ![string match *_SL $master_name]} {
-      set candidate [string range $master_name 0 end-[string length $suffix]]$next
-      return [[ord::get_db] findMaster $candidate]
-    }
+proc session {script stage label args} {
+  global openroad threads build_dir design
+  set log $build_dir/${stage}_$label.log
+  set env_words [list DESIGN=$design INPUT_STAGE=$stage]
+  foreach {name value} $args {
+    lappend env_words $name=$value
   }
-  return NULL
+  puts "ECO session [file tail $script] $stage $args (log $log)"
+  exec env {*}$env_words $openroad -no_init -exit -threads $threads -log $log $script > /dev/null 2>@ stderr
 }
 
-# SWAPS
-# Each round takes the worst setup paths under the margin (one per endpoint, eco_paths_per_round
-# of them) and swaps every cell on them that has a faster flavour, unless the cell's output is
-# within the hold margin at the fast corner. The clock tree is left alone, since the later
-# stepping may only resize clock cells.
-set swapped [dict create]
-set rounds 0
-while {$rounds < 400} {
-  set path_ends [find_timing_paths -path_delay max -group_path_count $eco_paths_per_round \
-    -endpoint_path_count 1 -slack_max $eco_setup_margin]
-  if {[llength $path_ends] == 0} {
+proc read_figures {file} {
+  set channel [open $file]
+  set figures [string trim [read $channel]]
+  close $channel
+  return $figures
+}
+
+# The router's violations from its last report; a missing report counts as unknown.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# ROUNDS ON THE ROUTED DATABASE
+# Each round is extracted, timed at each corner alone, and repaired and routed again until setup,
+# hold, transition and the router's checks are clean, or eco_rounds have run.
+file copy -force $build_dir/route.odb $build_dir/eco_0.odb
+set drc_report $build_dir/route_drc.rpt
+set clean 0
+for {set round 0} {1} {incr round} {
+  set stage eco_$round
+  set start [clock seconds]
+  session flow/eco_extract.tcl $stage extract
+  session flow/eco_timing.tcl $stage slow TIMING_CORNER slow
+  session flow/eco_timing.tcl $stage fast TIMING_CORNER fast
+  set slow [read_figures $build_dir/${stage}_slow.timing]
+  set fast [read_figures $build_dir/${stage}_fast.timing]
+  set violations [router_violations $drc_report]
+  set line [format "%s setup_ps %.2f hold_slow_ps %.2f hold_fast_ps %.2f slew_misses %d data_slew_misses %d worst_slew_ps %.1f drc %d" \
+    $stage [dict get $slow setup_ps] [dict get $slow hold_ps] [dict get $fast hold_ps] \
+    [expr {max([dict get $slow slew_misses], [dict get $fast slew_misses])}] \
+    [dict get $slow data_slew_misses] [dict get $slow worst_slew_ps] $violations]
+  puts "ECO $line"
+  set metrics [open $build_dir/metrics.txt a]
+  puts $metrics $line
+  close $metrics
+
+  # Hold must keep the repair's margin, setup only its sign-off limit.
+  set others_clean [expr {[dict get $slow hold_ps] >= $hold_margin && [dict get $fast hold_ps] >= $hold_margin &&
+    [dict get $slow slew_misses] == 0 && [dict get $fast slew_misses] == 0 && $violations == 0}]
+  set clean [expr {$others_clean && [dict get $slow setup_ps] >= 0}]
+  if {$clean || $round == $eco_rounds} {
     break
   }
-  # The paths' pins are read before any swap, which frees the timer's paths.
-  set endpoint [get_full_name [get_property [lindex $path_ends 0] endpoint]]
-  set pin_names {}
-  foreach path_end $path_ends {
-    foreach point [get_property $path_end points] {
-      set pin_name [get_full_name [get_property $point pin]]
-      if {$pin_name ni $pin_names} {
-        lappend pin_names $pin_name
-      }
-    }
+
+  # The session's SDC names the slow corner's reference registers for the port budgets.
+  set channel [open $sdc_file]
+  set constraints [read $channel]
+  close $channel
+  foreach {clock pin} [dict get $slow references] {
+    set constraints [string map [list "\[at_mean_arrival $clock\]" \
+      "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $constraints]
   }
-  set changed 0
-  foreach pin_name $pin_names {
-    # A port on the path is no cell's pin.
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
-      continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
-      continue
-    }
-    set clock_driver 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock_driver 1
-      }
-    }
-    if {$clock_driver} {
-      continue
-    }
-    set master [$inst getMaster]
-    set next [faster_master [$master getName]]
-    if {$next eq "NULL"} {
-      continue
-    }
-    set hold_slack [get_property $pin slack_min]
-    if {$hold_slack ne "" && $hold_slack < $hold_margin} {
-      continue
-    }
-    $inst swapMaster $next
-    dict set swapped [$inst getName] [$next getName]
-    incr changed
+  set channel [open $build_dir/$stage.sdc w]
+  puts -nonewline $channel $constraints
+  close $channel
+
+  # A database that misses only setup gets Vt swaps, which need no routing and keep the router's
+  # report; anything else is repaired and routed again.
+  if {$others_clean} {
+    session flow/eco_swap.tcl $stage swap OUTPUT_STAGE eco_[expr {$round + 1}]
+  } else {
+    session flow/eco_round.tcl $stage round OUTPUT_STAGE eco_[expr {$round + 1}]
+    set drc_report $build_dir/eco_[expr {$round + 1}]_drc.rpt
   }
-  incr rounds
-  # A swap drops the parasitics of the cell's nets in the timer; the wires are unchanged, so
-  # the extracted ones are read again.
-  if {$changed > 0} {
-    foreach corner $repair_corners {
-      read_spef -corner $corner $build_dir/eco_routed.spef
-    }
-  }
-  if {$changed == 0} {
-    puts "ECO: no faster flavour left on the paths, the worst to $endpoint"
-    break
-  }
+  puts "ECO round $round: [read_figures $build_dir/eco_[expr {$round + 1}].changes],\
+    [expr {[clock seconds] - $start}] s"
 }
-puts "ECO [dict size $swapped] cells swapped to a faster flavour in $rounds rounds, no wire changed"
 
-save_stage
-
-puts "ECO AFTER"
-report_stage
-report_parasitic_annotation
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+if {$clean} {
+  puts "ECO clean after $round rounds"
+} else {
+  puts "ECO NOT CLEAN after $round rounds, the limit: $line"
+}
+file copy -force $build_dir/$stage.odb $build_dir/eco.odb

@@ -91,11 +91,9 @@ build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%
 	DESIGN=$* INPUT_STAGE=grt OUTPUT_STAGE=route \
 	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/route.log flow/route.tcl
 
-build/%/eco.odb: build/%/route.odb flow/eco_extract.tcl flow/eco.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
-	DESIGN=$* INPUT_STAGE=route \
-	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log build/$*/eco_extract.log flow/eco_extract.tcl
-	DESIGN=$* INPUT_STAGE=route OUTPUT_STAGE=eco \
-	  $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) -log build/$*/eco.log flow/eco.tcl
+build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_open.tcl \
+    flow/eco_round.tcl flow/eco_swap.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+	DESIGN=$* OPENROAD=$(OPENROAD) FLOW_THREADS=$(FLOW_THREADS) tclsh flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the
 # final database, DEF and netlist. The empty recipes make make look at their dates again once the

@@ -101,12 +101,17 @@ set routing_adjustment 0.25    ;# the platform's own, on every signal layer
 
 # DETAILED ROUTE
 set route_end_iteration 64     ;# the router's own last iteration
-set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
-set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
 set fill_cells {}
 foreach flavour {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
+set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
+set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
+set eco_routing_adjustment $routing_adjustment
+set eco_rounds 3               ;# repair and route rounds before the ECO gives up
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its
@@ -116,6 +121,7 @@ if {$design eq "cme_top"} {
   # Each round of the ECO reads the SPEF again (about 20 s at the top), and the top's first
   # routed database missed setup on hundreds of endpoints.
   set eco_paths_per_round 25
+  set eco_routing_adjustment 0.0  ;# as the top's own global route, whose channels are full
   foreach partition $partitions {
     lappend lef_files build/$partition/$partition.lef
   }

@@ -61,3 +61,5 @@ top-grt-3,cme_top,grt,23887,3206.9,,-26.8,-766.1,6.8,0,,,cme_top_route_3.rst
 top-route-3,cme_top,route (extracted),23887,3206.9,,-64.1,-1637.1,-0.6,,23,114,cme_top_route_3.rst
 top-eco-3,cme_top,eco (Vt swaps),23887,3206.9,,-1.6,-1.6,-0.6,,23,,cme_top_route_3.rst
 top-signoff-2,cme_top,signoff (FAIL: drc),23887,3207.3,19.2,-5.8,-5.8,3.3,0,23,,cme_top_route_3.rst
+lane-eco-4,cme_lane,eco (Vt swaps; repair round not routed),22524,,,10.4,0,1.3,,0,3,eco_rounds_1.rst
+top-eco-4,cme_top,eco (Vt swaps; repair round not routed),23887,,,-5.8,-5.8,3.3,,23,5,eco_rounds_1.rst

@@ -1,7 +1,8 @@
 # PARTITION MARGIN
-# The top routes in a partition's core-to-edge margin, so the partition keeps its own wires in
-# its core and in the stretch of margin behind each edge's pins. The abstract blocks exactly that
-# area, whatever the router did. The core is grown a little to cover the rails' line ends.
+# The top routes in a partition's core-to-edge margin where it faces a channel or a seam, so the
+# partition keeps its own wires out of that margin except behind its pins. The abstract blocks
+# exactly the partition's own area, whatever the router did. The core is grown a little to cover
+# the rails' line ends.
 set margin_core_bloat 0.1
 set margin_pin_pad 0.5
 
@@ -49,8 +50,13 @@ proc margin_pin_spans {} {
   return $padded
 }
 
-# The partition's own area: the grown core, and the margin behind each pin stretch.
-proc margin_own_rects {} {
+# Sides of each partition that face the top's channels and seams, in the partition's own
+# orientation. The other sides face the die's edge, where the top routes nothing, and stay the
+# partition's: a lane kept out of all four margins routed globally for 21 minutes and left its
+# class map's clocks at 450 ps.
+set margin_top_sides {cme_lane {bottom} cme_flow {left right top}}
+
+proc margin_geometry {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set core [$block getCoreArea]
@@ -60,7 +66,12 @@ proc margin_own_rects {} {
   set cy0 [expr {[ord::dbu_to_microns [$core yMin]] - $::margin_core_bloat}]
   set cx1 [expr {[ord::dbu_to_microns [$core xMax]] + $::margin_core_bloat}]
   set cy1 [expr {[ord::dbu_to_microns [$core yMax]] + $::margin_core_bloat}]
-  set rects [list [list $cx0 $cy0 $cx1 $cy1]]
+  return [list $width $height $cx0 $cy0 $cx1 $cy1]
+}
+
+proc margin_pin_rects {} {
+  lassign [margin_geometry] width height cx0 cy0 cx1 cy1
+  set rects {}
   foreach span [margin_pin_spans] {
     lassign $span side low high
     set low [expr {max(0.0, $low)}]
@@ -74,57 +85,66 @@ proc margin_own_rects {} {
   return $rects
 }
 
-# The rest of the margin, which the partition's router must leave alone.
-proc margin_keepout_rects {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  set width [ord::dbu_to_microns [$die xMax]]
-  set height [ord::dbu_to_microns [$die yMax]]
-  set cx0 [expr {[ord::dbu_to_microns [$core xMin]] - $::margin_core_bloat}]
-  set cy0 [expr {[ord::dbu_to_microns [$core yMin]] - $::margin_core_bloat}]
-  set cx1 [expr {[ord::dbu_to_microns [$core xMax]] + $::margin_core_bloat}]
-  set cy1 [expr {[ord::dbu_to_microns [$core yMax]] + $::margin_core_bloat}]
-  set pieces [dict create \
-    left [list 0.0 $height] right [list 0.0 $height] bottom [list $cx0 $cx1] top [list $cx0 $cx1]]
-  set free [dict create left {} right {} bottom {} top {}]
-  dict for {side piece} $pieces {
-    set intervals [list $piece]
-    foreach span [margin_pin_spans] {
-      lassign $span span_side low high
-      if {$span_side ne $side} {
-        continue
-      }
-      set left_over {}
-      foreach interval $intervals {
-        lassign $interval a b
-        if {$low > $a} {
-          lappend left_over [list $a [expr {min($b, $low)}]]
-        }
-        if {$high < $b} {
-          lappend left_over [list [expr {max($a, $high)}] $b]
-        }
-      }
-      set intervals $left_over
+proc margin_top_facing {side} {
+  expr {$side in [dict get $::margin_top_sides $::design]}
+}
+
+# A rectangle less another, as up to four rectangles.
+proc rect_minus {rect cut} {
+  lassign $rect x0 y0 x1 y1
+  lassign $cut a0 b0 a1 b1
+  if {$a0 >= $x1 || $a1 <= $x0 || $b0 >= $y1 || $b1 <= $y0} {
+    return [list $rect]
+  }
+  set pieces {}
+  if {$b0 > $y0} { lappend pieces [list $x0 $y0 $x1 $b0] }
+  if {$b1 < $y1} { lappend pieces [list $x0 $b1 $x1 $y1] }
+  set middle0 [expr {max($y0, $b0)}]
+  set middle1 [expr {min($y1, $b1)}]
+  if {$a0 > $x0} { lappend pieces [list $x0 $middle0 $a0 $middle1] }
+  if {$a1 < $x1} { lappend pieces [list $a1 $middle0 $x1 $middle1] }
+  return $pieces
+}
+
+# The partition's own area: the grown core, the pins' stretches, and the margin along the sides
+# that face the die's edge, less the corners next to a side that faces the top.
+proc margin_own_rects {} {
+  lassign [margin_geometry] width height cx0 cy0 cx1 cy1
+  set rects [list [list $cx0 $cy0 $cx1 $cy1]]
+  set strips [dict create left [list 0.0 $cy0 $cx0 $cy1] right [list $cx1 $cy0 $width $cy1] \
+    bottom [list $cx0 0.0 $cx1 $cy0] top [list $cx0 $cy1 $cx1 $height]]
+  dict for {side strip} $strips {
+    if {![margin_top_facing $side]} {
+      lappend rects $strip
     }
-    dict set free $side $intervals
   }
+  set corners [list {left bottom} [list 0.0 0.0 $cx0 $cy0] {right bottom} [list $cx1 0.0 $width $cy0] \
+    {left top} [list 0.0 $cy1 $cx0 $height] {right top} [list $cx1 $cy1 $width $height]]
+  foreach {sides corner} $corners {
+    if {![margin_top_facing [lindex $sides 0]] && ![margin_top_facing [lindex $sides 1]]} {
+      lappend rects $corner
+    }
+  }
+  return [concat $rects [margin_pin_rects]]
+}
+
+# The margin along the sides that face the top, corners included, less the pins' stretches.
+proc margin_keepout_rects {} {
+  lassign [margin_geometry] width height cx0 cy0 cx1 cy1
+  set strips [dict create left [list 0.0 0.0 $cx0 $height] right [list $cx1 0.0 $width $height] \
+    bottom [list 0.0 0.0 $width $cy0] top [list 0.0 $cy1 $width $height]]
   set rects {}
-  foreach interval [dict get $free left] {
-    lassign $interval a b
-    lappend rects [list 0.0 $a $cx0 $b]
+  dict for {side strip} $strips {
+    if {[margin_top_facing $side]} {
+      lappend rects $strip
+    }
   }
-  foreach interval [dict get $free right] {
-    lassign $interval a b
-    lappend rects [list $cx1 $a $width $b]
-  }
-  foreach interval [dict get $free bottom] {
-    lassign $interval a b
-    lappend rects [list $a 0.0 $b $cy0]
-  }
-  foreach interval [dict get $free top] {
-    lassign $interval a b
-    lappend rects [list $a $cy1 $b $height]
+  foreach cut [margin_pin_rects] {
+    set left_over {}
+    foreach rect $rects {
+      lappend left_over {*}[rect_minus $rect $cut]
+    }
+    set rects $left_over
   }
   return [lmap rect $rects {
     lassign $rect x0 y0 x1 y1

@@ -481,11 +481,11 @@ mirrored array around a centre column::
   faces the centre column.
 * The flow partition meets lane 2 on its west edge, lane 3 on its east edge, and
   lanes 0 and 1 and the dispatcher on its north edge through the top region.
-  It is as tall as a lane, so the seams run straight across the die above it.
   Its four SRAMs stand in a row on its south side, as
-  ``logic | F0 R0 | F1 MY | logic | F2 R0 | F3 MY | logic``, under a strip of
-  rows along the north edge. Every macro's pin edge faces logic, and a logic
-  region, not the back of a macro, lies along each port edge.
+  ``logic | F0 R0 | F1 MY | logic | F2 R0 | F3 MY | logic``, under a logic strip
+  along the north edge. Every macro's pin edge faces logic, and a logic region,
+  not the back of a macro, lies along each port edge. The north strip carries
+  the crossbar between the lanes' ports and the four ways.
 * The ingress enters through the west seam and the records leave through the
   east seam. Seams and vertical channels are plain channels of 12 um at most.
   The top's logic sits in the north part of the centre column.
@@ -643,17 +643,19 @@ that keeps macro and partition pins on track:
 * Lane: 2,789 um² of cells with scan and port buffers need 5,165 um² at 54%.
   With the macros and their halos the lane is 131.78 x 90.74 um (11,958 um²).
 * Flow partition: 2,571 um² of cells need 5,356 um² at 48%, and the four macro
-  columns with their halos block 71.28 x 85.08 = 6,064 um². The partition is as
-  tall as a lane slot (90.72 um, a core of 86.4 um), so its core is
-  11,420 / 86.4 = 132.2 um wide, 133.92 um on the grid, and the die is
-  138.24 x 90.72 um (12,541 um²). A 103.68 um tall partition at the same
-  utilization was 120.96 um wide and stood 11 um into the seams.
-* Top: two lane slots of 131.76 um, two channels of 10.8 um and the flow
-  partition give a core of 423.41 um, and with 2.16 um margins a die of
-  427.73 x 196.83 um, 2.17:1 and 84,190 um². The added width goes to the centre
-  column, where the top's logic and the buses between the lanes run.
+  columns with their halos block 71.28 x 85.08 = 6,064 um². With a 13 um north
+  strip the core is 99.36 um tall and 116.64 um wide, and the die is
+  120.96 x 103.68 um (12,541 um²). A partition as tall as a lane slot (90.72 um)
+  would be 138.24 um wide at the same utilization, but its north strip shrinks to
+  2.4 um and the buses between its bands then cross the macros on M6 alone: its
+  first global route overflowed over the macros and needed 33 extra iterations.
+* Top: two lane slots of 131.76 um, two plain channels of 10.8 um, the flow
+  partition and a 10.8 um strip of the top's own rows on each side of it give a
+  core of 427.73 um, and with 2.16 um margins a die of 432.05 x 196.83 um,
+  2.195:1 and 85,041 um². The strips beside u_flow hold the repeaters of the
+  buses between the lanes and the top region.
 
-The top region above the flow partition (138 x 102 um) is mostly wiring. It
+The top region above the flow partition (142 x 89 um) is mostly wiring. It
 carries the four context buses and the dispatcher's beat buses.
 
 Pins in the seams

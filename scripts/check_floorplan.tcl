@@ -34,9 +34,9 @@ set pin_sides {
 }
 set max_channel 12.0
 # The outlines as derived at RTL freeze, in um: the lane and the flow partition follow from their
-# first syntheses at the starting utilization, the flow partition as tall as a lane, and the top
-# from them.
-set outlines {cme_lane {131.784 90.744} cme_flow {138.24 90.72} cme_top {427.734 196.83}}
+# first syntheses at the starting utilization, and the top from them with a strip of its own rows
+# beside u_flow.
+set outlines {cme_lane {131.784 90.744} cme_flow {120.96 103.68} cme_top {432.054 196.83}}
 
 set macros {}
 set cells {}
@@ -218,7 +218,8 @@ result "macro pins face logic" [expr {[llength $blind] == 0}] \
 # CHANNELS
 # The seams between the north and south lanes and the vertical channels beside the centre
 # column are plain channels of at most 12 um. Each is named by the two blocks across it and
-# the axis along which they face.
+# the axis along which they face. Beside u_flow the plain channel is the part of the gap under
+# the placer's soft blockage, and the rest is a strip of the top's own rows.
 set channels {
   u_lane0 u_lane2 y
   u_lane1 u_lane3 y
@@ -237,6 +238,24 @@ if {$design eq "cme_top"} {
       set gap [microns [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]]
     } else {
       set gap [microns [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
+    }
+    if {$axis eq "x" && "u_flow" in [list $first $second]} {
+      set low [expr {min([$a xMax], [$b xMax])}]
+      set high [expr {max([$a xMin], [$b xMin])}]
+      set plain 0
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage isSoft] && [$box xMin] < $high && [$box xMax] > $low} {
+          set plain [expr {$plain + min($high, [$box xMax]) - max($low, [$box xMin])}]
+        }
+      }
+      set rows [expr {$gap - [microns $plain]}]
+      set gap [microns $plain]
+      lappend widths "$first-$second $gap (and $rows of top rows)"
+      if {$rows < 0 || $gap > $max_channel} {
+        lappend wide "$first-$second $gap um"
+      }
+      continue
     }
     lappend widths "$first-$second $gap"
     if {$gap <= 0 || $gap > $max_channel} {

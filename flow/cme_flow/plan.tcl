@@ -1,8 +1,9 @@
 # FLOW PARTITION PLAN
 # The four ways stand on the south edge, west to east: band | S0 R0 | S1 MY | channel | S2 R0 |
-# S3 MY | band, under a strip of rows along the north edge. S0 and S3 turn their pins to the
-# west and east bands, which also carry the ports of lanes 2 and 3. S1 and S2 turn theirs to the
-# centre channel. Lanes 0 and 1 and the dispatcher enter through the north edge.
+# S3 MY | band, with a logic region above them along the north edge. S0 and S3 turn their pins
+# to the west and east bands, which also carry the ports of lanes 2 and 3. S1 and S2 turn theirs
+# to the centre channel. Lanes 0 and 1 and the dispatcher enter through the north region, so no
+# port edge lies behind a macro.
 
 set target_utilization 0.48
 set block [ord::get_db_block]
@@ -26,13 +27,13 @@ set sram_height [ord::dbu_to_microns [$sram_master_db getHeight]]
 
 # HEIGHT
 # 2.16 um is a whole number of rows and of M4 tracks, so macros placed on it have their pins on
-# track. The partition is as tall as a lane's slot at the top (42 steps, 90.72 um), so that the
-# seam above it runs straight across the top. The macros stand on the core's south edge, which
-# leaves a strip of seven rows above them.
+# track. The north region is 48 rows, room for the port registers of lanes 0 and 1 and the
+# dispatcher and the way select that returns their contexts.
 set macro_grid 2.16
 set core_margin $macro_grid
-set sram_y $core_margin
-set core_height [expr {42 * $macro_grid - 2 * $core_margin}]
+set north_region 12.96
+set sram_y [expr {$core_margin + $macro_grid}]
+set core_height [expr {ceil(($macro_grid + $sram_height + $north_region) / $macro_grid) * $macro_grid}]
 
 # WIDTH
 # The two bands and the centre channel share what the target utilization leaves beside the
@@ -59,5 +60,5 @@ foreach name $sram_names x $sram_x orientation $sram_orientations {
   lappend macro_places $name $x $sram_y $orientation
 }
 
-puts [format "PLAN %s: netlist with scan and port buffers %.1f um2, bands and channel %.2f um, north strip %.2f um, die %.2f x %.2f um" \
-  $design $cell_area $band_width [expr {$core_margin + $core_height - $sram_y - $sram_height}] $die_width $die_height]
+puts [format "PLAN %s: netlist with scan and port buffers %.1f um2, bands and channel %.2f um, north region %.2f um, die %.2f x %.2f um" \
+  $design $cell_area $band_width [expr {$core_height - $macro_grid - $sram_height}] $die_width $die_height]

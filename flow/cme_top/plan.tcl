@@ -6,8 +6,7 @@
 #   u_lane0 R0  | top logic  | u_lane1 MY
 #   ------------+            +------------   seam: ingress on the west, records on the east
 #   u_lane2 MX  | u_flow R0  | u_lane3 R180
-#
-# u_flow is as tall as a lane, so the seams and the top region meet above it.
+
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -46,7 +45,11 @@ set channel 10.8
 set core_margin $macro_grid
 set lane_slot_x [expr {round($lane_width / $macro_grid) * $macro_grid}]
 set lane_slot_y [expr {round($lane_height / $macro_grid) * $macro_grid}]
-set core_width [expr {2 * $lane_slot_x + 2 * $channel + $flow_width + $mirror_offset}]
+# The column is wider than u_flow by a strip of the top's own rows on each side, outside the
+# plain channels, where the top region reaches down beside u_flow for its repeaters and the
+# buses between the lanes and the top. That brings the die to about 2.2:1.
+set flow_side 10.8
+set core_width [expr {2 * $lane_slot_x + 2 * $channel + 2 * $flow_side + $flow_width + $mirror_offset}]
 set core_height [expr {2 * $lane_slot_y + $channel + $mirror_offset}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -55,8 +58,8 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 
 # PARTITION PLACES
 set west_x $core_margin
-set column_x [expr {$west_x + $lane_slot_x + $channel}]
-set east_x [expr {$column_x + $flow_width + $channel}]
+set column_x [expr {$west_x + $lane_slot_x + $channel + $flow_side}]
+set east_x [expr {$column_x + $flow_width + $flow_side + $channel}]
 set south_y $core_margin
 set north_y [expr {$south_y + $lane_slot_y + $channel}]
 set macro_places [list \
@@ -82,8 +85,8 @@ puts [format "PLAN %s: lanes %.2f x %.2f um, flow partition %.2f x %.2f um, die 
 # for repair buffers. A strip along the south edge stays open for the scan port buffers.
 set scan_strip 5.4
 if {$::env(OUTPUT_STAGE) eq "macros"} {
-  foreach x [list [expr {$west_x + $lane_width}] [expr {$column_x + $flow_width}]] \
-    width [list [expr {$column_x - $west_x - $lane_width}] [expr {$east_x - $column_x - $flow_width}]] {
+  foreach x [list [expr {$west_x + $lane_width}] [expr {$east_x - $channel}]] \
+    width [list [expr {$west_x + $lane_slot_x + $channel - $west_x - $lane_width}] $channel] {
     set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] \
       [ord::microns_to_dbu [expr {$south_y + $scan_strip}]] [ord::microns_to_dbu [expr {$x + $width}]] \
       [ord::microns_to_dbu $seam_bottom]]

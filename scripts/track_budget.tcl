@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # CUTS
-# Each channel is cut across its middle. A wire along the channel crosses the cut on a layer
-# whose preferred direction runs with the channel, so its tracks there are the channel's budget.
+# Each channel is cut across at five places along it, and the busiest cut counts. A wire along
+# the channel crosses a cut on a layer whose preferred direction runs with the channel, so its
+# tracks there are the channel's budget.
 set boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -27,10 +28,10 @@ set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set cuts [list \
-  "west channel" VERTICAL $u_lane2_x1 $u_flow_x0 [expr {($u_flow_y0 + $u_lane2_y1) / 2}] \
-  "east channel" VERTICAL $u_flow_x1 $u_lane3_x0 [expr {($u_flow_y0 + $u_lane3_y1) / 2}] \
-  "west seam" HORIZONTAL $u_lane2_y1 $u_lane0_y0 [expr {($core_x0 + $u_lane2_x1) / 2}] \
-  "east seam" HORIZONTAL $u_lane3_y1 $u_lane1_y0 [expr {($u_lane3_x0 + $core_x1) / 2}]]
+  "west channel" VERTICAL $u_lane2_x1 $u_flow_x0 $u_flow_y0 $u_lane2_y1 \
+  "east channel" VERTICAL $u_flow_x1 $u_lane3_x0 $u_flow_y0 $u_lane3_y1 \
+  "west seam" HORIZONTAL $u_lane2_y1 $u_lane0_y0 $core_x0 $u_lane2_x1 \
+  "east seam" HORIZONTAL $u_lane3_y1 $u_lane1_y0 $u_lane3_x0 $core_x1]
 
 # TRACKS AND STRAPS
 proc tracks_between {layer low high} {
@@ -118,12 +119,25 @@ if {$guides == 0} {
 }
 
 puts [format "%-13s %-6s %7s %7s %7s %7s %6s" channel layer tracks straps free wires use]
-foreach {name direction low high at} $cuts {
+foreach {name direction low high start end} $cuts {
   if {$high - $low <= 0} {
     puts "ERROR $name has no width ($low to $high um)"
     exit 1
   }
-  set wires [wires_across $direction $low $high $at]
+  set busiest -1
+  foreach fraction {0.1 0.3 0.5 0.7 0.9} {
+    set place [expr {$start + ($end - $start) * $fraction}]
+    set found [wires_across $direction $low $high $place]
+    set total 0
+    dict for {layer nets} $found {
+      incr total [dict size $nets]
+    }
+    if {$total > $busiest} {
+      set busiest $total
+      set wires $found
+      set at $place
+    }
+  }
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne $direction} {
       continue
@@ -140,5 +154,5 @@ foreach {name direction low high at} $cuts {
     set use [expr {$free > 0 ? 100.0 * $count / $free : 0.0}]
     puts [format "%-13s %-6s %7d %7d %7d %7d %5.0f%%" $name [$layer getName] $tracks $straps $free $count $use]
   }
-  puts [format "%-13s width %.2f um, cut at %.2f um" $name [expr {$high - $low}] $at]
+  puts [format "%-13s width %.2f um, busiest cut at %.2f um" $name [expr {$high - $low}] $at]
 }

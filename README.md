@@ -68,9 +68,13 @@ Open:
   2.30%; both against 1.75% (2.78% and 8.21% with the lane's own drop, against 2.5%, so
   `make measures-cme_top` fails).
 - Flat timing fails: setup -99.3 ps at SS in func (the flow partition's `done_valid` into the
-  dispatcher), hold -28.4 ps at FF (the dispatcher's requests into the flow partition), where
-  the top's own run, timing the partitions by their views, passes both
-  ([runs/flat_timing_2.rst](runs/flat_timing_2.rst)).
+  dispatcher), hold -28.4 ps at FF (the dispatcher's requests into the flow partition), and
+  skew across every partition boundary but the flow partition's paths into the lanes, up to
+  119.6 ps against 48.5 ps. The partitions' views had been written without wires, so the top's
+  own run read the failing paths 70 to 130 ps optimistic and its tree was balanced on clock
+  insertions 90 to 100 ps short. The views now read the extracted SPEF, and paths leaving a
+  partition agree with flat timing to within 5.4 ps. The top has not been built again on them
+  ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
 - The ECO only swaps Vt flavours for setup; it repairs neither hold nor slew, which need new
   cells and routing.
 
@@ -118,7 +122,9 @@ The IR analysis adds each SRAM's power budget to its Liberty power, as the limit
 | `make build/NAME/eco.odb` | the ECO on the routed database: Vt swaps on the failing setup paths, no wire changed; every level's final stage reads it |
 | `make VIEW_STAGE=grt ...` | partition views from an earlier stage, so that the top can start before the partitions are routed |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, and our own checks (several hours) |
-| `make scan-shift-NAME`, `four-state`, `flat-timing`, `measures-NAME` | our own checks on the final netlists and sign-off reports |
+| `make scan-shift-NAME`, `four-state`, `flat-timing`, `measures-NAME` | our own checks on the final netlists and sign-off reports; flat timing also holds the skew between launching and capturing registers across each partition boundary |
+| `make abstract-NAME` | every routed wire of a partition lies inside the area that its abstract blocks |
+| `DESIGN=cme_top openroad -exit scripts/track_budget.tcl` | wires across each channel and seam of the top's global route against free tracks per layer |
 
 Make `build/` a link to a scratch folder before a long run. Each stage writes its own database
 (`build/NAME/STAGE.odb`), and make reruns only what changed.

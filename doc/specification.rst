@@ -667,6 +667,44 @@ offers 250 tracks on M4 (0.048 um pitch) and 187 on M6 (0.064 um pitch). At ever
 second track that is 125 + 93 = 218 pins. The west seam fits, and the east seam
 needs a few of its pins at single-track pitch.
 
+Track budget
+------------
+
+Each channel and seam is cut across at five places along it, and the busiest cut is compared
+with the free tracks of the layers that run along it, net of supply straps. The figures come from
+the top's global route on the 2.195:1 outline (``scripts/track_budget.tcl``, run record
+``runs/cme_top_route_4.rst``). Beside u_flow the gap is the plain channel and the strip of top
+rows together, 21.6 um. No layer is above 85%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - layer
+     - free tracks
+     - wires
+     - use
+   * - west channel
+     - M3 / M5 / M7
+     - 599 / 422 / 299
+     - 278 / 171 / 23
+     - 46% / 41% / 8%
+   * - east channel
+     - M3 / M5 / M7
+     - 600 / 422 / 300
+     - 301 / 144 / 12
+     - 50% / 34% / 4%
+   * - west seam
+     - M2 / M4 / M6
+     - 226 / 224 / 146
+     - 117 / 125 / 5
+     - 52% / 56% / 3%
+   * - east seam
+     - M2 / M4 / M6
+     - 226 / 224 / 146
+     - 140 / 102 / 8
+     - 62% / 46% / 5%
+
 Throughput
 ----------
 

@@ -33,6 +33,7 @@ set pin_sides {
   cme_top {scan_* bottom seg_* left rst_n left match_* right * top}
 }
 set max_channel 12.0
+set max_facing_gap 24.0        ;# a plain channel and a strip of top rows beside u_flow
 # The outlines as derived at RTL freeze, in um: the lane and the flow partition follow from their
 # first syntheses at the starting utilization, and the top from them with a strip of its own rows
 # beside u_flow.
@@ -383,7 +384,7 @@ proc facing_gap {first first_edge second second_edge} {
   } else {
     set overlap [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
   }
-  if {$gap <= 0 || $gap > [ord::microns_to_dbu $::max_channel] || $overlap <= 0} {
+  if {$gap <= 0 || $gap > [ord::microns_to_dbu $::max_facing_gap] || $overlap <= 0} {
     return ""
   }
   list $gap $axis

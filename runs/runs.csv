@@ -63,7 +63,8 @@ top-eco-3,cme_top,eco (Vt swaps),23887,3206.9,,-1.6,-1.6,-0.6,,23,,cme_top_route
 top-signoff-2,cme_top,signoff (FAIL: drc),23887,3207.3,19.2,-5.8,-5.8,3.3,0,23,,cme_top_route_3.rst
 lane-eco-4,cme_lane,eco (Vt swaps; repair round not routed),22524,,,10.4,0,1.3,,0,3,eco_rounds_1.rst
 top-eco-4,cme_top,eco (Vt swaps; repair round not routed),23887,,,-5.8,-5.8,3.3,,23,5,eco_rounds_1.rst
-flow-outline-1,cme_flow,grt (as tall as a lane; set aside),19827,2893.8,,-0.5,-0.5,5.0,0,,,outline_2.rst
+flow-outline-1,cme_flow,grt (as tall as a lane; stopped after 66 min in its incremental routes),,,,,,,,,,outline_2.rst
+flow-grt-5,cme_flow,grt,19827,2893.8,,-0.5,-0.5,5.0,0,,,cme_flow_route_5.rst
 top-place-6,cme_top,placed,18128,2549.6,,7.8,0.0,22.4,,,,cme_top_route_4.rst
 top-cts-4,cme_top,cts,19685,2805.8,,-63.4,-391.5,3.9,,,,cme_top_route_4.rst
 top-grt-4,cme_top,grt,19685,2805.8,,-82.7,-1425.0,2.3,0,,,cme_top_route_4.rst

@@ -190,6 +190,11 @@ picture-$(1):
 	DESIGN=$(1) PICTURE=$$(PROJECT_ROOT)/runs/$(1)_placed.png QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 
+congestion-picture-$(1):
+	DESIGN=$(1) PICTURE_STAGE=grt PICTURE_CONGESTION=$$(if $$(filter cme_top,$(1)),0.0,0.25) \
+	  PICTURE=$$(PROJECT_ROOT)/runs/$(1)_congestion.png QT_QPA_PLATFORM=offscreen \
+	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
+
 routed-picture-$(1):
 	DESIGN=$(1) PICTURE_STAGE=route PICTURE=$$(PROJECT_ROOT)/runs/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl

@@ -16,6 +16,20 @@ if {$stage eq "route"} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
 }
+
+# CONGESTION
+# The routing congestion map needs the global router's grid, so a congestion picture routes the
+# stage's database again in the session, with the top's own layer adjustment.
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  foreach lib [corner_liberty_files slow] {
+    read_liberty $lib
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $::env(PICTURE_CONGESTION)
+  global_route -allow_congestion
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+}
 gui::fit
 
 # The offscreen view needs the area and size spelled out.

@@ -11,7 +11,10 @@ global_connect
 check_supplies
 
 # FIGURES
-estimate_parasitics -global_routing
+# Placement estimates only: a database from an ECO round holds guides for some nets and none for
+# the nets it rerouted, which the global-route estimate refuses (EST-0005). The ECO's own
+# extracted timing is the stage's real figure.
+estimate_parasitics -placement
 report_clock_tree
 report_stage
 

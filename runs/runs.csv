@@ -68,3 +68,9 @@ flow-grt-5,cme_flow,grt,19827,2893.8,,-0.5,-0.5,5.0,0,,,cme_flow_route_5.rst
 top-place-6,cme_top,placed,18128,2549.6,,7.8,0.0,22.4,,,,cme_top_route_4.rst
 top-cts-4,cme_top,cts,19685,2805.8,,-63.4,-391.5,3.9,,,,cme_top_route_4.rst
 top-grt-4,cme_top,grt,19685,2805.8,,-82.7,-1425.0,2.3,0,,,cme_top_route_4.rst
+flow-route-5,cme_flow,route,19827,2893.8,,,,,,0,37,cme_flow_route_5.rst
+flow-eco-5,cme_flow,eco (2 rounds of repair and routing; 30 nets left open),19974,2914.4,,11.4,0.0,5.1,,0,81,cme_flow_route_5.rst
+flow-signoff-5,cme_flow,signoff (FAIL: routing lvs parasitics electrical),19974,2925.7,,11.4,0.0,5.1,,0,,cme_flow_route_5.rst
+lane-grt-3a,cme_lane,grt (all margins kept out),23761,3502.0,,-26.4,-39.7,-111.5,0,,,cme_lane_route_3.rst
+lane-grt-3,cme_lane,grt,22565,3403.0,,0.1,0.0,4.8,0,,,cme_lane_route_3.rst
+lane-route-3,cme_lane,route (stopped at 5 violations),22565,3403.0,,,,,,5,160,cme_lane_route_3.rst

@@ -9,8 +9,10 @@ times), `cme_flow` and `cme_top`, with 20 SRAMs (`fakeram_256x128`) in all.
 
 ![cme_top routed](runs/cme_top_routed.png)
 
-The top after detailed routing ([runs/cme_top_route_3.rst](runs/cme_top_route_3.rst)): the four lanes as a mirrored 2 x 2 array, the flow partition
-below the centre column and the top's own logic above it, with the seams between the lanes.
+The top after detailed routing in its third pass ([runs/cme_top_route_3.rst](runs/cme_top_route_3.rst)), on the 2.09:1 outline: the four lanes as a
+mirrored 2 x 2 array, the flow partition below the centre column and the top's own logic above
+it, with the seams between the lanes. The fourth pass's global-route congestion on the 2.195:1
+outline is in [runs/cme_top_congestion.png](runs/cme_top_congestion.png).
 The routed lane is in [runs/cme_lane_routed.png](runs/cme_lane_routed.png). The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
@@ -18,84 +20,88 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the reviews of 
 ## Status
 
 RTL freeze: the RTL under `rtl/` is frozen as of commit c49fdcf, the last commit that changed it.
-The whole sign-off runs of every level found nothing that asks for an RTL change (see Open). A
-later RTL change needs a reason from a report, a review or a failing test. Coverage runs in CI
-with the bench (`make ci`), and each level's outline is held by the floorplan check.
+No run of this pass asks for an RTL change. Coverage runs in CI with the bench (`make ci`), and
+each level's outline is held by the floorplan check.
 
-The figures come from the runs on the RTL of commit c49fdcf and the bench and flow scripts of
-commit 2b65caa (our own checks as committed with this status), each naming its run: the lane and flow partition as routed before
-([runs/cme_lane_route_2.rst](runs/cme_lane_route_2.rst),
-[runs/cme_flow_eco_3.rst](runs/cme_flow_eco_3.rst)) with their whole runs repeated on that
-bench, and the top built again on them ([runs/cme_top_route_3.rst](runs/cme_top_route_3.rst)).
-Every open item stands in `signoff/pending` with its figure.
+This is a closure pass in progress. The three levels were rebuilt on the flow and scripts of this
+commit, but not all the way through, so the README's figures come from several runs, each named,
+and not from one `make signoff`. The flow partition and the lane were built from their placed
+databases with `make`, after the dates of stages whose inputs had not changed were brought
+forward with `make -t`. The top was built to global route on the partitions' views as they stood
+during the pass, and is not signed off. Every open item stands in `signoff/pending`.
 
-Closed since the last status:
+Closed in this pass:
 
-- The bench's `test=review` now marks the counters before its first counter check. The top's
-  gate-level simulation passes (24 items, synthesized and final netlists, four initial-value
-  draws each), and both partitions' whole runs were repeated on the corrected bench:
-  `cme_flow` SIGNOFF PASS (27 checks), `cme_lane` OPEN with the same figures.
-- The top is placed, routed and signed off against the lane's and flow partition's own final
-  views and GDS, so its `levels` check now reads the partitions' own runs (it passes on the
-  flow partition and is open on the lane's OPEN run).
-- Top setup in mission mode: the flow SDC gave the scan inputs ten cycles, where mission-mode
-  sign-off times them into the partitions' scan pins in one; with one cycle in the flow too,
-  -79.9 ps on 6 endpoints became -5.8 ps on 1. Top hold passes (+3.3 ps, was -2.5 ps) with a
-  12 ps hold margin at the top. `structure` passes with the AXI response bits listed.
-- Top static drop on VDD from 9.06% to 2.30%: M8 and M9 straps every 6.4 um (were 25 um) and
-  each bump taken as a 16 um pad on the straps under it.
-- Flat timing sets aside the flow partition's 128 unused SRAM read bits, whose nets have no
-  load, and counts no driver without parasitics now; a copy with one net's parasitics removed
-  fails on it ([runs/own_checks_bad_inputs.rst](runs/own_checks_bad_inputs.rst)).
+- Views: the partitions' timing views had been written without wires (the timer takes extracted
+  parasitics only from a SPEF), so their clock insertion was 90 to 100 ps short, the top's own
+  run read boundary paths 70 to 130 ps optimistic, and its tree was balanced on the wrong
+  figures. The views now read the extracted SPEF, and paths leaving a partition agree with flat
+  timing to within 5.4 ps ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
+- Top tree: the partitions' clock pins hang on branches of their own from the clock root, and the
+  top's registers are delayed to match; every partition's registers are within 9.3 ps of the
+  top's at SS ([runs/cme_top_route_4.rst](runs/cme_top_route_4.rst)).
+- Outline: 432.05 x 196.83 um, 2.195:1 and 85,041 um², with a strip of the top's own rows on
+  each side of `u_flow`; a flow partition as tall as a lane was tried and set aside, since its
+  buses crossed the macros on M6 alone ([runs/outline_2.rst](runs/outline_2.rst)). The floorplan
+  check holds the ratio, each level's die area and the partner pins across the channels; the
+  specification derives the widths and gives the track budget of each channel and seam (no layer
+  over 62% at global route).
+- Abstracts: each partition keeps its wires out of the margin on the sides that face the top's
+  channels and seams, except behind its pins, and its abstract blocks exactly its own area;
+  `make abstract-NAME` holds every routed wire inside it.
+- Lane trees: the loader's clock gates are cloned per macro gap like the class map's, with an
+  enable buffer beside each cloned gate, and global route repairs slew, hold and setup again after
+  the first hold repair. At global route the lane has +0.1 ps setup, +4.8 ps hold and no slew miss
+  (it had -1.9 ps, -22.5 ps and 64 pins to 859 ps) ([runs/cme_lane_trial_4.rst](runs/cme_lane_trial_4.rst)).
+- Top grid: the core's straps reach the first row beside each partition (grid halo under the rows'
+  halo), and the top repairs slew to 125 ps and hold with the 5 ps margin like the partitions;
+  its detailed route has no iteration limit of its own.
+- ECO stage: rounds of extraction, timing at each corner alone with the SPEF read before the SDC
+  (as sign-off does; the lane's -2.4 ps input path now reads the same in the flow), repair of
+  setup, hold and transition, and incremental routing, until clean or three rounds
+  ([runs/eco_rounds_1.rst](runs/eco_rounds_1.rst)).
 
 Open:
 
-- Lane (OPEN, unchanged): 60 pins over the 200 ps slew limit, worst 660 ps on the class map's
-  word-gate enables, which reach two or three cloned gates across the S1 and S2 pair; setup
-  -2.4 ps on one context input; clock pin slew 261 ps at TT on 6 of the loader's clock pins,
-  whose gate feeds flops on both sides of a macro column. A trial from the trees showed the
-  global-route hold repair undoing the slew repair, and the loader's gates passing once cloned,
-  but with hold left 47.6 ps short; neither change is in the flow
-  ([runs/cme_lane_trial_3.rst](runs/cme_lane_trial_3.rst)).
-- Top (SIGNOFF FAIL, 22 checks passed): DRC fails on one V4 spacing marker at the left seam,
-  which had no pending row when the run was made and has one now; the run has not been repeated.
-  The router left 23 violations (5 of them shorts between top nets, so the trace of the GDS in
-  `lvs` fails) at the corners where top wires meet the partitions: the lane's abstract now
-  blocks M1 to M6 to 0.39 um from its edge, where the previous lane's left 1.08 um. Slew: 55
-  pins over, worst 631 ps on one net that crosses over `u_flow`. Setup -5.8 ps on `scan_in[13]`
-  into lane 3. Static drop on VSS 7.75%: the VSS rail of the first row along the partitions'
-  edges has no via to an M5 strap, since the core straps stop at the partitions' halo; VDD
-  2.30%; both against 1.75% (2.78% and 8.21% with the lane's own drop, against 2.5%, so
-  `make measures-cme_top` fails).
-- Flat timing fails: setup -99.3 ps at SS in func (the flow partition's `done_valid` into the
-  dispatcher), hold -28.4 ps at FF (the dispatcher's requests into the flow partition), and
-  skew across every partition boundary but the flow partition's paths into the lanes, up to
-  119.6 ps against 48.5 ps. The partitions' views had been written without wires, so the top's
-  own run read the failing paths 70 to 130 ps optimistic and its tree was balanced on clock
-  insertions 90 to 100 ps short. The views now read the extracted SPEF, and paths leaving a
-  partition agree with flat timing to within 5.4 ps. The top has not been built again on them
-  ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
-- The ECO only swaps Vt flavours for setup; it repairs neither hold nor slew, which need new
-  cells and routing.
+- Flow partition (SIGNOFF FAIL, 24 checks passed): rebuilt in this pass with the margin keep-out
+  and two ECO rounds of repair and routing; setup +11.4 ps and hold +5.1 ps at FF pass, but the
+  ECO round left 30 nets that its repair had made or changed without a route (routing, LVS and
+  parasitics fail), and one pin stays at 219.9 ps against 200 ps. The ECO stage must route every
+  net it changes; the previous pass of this partition, which was signed off, is no longer the
+  build's database ([runs/cme_flow_route_5.rst](runs/cme_flow_route_5.rst)).
+- Lane (OPEN, unchanged since its second routed pass): its rebuild in this pass reached a clean
+  global route (+0.1 ps setup, +4.8 ps hold, no slew miss), but its detailed route stayed at 5
+  violations from its fourth iteration and was stopped for time before it wrote a database
+  ([runs/cme_lane_route_3.rst](runs/cme_lane_route_3.rst)). Its pending rows give the second
+  pass's figures: 60 slew misses to 660 ps, setup -2.4 ps, 6 loader clock pins at 261 ps at TT.
+- Top: the fourth pass reached global route with setup -82.7 ps (a scan input into lane 1 across
+  300 um) and hold +2.3 ps, 19,685 cells; its detailed route, ECO and sign-off have not run, so
+  the router's seam violations, the long-net slews and the static drop with the new grid halo are
+  unmeasured, and the top's pending rows still give the third pass's figures.
+- Flat timing still fails on the third top (setup -99.3 ps, hold -28.4 ps, boundary skew to
+  124.7 ps against 48.5 ps); it has not run on this pass, since no top is routed on it.
+- The views do not derate their arcs: paths that end at a partition input read 25 to 46 ps
+  optimistic at SS in the top's own run ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
+- The B stepping's ECO has not started.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +14.4 ps; lane -2.4 ps (1 endpoint); top -5.8 ps (1 endpoint); flat -99.3 ps | `signoff run` of each level, `make flat-timing` |
-| hold | 5 ps uncertainty, SS and FF | flow partition +0.07 ps; lane +1.3 ps; top +3.3 ps; flat -28.4 ps at FF | `signoff run` of each level, `make flat-timing` |
+| core clock | 969.697 ps at SS | flow partition +11.4 ps (fifth pass, with 30 nets open); lane -2.4 ps (1 endpoint, second pass); top -5.8 ps (third pass), -82.7 ps at global route (fourth); flat -99.3 ps (third top) | `signoff run` of each level, `make flat-timing` |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.1 ps; lane +1.3 ps; top +3.3 ps (third pass); flat -28.4 ps at FF | `signoff run` of each level, `make flat-timing` |
 | AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's whole run | `signoff run` of each level |
-| max transition | 200 ps | flow partition passes; lane 60 pins over (worst 660 ps); top 55 pins over (worst 631 ps) | `signoff run` of each level |
+| max transition | 200 ps | flow partition 1 pin over (219.9 ps); lane 60 pins over (worst 660 ps); top 55 pins over (worst 631 ps, third pass) | `signoff run` of each level |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | flow partition and top pass; lane 6 pins over 60 ps at TT (261 ps) | `signoff run` of each level |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's whole run | `signoff run signoff/cme_top.toml` |
-| outline | about 2.2:1 | 410.454 x 196.83 um (2.09:1), held by the floorplan check with the partitions' outlines | `make check-NAME` |
-| starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 63.9% and 52.4% after routing | floorplan stages, `make measures-NAME` |
+| outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²) at global route of the fourth top; flow partition 12,541 um², lane 11,958 um² | `make check-NAME`, `make measures-NAME` |
+| starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 63.9% (lane, second pass) and 52.9% (flow partition, fifth pass) after routing | floorplan stages, `make measures-NAME` |
 | routing layers | M1-M6 partitions, M1-M7 top | partitions routed on M2-M6, the top on M2-M7 | `signoff run` of each level |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.45%, lane 0.48%; top 2.30% VDD and 7.75% VSS, 2.78% and 8.21% with the lane's | `signoff run`, `make measures-NAME` |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40%, lane 0.48%; top 2.30% VDD and 7.75% VSS (third pass, before the grid halo change), 2.78% and 8.21% with the lane's | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | `make measures-NAME` |
-| SLVT share | at most 28% | 0.8% flow partition, 0.9% lane, 9.1% top | `make measures-NAME` |
-| hold buffers | under 10% of cell area | 5.63% flow partition, 9.05% lane, 0.93% top | `make measures-NAME` |
+| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 9.1% top (third pass) | `make measures-NAME` |
+| hold buffers | under 10% of cell area | 5.51% flow partition, 9.05% lane, 0.93% top (third pass) | `make measures-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,524 lane, 19,832 flow partition and 23,887 top, routed (`LANE_CONTEXTS` = 8); the top's 15,469 after synthesis, the rest mostly slew buffers on its long nets | `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,524 lane (second pass, routed), 19,974 flow partition (5,668 of them buffers) and 19,685 top at global route of the fourth pass, 23,887 routed in the third (`LANE_CONTEXTS` = 8); the top's 15,469 after synthesis | `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save
@@ -119,7 +125,8 @@ The IR analysis adds each SRAM's power budget to its Liberty power, as the limit
 | `make check-model` | the Python reference model against the specification's worked examples |
 | `make synth-NAME`, `make place-NAME` | synthesis and the placement stages of one level under `build/NAME/` |
 | `make final-NAME` | the level through scan chains, clock trees, routing and GDS (`build/NAME/final/`), and a partition's views |
-| `make build/NAME/eco.odb` | the ECO on the routed database: Vt swaps on the failing setup paths, no wire changed; every level's final stage reads it |
+| `make build/NAME/eco.odb` | the ECO on the routed database: rounds of extraction, timing at each corner alone, repair of setup, hold and transition, and routing, until clean or `eco_rounds`; Vt swaps alone where only setup misses; every level's final stage reads it |
+| `make congestion-picture-NAME` | the global-route congestion map of a level (`runs/NAME_congestion.png`) |
 | `make VIEW_STAGE=grt ...` | partition views from an earlier stage, so that the top can start before the partitions are routed |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, and our own checks (several hours) |
 | `make scan-shift-NAME`, `four-state`, `flat-timing`, `measures-NAME` | our own checks on the final netlists and sign-off reports; flat timing also holds the skew between launching and capturing registers across each partition boundary |

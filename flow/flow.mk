@@ -93,7 +93,7 @@ build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%
 
 build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_open.tcl \
     flow/eco_round.tcl flow/eco_swap.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
-	DESIGN=$* OPENROAD=$(OPENROAD) FLOW_THREADS=$(FLOW_THREADS) tclsh flow/eco.tcl
+	DESIGN=$* OPENROAD=$(OPENROAD) FLOW_THREADS=$(ROUTE_THREADS) tclsh flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the
 # final database, DEF and netlist. The empty recipes make make look at their dates again once the

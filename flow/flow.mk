@@ -196,7 +196,7 @@ congestion-picture-$(1):
 	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 
 routed-picture-$(1):
-	DESIGN=$(1) PICTURE_STAGE=route PICTURE=$$(PROJECT_ROOT)/runs/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
+	DESIGN=$(1) PICTURE_STAGE=final PICTURE=$$(PROJECT_ROOT)/runs/$(1)_routed.png QT_QPA_PLATFORM=offscreen \
 	  $$(OPENROAD) -no_init -no_splash -gui -exit flow/picture.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call check_rule,$(level))))

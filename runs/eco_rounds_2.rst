@@ -101,8 +101,12 @@ The whole run on ``final`` from this ECO (``signoff run signoff/cme_flow.toml``)
 check that the previous pass failed: routing, lvs and parasitics found no open net, and
 electrical no pin over its limit. It still ended SIGNOFF FAIL, because the four pending rows of
 the previous pass no longer matched a failure (``nothing fails under the pending row``). The
-rows were removed, and the run was repeated; its verdict is in ``runs/signoff.csv`` and the
-README.
+rows were removed, and the repeated run ended:
+
+.. code-block:: text
+
+   figures: ... setup_slack_ns=0.010631 hold_slack_ns=0.005005 timed_endpoints=15204 ...
+   SIGNOFF PASS cme_flow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 What was not run or checked
 ---------------------------

@@ -10,7 +10,10 @@ proc session {script stage label args} {
     lappend env_words $name=$value
   }
   puts "ECO session [file tail $script] $stage $args (log $log)"
-  exec env {*}$env_words $openroad -no_init -exit -threads $threads -log $log $script > /dev/null 2>@ stderr
+  # The log has the tool's messages but not a Tcl error, which only the last lines of the
+  # session's output show.
+  exec env {*}$env_words $openroad -no_init -exit -threads $threads -log $log $script 2>@ stderr \
+    | tail -n 3 >@ stdout
 }
 
 proc read_figures {file} {

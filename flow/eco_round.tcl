@@ -144,24 +144,34 @@ if {$routed_globally > 0} {
   global_route -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
 }
 
-# The router can stop with DRT-1231, a pin without an access point, on a net that the round did
-# not touch. That net loses its wire too, and the route runs again.
+# The router can stop with DRT-1231, a pin without an access point. On a net that the round did
+# not touch, that net loses its wire too. The lane and the top stopped so on pins of nets that
+# had already lost theirs (a flop's D and SE, with no new cell beside it), so there every other
+# signal net of that cell loses its wire as well. The route then runs again.
 for {set attempt 0} {[catch {route_details} message]} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set nets {}
-  foreach word [regexp -all -inline {[^\s()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-        set net [[$inst findITerm $pin_name] getNet]
+  foreach {match inst_name pin_name} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set pin_net [[$inst findITerm $pin_name] getNet]
+    set cell_nets [list $pin_net]
+    if {$pin_net ne "NULL" && [$pin_net getWire] eq "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+          lappend cell_nets [$iterm getNet]
+        }
       }
     }
-    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend nets [$net getName]
+    foreach net $cell_nets {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
     }
   }
   if {[llength $nets] == 0} {

@@ -18,6 +18,19 @@ estimate_parasitics -placement
 report_clock_tree
 report_stage
 
+# NAME CLASHES
+# The lane's tree named each clock gate's enable buffer after its output net, and a netlist
+# can't hold a cell and a wire of one name (sign-off's gate simulation stopped on it). Such a
+# cell takes a suffix.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    puts "FINAL: cell $name renamed ${name}_cell"
+  }
+}
+
 # FINAL DATABASE
 # Written before any extraction, which would drop the router's patches.
 save_stage

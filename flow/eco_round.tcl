@@ -54,11 +54,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # LEGALIZATION
-# The incremental global router starts only after the repair, which it stopped with GRT-0703 on
-# the routed database. It sees the moves, and the nets that the repair changed are marked below.
 # Cells that the repair left alone are locked, so that only new and resized cells move.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -116,8 +112,14 @@ if {[llength $clock_changes] > 0} {
 }
 
 # WIRES OF CHANGED NETS
+# Each net whose pins changed or moved loses its wire and is given to the global router alone.
+# The incremental global router of a session that has read a routed database knows no route:
+# it rerouted 0 nets and left the repair's new nets with no guide, so the detailed router
+# skipped them and 30 nets stayed open with no violation reported. Routing only the listed nets
+# keeps every other net's guides and wires.
 set pins_after [net_pins]
 set rewired 0
+set routed_globally 0
 dict for {name pins} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
     continue
@@ -126,19 +128,21 @@ dict for {name pins} $pins_after {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rewired
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    grt::add_net_to_route $net
+    incr routed_globally
   }
+  incr rewired
 }
 puts "ECO ROUND $stage: $rewired nets lose their wires"
 
 # ROUTING
-# The router keeps every net that still has its wire and routes the others.
-global_route -end_incremental -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
-
+# With no net listed the global router would route every net, so a round that changed none
+# goes straight to the detailed router.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
+if {$routed_globally > 0} {
+  global_route -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
+}
 
 # The router can stop with DRT-1231, a pin without an access point, on a net that the round did
 # not touch. That net loses its wire too, and the route runs again.
@@ -168,6 +172,19 @@ for {set attempt 0} {[catch {route_details} message]} {incr attempt} {
 }
 global_connect
 check_supplies
+
+# CONNECTIVITY
+# A net with two or more pins and no wire was not routed; the round fails rather than save it.
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 21 "ECO left [llength $unrouted] nets with no wire: [lrange $unrouted 0 9]"
+}
 
 set summary [open $build_dir/$::env(OUTPUT_STAGE).changes w]
 puts $summary "added $added resized $resized moved $moved removed $removed rewired $rewired"

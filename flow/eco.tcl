@@ -34,8 +34,9 @@ proc router_violations {report} {
 # ROUNDS ON THE ROUTED DATABASE
 # Each round is extracted, timed at each corner alone, and repaired and routed again until setup,
 # hold, transition and the router's checks are clean, or eco_rounds have run.
-file copy -force $build_dir/route.odb $build_dir/eco_0.odb
-set drc_report $build_dir/route_drc.rpt
+file mkdir $build_dir
+file copy -force $eco_input $build_dir/eco_0.odb
+set drc_report $eco_input_drc
 set clean 0
 for {set round 0} {1} {incr round} {
   set stage eco_$round

@@ -111,20 +111,68 @@ if {[llength $clock_changes] > 0} {
   utl::error FLW 20 "ECO changed the clock tree beyond resizing: [lrange $clock_changes 0 9]"
 }
 
+# CHANGES AGAINST THE START
+# A stepping's ECO may add or move only a share of the start database's standard cells, counted
+# over all its rounds, so a round stops before routing once either count is over it. The first
+# repair round keeps the start's places, which a swap round before it leaves as they were.
+proc standard_cell {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  expr {$master ne "NULL" && [$master getType] eq "CORE" &&
+    ![string match TAPCELL* $master_name] && ![string match FILLER* $master_name] && ![string match DECAP* $master_name]}
+}
+
+if {$eco_cell_limit_pct > 0} {
+  set start_file $build_dir/eco_start.places
+  if {![file exists $start_file]} {
+    set channel [open $start_file w]
+    puts $channel $places_before
+    close $channel
+  }
+  set channel [open $start_file]
+  set places_start [read $channel]
+  close $channel
+  set start_cells 0
+  dict for {name place} $places_start {
+    if {[standard_cell [lindex $place 0]]} {
+      incr start_cells
+    }
+  }
+  set added_since_start 0
+  set moved_since_start 0
+  dict for {name place} $places_after {
+    if {![standard_cell [lindex $place 0]]} {
+      continue
+    }
+    if {![dict exists $places_start $name]} {
+      incr added_since_start
+    } elseif {[lrange [dict get $places_start $name] 1 end] ne [lrange $place 1 end]} {
+      incr moved_since_start
+    }
+  }
+  set cell_limit [expr {int($eco_cell_limit_pct * $start_cells / 100.0)}]
+  puts "ECO ROUND $stage: since the start, $added_since_start cells added and $moved_since_start moved,\
+    limit $cell_limit ($eco_cell_limit_pct% of $start_cells standard cells)"
+  if {$added_since_start > $cell_limit || $moved_since_start > $cell_limit} {
+    utl::error FLW 22 "ECO over its cell limit of $cell_limit: $added_since_start added, $moved_since_start moved"
+  }
+}
+
 # WIRES OF CHANGED NETS
 # Each net whose pins changed or moved loses its wire and is given to the global router alone.
 # The incremental global router of a session that has read a routed database knows no route:
 # it rerouted 0 nets and left the repair's new nets with no guide, so the detailed router
 # skipped them and 30 nets stayed open with no violation reported. Routing only the listed nets
-# keeps every other net's guides and wires.
+# keeps every other net's guides and wires. A net that came in with no wire is routed too.
 set pins_after [net_pins]
 set rewired 0
 set routed_globally 0
 dict for {name pins} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+  set net [$block findNet $name]
+  set unchanged [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins}]
+  set open [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+  if {$unchanged && !$open} {
     continue
   }
-  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

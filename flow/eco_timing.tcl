@@ -23,7 +23,7 @@ foreach key [array names ::clock_arrival::chosen] {
 
 # FIGURES
 # Data pins are counted against the repair's target, clock pins against the SDC's limit alone.
-set data_slew_target [expr {200 * (100 - $eco_slew_margin) / 100.0}]
+set data_slew_target [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}]
 set slew_misses [sta::max_slew_violation_count]
 set data_slew_misses 0
 set worst_slew 0.0

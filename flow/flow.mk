@@ -112,17 +112,18 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# Arguments: level, its build folder, the LEFs and GDS of its partitions.
 define gds_rule
-build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def
+$(2)/final/$(1).gds: $(2)/final/$(1).def $(4)
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output build/$(1)/final/$(1).lyt \
-	  --lef-files $$(KLAYOUT_LEFS) --reference-dir build/$(1)/final
+	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output $(2)/final/$(1).lyt \
+	  --lef-files $$(KLAYOUT_LEFS) $(3) --reference-dir $(2)/final
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
-	  -rd in_def=build/$(1)/final/$(1).def -rd in_files="$$(CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$$@ -rd tech_file=build/$(1)/final/$(1).lyt -rd layer_map= \
-	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1
+	  -rd in_def=$(2)/final/$(1).def -rd in_files="$$(CELL_GDS) $(4)" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$(2)/final/$(1).lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
 endef
-$(foreach level,cme_lane cme_flow,$(eval $(call gds_rule,$(level))))
+$(foreach level,cme_lane cme_flow,$(eval $(call gds_rule,$(level),build/$(level))))
 
 # Level plans are read by the floorplan, macro and pin stages.
 $(foreach level,$(FLOW_LEVELS),\

@@ -3,6 +3,7 @@ set build_dir build/$design
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/$design/flow.sdc
 set partitions {cme_lane cme_flow}
+set partition_views ""         ;# folder under each partition's own that holds the views the top reads
 
 # LIBRARIES
 # Stages time at the slow corner. A session of the fast or typical corner alone writes that view.
@@ -25,7 +26,7 @@ proc corner_liberty_files {corner} {
   lappend files $lib_dir/fakeram_256x128.lib
   if {$::design eq "cme_top"} {
     foreach partition $::partitions {
-      lappend files build/$partition/${partition}_$corner.lib
+      lappend files build/$partition/$::partition_views${partition}_$corner.lib
     }
   }
   return $files
@@ -112,6 +113,10 @@ set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps be
 set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
 set eco_routing_adjustment $routing_adjustment
 set eco_rounds 3               ;# repair and route rounds before the ECO gives up
+set eco_input $build_dir/route.odb
+set eco_input_drc $build_dir/route_drc.rpt
+set eco_slew_limit 200         ;# ps, the SDC's max transition
+set eco_cell_limit_pct 0       ;# share of the start's standard cells that may be added or moved, 0 for none
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its
@@ -123,6 +128,13 @@ if {$design eq "cme_top"} {
   set eco_paths_per_round 25
   set eco_routing_adjustment 0.0  ;# as the top's own global route, whose channels are full
   foreach partition $partitions {
-    lappend lef_files build/$partition/$partition.lef
+    lappend lef_files build/$partition/$partition_views$partition.lef
   }
+}
+
+# LATER STEPPINGS
+# A stepping's ECO runs the stages above on a frozen database, with its own folder, constraints
+# and margins set in the file that ECO_SETTINGS names.
+if {[info exists ::env(ECO_SETTINGS)]} {
+  source $::env(ECO_SETTINGS)
 }

@@ -22,15 +22,7 @@ build/cme_top/grt.odb: build/cme_top/cts.odb flow/cme_top/grt.tcl $(STAGE_SCRIPT
 # the DEF's partition instances resolve.
 TOP_PARTITION_GDS := build/cme_lane/final/cme_lane.gds build/cme_flow/final/cme_flow.gds
 
-build/cme_top/final/cme_top.gds: build/cme_top/final/cme_top.def $(TOP_PARTITION_GDS)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output build/cme_top/final/cme_top.lyt \
-	  --lef-files $(KLAYOUT_LEFS) build/cme_lane/cme_lane.lef build/cme_flow/cme_flow.lef \
-	  --reference-dir build/cme_top/final
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cme_top \
-	  -rd in_def=build/cme_top/final/cme_top.def -rd in_files="$(CELL_GDS) $(TOP_PARTITION_GDS)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=build/cme_top/final/cme_top.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > build/cme_top/gds.log 2>&1
+$(eval $(call gds_rule,cme_top,build/cme_top,build/cme_lane/cme_lane.lef build/cme_flow/cme_flow.lef,$(TOP_PARTITION_GDS)))
 
 # POWER SOURCES
 # Feed points on the routed database's M9 straps, which the sign-off configuration includes.

@@ -56,6 +56,7 @@ signoff:
 
 -include model/model.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 
 clean:

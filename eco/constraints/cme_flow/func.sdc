@@ -1,0 +1,2 @@
+source constraints/cme_flow/func.sdc
+source eco/constraints/margins.sdc

@@ -1,0 +1,2 @@
+source constraints/cme_lane/func.sdc
+source eco/constraints/margins.sdc

@@ -1,0 +1,2 @@
+source constraints/cme_lane/shift.sdc
+source eco/constraints/margins.sdc

@@ -1,0 +1,2 @@
+source constraints/cme_top/shift.sdc
+source eco/constraints/margins.sdc

@@ -1,0 +1,20 @@
+# B STEPPING
+# The ECO starts from the A stepping's final database and works in a folder of its own, against
+# the flow SDC with the B margins. Its router violations are not known at the start.
+set eco_input $build_dir/final.odb
+set eco_input_drc ""
+set build_dir $build_dir/b
+set sdc_file $build_dir/flow.sdc
+
+# MARGINS
+set eco_slew_limit 125
+set eco_slew_margin 4          ;# every data net to 120 ps on extracted wires
+set eco_cell_limit_pct 3       ;# of the level's standard cells, added or moved
+
+# TOP LEVEL
+# The top reads the partitions' B views.
+set partition_views b/
+if {$design eq "cme_top"} {
+  set lef_files [lmap lef $lef_files {regsub {^build/(cme_lane|cme_flow)/} $lef {build/\1/b/}}]
+  set liberty_files [corner_liberty_files $timing_corner]
+}

@@ -7,6 +7,11 @@ foreach lef $lef_files {
 }
 set block [ord::get_db_block]
 
+# FILL
+# A final database comes with its fill. Removed once the parasitics were read, it stopped the
+# repair with EST-0104 (inconsistent parasitics state), so it goes first.
+remove_fillers
+
 # LIBRARIES AND PARASITICS
 # Wires are first estimated from placement, so that the nets that the repair changes get an
 # estimate, and then every routed net takes its extracted parasitics.

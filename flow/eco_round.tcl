@@ -1,7 +1,6 @@
 source flow/settings.tcl
 source flow/stage.tcl
 source flow/eco_open.tcl
-remove_fillers
 
 # CELLS AND NETS BEFORE
 proc cell_places {} {

@@ -10,6 +10,7 @@ set sdc_file $build_dir/flow.sdc
 set eco_slew_limit 125
 set eco_slew_margin 4          ;# every data net to 120 ps on extracted wires
 set eco_cell_limit_pct 3       ;# of the level's standard cells, added or moved
+set eco_clock_slew_goal 120
 
 # TOP LEVEL
 # The top reads the partitions' B views.

@@ -47,20 +47,49 @@ set places_before [cell_places]
 set pins_before [net_pins]
 set clock_cells_before [clock_cells]
 
+# CLOCK DRIVERS
+# The repair leaves clock nets alone, so a clock pin over the goal gets a larger driver. A
+# resized driver keeps its place, and the wires of its nets are read again after each round.
+if {$eco_clock_slew_goal > 0} {
+  set clock_slew_goal $eco_clock_slew_goal
+  resize_clock_drivers {
+    foreach corner $repair_corners {
+      read_spef -corner $corner $build_dir/$::env(INPUT_STAGE).spef
+    }
+  }
+}
+
 # REPAIR
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
+# Cells that the repair left alone are locked, so that only new and resized cells move. Clock
+# cells are locked even when resized, and the cells that a larger one overlaps move instead.
 set locked {}
+set clock_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name] &&
-      [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} {
+    continue
+  }
+  set resized_here [expr {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]}]
+  if {[dict exists $clock_cells_before $name] && $resized_here} {
+    lappend clock_boxes [$inst getBBox]
+  }
+  if {!$resized_here || [dict exists $clock_cells_before $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+}
+foreach box $clock_boxes {
+  foreach inst $locked {
+    set other [$inst getBBox]
+    if {![dict exists $clock_cells_before [$inst getName]] && [$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] &&
+        [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 detailed_placement

@@ -214,7 +214,8 @@ proc report_stage {} {
 # CLOCK DRIVERS
 # The tree builder leaves some leaves, and the SRAMs' clock gates, over the slew goal. Their
 # drivers go up one size a round, within their own kind and flavour, until every clock pin meets
-# it. The caller estimates parasitics first and legalizes after.
+# it. The caller sets parasitics first and legalizes after, and gives the command that sets them
+# again after each round.
 proc next_clock_size {master_name} {
   global clock_buffer_sizes clock_gate_sizes
   if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_.*)$} $master_name -> cell flavour]} {
@@ -229,7 +230,7 @@ proc next_clock_size {master_name} {
   return ""
 }
 
-proc resize_clock_drivers {{parasitics placement}} {
+proc resize_clock_drivers {{update {estimate_parasitics -placement}}} {
   for {set round 0} {$round < 4} {incr round} {
     set resized 0
     foreach net [[ord::get_db_block] getNets] {
@@ -259,7 +260,7 @@ proc resize_clock_drivers {{parasitics placement}} {
     if {$resized == 0} {
       break
     }
-    estimate_parasitics -$parasitics
+    uplevel #0 $update
   }
 }
 

@@ -69,9 +69,10 @@ workload = "test=workload"
 top_supply_layer = "M6"
 
 # B TARGETS
-# Hold uncertainty is 10 ps in every mode. The 125 ps limit on every net, clock nets included,
-# stands in the modes' constraints, which the electrical check holds each pin to: the included
-# limits already give max_slew_ns, and no file may set it again.
+# Hold uncertainty is 10 ps in every mode, and the limit is 125 ps on every net, clock nets
+# included. Both stand in the modes' constraints, which slack and electrical read. The included
+# limits name the same clocks and modes first, so these entries do not bind the sdc check (the
+# A constraints passed it under this file), and max_slew_ns may not be set twice.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]

@@ -221,13 +221,14 @@ if {$routed_globally > 0} {
 }
 
 # The router can stop with DRT-1231, a pin without an access point, on a net that the round did
-# not touch. That net loses its wire too, and the route runs again.
-for {set attempt 0} {[catch {route_details} message]} {incr attempt} {
+# not touch. That net loses its wire too, and the route runs again. The error's own message is
+# only its code, so the pin is read from the router's output.
+for {set attempt 0} {[catch {tee -variable route_log route_details} message]} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
   set nets {}
-  foreach word [regexp -all -inline {[^\s()]+} $message] {
+  foreach {line word} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
     set net [$block findNet $word]
     if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
       set inst [$block findInst $inst_name]
@@ -241,7 +242,7 @@ for {set attempt 0} {[catch {route_details} message]} {incr attempt} {
     }
   }
   if {[llength $nets] == 0} {
-    error "DRT-1231 names no net that has a wire: $message"
+    error "DRT-1231 names no net that has a wire"
   }
   puts "ECO ROUND $stage: DRT-1231, rerouting $nets"
   incr rewired [llength $nets]

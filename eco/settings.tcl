@@ -11,6 +11,7 @@ set eco_slew_limit 125
 set eco_slew_margin 4          ;# every data net to 120 ps on extracted wires
 set eco_cell_limit_pct 3       ;# of the level's standard cells, added or moved
 set eco_clock_slew_goal 120
+set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL
 # The top reads the partitions' B views.

@@ -61,6 +61,62 @@ if {$eco_clock_slew_goal > 0} {
 
 # REPAIR
 repair_design -slew_margin $eco_slew_margin
+
+# FAR LOADS
+# repair_design leaves a long net whose driver switches fast but whose far loads are over the
+# target (flow partition, net3858: 41 ps at its BUFx6f, 133 ps 50 um away). Each such net gets a
+# buffer halfway between its driver and the centre of its late loads, which then drives them, so
+# that neither half of the wire is as long.
+set slew_target [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}]
+set far_loads [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver_slew 0.0
+  set driver ""
+  set late {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[$iterm isOutputSignal]} {
+      set driver_slew $slew
+      set driver [$iterm getInst]
+    } elseif {$slew > $slew_target} {
+      lappend late $iterm
+    }
+  }
+  if {[llength $late] > 0 && $driver ne "" && $driver_slew <= $slew_target} {
+    dict set far_loads [$net getName] [list $driver $late]
+  }
+}
+if {$eco_far_load_buffer eq ""} {
+  set far_loads {}
+}
+set far_load_count 0
+dict for {name loads} $far_loads {
+  lassign $loads driver late
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $late {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    lappend pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set location [list [ord::dbu_to_microns [expr {($x / [llength $late] + $driver_x) / 2}]] \
+    [ord::dbu_to_microns [expr {($y / [llength $late] + $driver_y) / 2}]]]
+  # Without names of its own the command crashed in makeNewInstName.
+  set buffer_name ${stage}_far_load_[incr far_load_count]
+  insert_buffer -buffer_cell $eco_far_load_buffer -net [string map {\\ {}} $name] -load_pins $pins \
+    -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+  puts "ECO ROUND $stage: buffer at $location for [llength $pins] far loads of $name"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 

@@ -118,6 +118,7 @@ set eco_input_drc $build_dir/route_drc.rpt
 set eco_slew_limit 200         ;# ps, the SDC's max transition
 set eco_cell_limit_pct 0       ;# share of the start's standard cells that may be added or moved, 0 for none
 set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 for none
+set eco_far_load_buffer ""      ;# buffer for the far loads of a long net that the repair leaves, "" for none
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its

@@ -55,7 +55,7 @@ clock pin was over 120 ps at SS, so no clock cell was resized, and none was adde
 limit is 599 cells, 3% of 19,971 standard cells. Legalization moved no start cell, because every
 unchanged cell is locked. The round took 85 minutes, most of it in two detailed routes (see
 below). The second round added 7 slew and 7 hold buffers, removed one buffer and resized one
-cell. Its detailed route had not ended when this record was written.
+cell. Its detailed route had not ended when this record was written (see below).
 
 Sign-off of the first round's database
 --------------------------------------
@@ -94,16 +94,24 @@ Failures on the way
   (inconsistent parasitics state). Its fill was removed after the SPEF had been read. The
   ECO sessions now remove fill before they read parasitics.
 * The round's detailed route then stopped in its third iteration with DRT-1231 (a pin without
-  access point) on ``u_lookup/load_data[40]$_DFFE_PP_/SE``, whose net ``net5169`` the round had
-  not touched and which no new cell stands beside. The stage's retry for DRT-1231 did not run,
-  because the caught error's message is only ``DRT-1231``, with no pin. It now reads the pin from
-  the router's output. In this trial the retry destroyed ``net5169``'s wire and the second
-  detailed route completed, but it stayed at 70 violations from its sixth to its 64th iteration,
-  about 50 minutes.
+  access point) on ``u_lookup/load_data[40]$_DFFE_PP_/SE``. Its net ``net5169`` was not touched
+  by the round, and no new cell stands beside the flop. The stage's retry for DRT-1231 did not
+  run, because the caught error's message is only ``DRT-1231``, with no pin, and the session
+  ended after 40 minutes. The retry now reads the pin from the router's output.
+* From the A ECO's database the same pin stopped the first round's route at the same iteration.
+  The retry destroyed ``net5169``'s wire, and the second detailed route, which starts again from
+  the round's database, completed. It stayed at 70 violations from its sixth to its 64th
+  iteration, about 50 minutes. The second round's route stopped the same way on
+  ``u_lookup/reserved[1][20]$_SDFF_PP0_/SI`` and was rerouting when this record was written. Both
+  pins are scan pins of SDFH flops whose nets the router ripped up in its third iteration, and each
+  stop costs a whole second route (25 to 50 minutes at three threads).
 
 What was not run or checked
 ---------------------------
 
+* The far-load buffer that the round now inserts for nets like ``net3858`` was tried in a repair
+  session on the first round's database only (both pins from 133 ps to 26 ps on placement
+  estimates). It has not been routed or signed off.
 * The lane and the top were not run. On the lane's A database of the previous pass, a session
   of the round's clock step alone resized two clock buffers to BUFx24 and left clock pins at up
   to 262 ps at SS (the loader's part registers), so the lane needs more than resizing there.

@@ -119,7 +119,7 @@ $(2)/final/$(1).gds: $(2)/final/$(1).def $(4)
 	  --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output $(2)/final/$(1).lyt \
 	  --lef-files $$(KLAYOUT_LEFS) $(3) --reference-dir $(2)/final
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) \
-	  -rd in_def=$(2)/final/$(1).def -rd in_files="$$(CELL_GDS) $(4)" -rd seal_file= \
+	  -rd in_def=$(2)/final/$(1).def -rd in_files="$$(strip $$(CELL_GDS) $(4))" -rd seal_file= \
 	  -rd out_file=$$@ -rd tech_file=$(2)/final/$(1).lyt -rd layer_map= \
 	  -r $$(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1
 endef

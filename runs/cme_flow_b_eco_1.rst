@@ -40,13 +40,13 @@ corner timed alone, at SS for setup and slew and at FF for hold.
      - 15
      - 70
      - 217 / 0 of 599
-   * - round 2, before routing
-     - not timed
-     -
-     -
-     -
-     -
-     -
+   * - round 2, routed
+     - +10.70 ps
+     - +23.51 ps
+     - +4.87 ps
+     - 5 (worst 133.1 ps)
+     - 5
+     - 11
      - 231 / 0 of 599
 
 The first round inserted 87 buffers on 58 nets over 120 ps, swapped one cell to a faster
@@ -55,10 +55,14 @@ clock pin was over 120 ps at SS, so no clock cell was resized, and none was adde
 limit is 599 cells, 3% of 19,971 standard cells. Legalization moved no start cell, because every
 unchanged cell is locked. The round took 85 minutes, most of it in two detailed routes (see
 below). The second round added 7 slew and 7 hold buffers, removed one buffer and resized one
-cell. Its detailed route had not ended when this record was written (see below).
+cell. It took 72 minutes with a second detailed route (see below). Its session then ended with
+an error status after it had saved its database and its summary, so the driver stopped. Its
+database was then extracted and timed in the ECO's own sessions, run outside the driver. Setup came back to +10.70 ps, but
+three pins of nets that the round rerouted (``u_lookup/_08300_/A1`` at 130.1 ps, ``_08386_``,
+``_08288_``) joined the two far loads of ``net3858`` over 125 ps.
 
-Sign-off of the first round's database
---------------------------------------
+Sign-off of the rounds' databases
+---------------------------------
 
 The first round's database was given fill, DEF, netlist and GDS by the final stage in a folder of
 its own, and sign-off was run on it with ``signoff/cme_flow_b.toml`` pointed at that folder
@@ -81,6 +85,11 @@ pass at 10 ps in both modes at every corner, and equal the ECO's own figures (+6
 Sign-off counts 217 cells added, 1 resized, none moved or removed, which is 1.07% of its 20,231
 start cells.
 
+The second round's database was signed off the same way: placement, frozen, routing (0 router
+violations by sign-off, 11 by the router) and slack pass, with setup +10.7 ps and hold +4.9 ps,
+and electrical fails on 5 pins over 125 ps (worst 133.1 ps).Clocks and goals pass, with 231 cells added, one removed
+and none moved (1.14%).
+
 The two pins over 125 ps are the far loads of ``net3858``, which ``place3860`` (BUFx6f) drives
 50 um west across the partition, with 22.4 fF of wire. The driver's own transition is 41.6 ps,
 and the slew grows along the wire. Neither the A ECO's two rounds nor this one repaired the net,
@@ -102,7 +111,7 @@ Failures on the way
   The retry destroyed ``net5169``'s wire, and the second detailed route, which starts again from
   the round's database, completed. It stayed at 70 violations from its sixth to its 64th
   iteration, about 50 minutes. The second round's route stopped the same way on
-  ``u_lookup/reserved[1][20]$_SDFF_PP0_/SI`` and was rerouting when this record was written. Both
+  ``u_lookup/reserved[1][20]$_SDFF_PP0_/SI``, and its second route ended at 11 violations. Both
   pins are scan pins of SDFH flops whose nets the router ripped up in its third iteration, and each
   stop costs a whole second route (25 to 50 minutes at three threads).
 

@@ -75,3 +75,4 @@ lane-grt-3a,cme_lane,grt (all margins kept out),23761,3502.0,,-26.4,-39.7,-111.5
 lane-grt-3,cme_lane,grt,22565,3403.0,,0.1,0.0,4.8,0,,,cme_lane_route_3.rst
 lane-route-3,cme_lane,route (stopped at 5 violations),22565,3403.0,,,,,,5,160,cme_lane_route_3.rst
 flow-b-eco-1,cme_flow,B eco round 1 (sign-off: 2 pins over 125 ps),20188,2947.5,74.4,6.0,0.0,4.2,,0,85,cme_flow_b_eco_1.rst
+flow-b-eco-2,cme_flow,B eco round 2 (sign-off: 5 pins over 125 ps),20201,2948.7,74.4,10.7,0.0,4.9,,11,72,cme_flow_b_eco_1.rst

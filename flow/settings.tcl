@@ -4,6 +4,16 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file constraints/$design/flow.sdc
 set partitions {cme_lane cme_flow}
 
+# PARTITION VIEWS
+# The top reads its partitions' views from their build folders. A hand-off of the top reads the
+# views handed off with the partitions instead (PARTITION_VIEWS, with NAME for the partition).
+proc partition_view_dir {partition} {
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    return [string map [list NAME $partition] $::env(PARTITION_VIEWS)]
+  }
+  return build/$partition
+}
+
 # LIBRARIES
 # Stages time at the slow corner. A session of the fast or typical corner alone writes that view.
 # The flop and clock flavour comes first.
@@ -25,7 +35,7 @@ proc corner_liberty_files {corner} {
   lappend files $lib_dir/fakeram_256x128.lib
   if {$::design eq "cme_top"} {
     foreach partition $::partitions {
-      lappend files build/$partition/${partition}_$corner.lib
+      lappend files [partition_view_dir $partition]/${partition}_$corner.lib
     }
   }
   return $files
@@ -123,6 +133,6 @@ if {$design eq "cme_top"} {
   set eco_paths_per_round 25
   set eco_routing_adjustment 0.0  ;# as the top's own global route, whose channels are full
   foreach partition $partitions {
-    lappend lef_files build/$partition/$partition.lef
+    lappend lef_files [partition_view_dir $partition]/$partition.lef
   }
 }

@@ -2,7 +2,13 @@
 
 proc open_stage {{constraints ""} {corners ""}} {
   global build_dir platform_dir liberty_files lef_files dont_use_cells sdc_file
-  read_db $build_dir/$::env(INPUT_STAGE).odb
+
+  # A hand-off names its database, since a later stepping's is not a stage of this build.
+  if {[info exists ::env(INPUT_DATABASE)]} {
+    read_db $::env(INPUT_DATABASE)
+  } else {
+    read_db $build_dir/$::env(INPUT_STAGE).odb
+  }
 
   # Synthesis maps without SLVT, so its cell views join the database at the first stage.
   foreach lef $lef_files {

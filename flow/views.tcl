@@ -1,13 +1,17 @@
 source flow/settings.tcl
 source flow/stage.tcl
 
+# Views go beside the level's databases, or where a hand-off asks for them.
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $build_dir}]
+file mkdir $view_dir
+
 # CONSTRAINTS FOR THE MODEL
 # The timing model would count each input's driving cell into every arc, so the views are
 # written from the flow SDC without its driving cells.
 set source [open $sdc_file]
 set text [read $source]
 close $source
-set model_sdc $build_dir/views_$timing_corner.sdc
+set model_sdc $view_dir/views_$timing_corner.sdc
 set target [open $model_sdc w]
 foreach line [split $text "\n"] {
   if {![string match set_driving_cell* $line]} {
@@ -29,29 +33,29 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 
   # The timer takes the extracted parasitics only from a SPEF, so they are written and read
   # back. Without this the models had no wires, and their clock insertion was 90 ps short.
-  write_spef $build_dir/views_$timing_corner.spef
-  read_spef $build_dir/views_$timing_corner.spef
+  write_spef $view_dir/views_$timing_corner.spef
+  read_spef $view_dir/views_$timing_corner.spef
 }
 
 # VIEWS
 # One corner a session, so that each view holds its own corner's delays, with the partition's
 # propagated clock tree inside every arc.
-write_timing_model -library_name ${design}_$timing_corner $build_dir/${design}_$timing_corner.lib
+write_timing_model -library_name ${design}_$timing_corner $view_dir/${design}_$timing_corner.lib
 if {$timing_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
 
 # PLANNED BLOCKAGE
 # The writer blocks the bounding box of all shapes, which reaches every edge that has pins. The
 # partition routes only in its own area (flow/margins.tcl), so the abstract blocks that instead,
-# and leaves the rest of the margin to the top.
-if {$timing_corner eq "slow"} {
+# and leaves the rest of the margin to the top. The top keeps the writer's blockage.
+if {$timing_corner eq "slow" && $design in $partitions} {
   source flow/margins.tcl
   set obstruction ""
   foreach rect [margin_own_rects] {
     append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$rect]
   }
-  set source [open $build_dir/$design.lef]
+  set source [open $view_dir/$design.lef]
   set text [read $source]
   close $source
   set obs_start [string first "  OBS" $text]
@@ -68,7 +72,7 @@ if {$timing_corner eq "slow"} {
     append section "[string trimright $layer]\n$obstruction"
   }
   append section "  END"
-  set target [open $build_dir/$design.lef w]
+  set target [open $view_dir/$design.lef w]
   puts -nonewline $target "[string range $text 0 [expr {$obs_start - 1}]]$section[string range $text $obs_end end]"
   close $target
   puts "ABSTRACT: [llength $layers] layers blocked over [llength [margin_own_rects]] rectangles"
@@ -76,11 +80,11 @@ if {$timing_corner eq "slow"} {
 
 # MIRRORING
 # The top places mirrored copies, which the abstract must allow.
-if {$timing_corner eq "slow"} {
-  set source [open $build_dir/$design.lef]
+if {$timing_corner eq "slow" && $design in $partitions} {
+  set source [open $view_dir/$design.lef]
   set text [read $source]
   close $source
-  set target [open $build_dir/$design.lef w]
+  set target [open $view_dir/$design.lef w]
   puts -nonewline $target [string map [list "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $text]
   close $target
 }

@@ -56,6 +56,7 @@ signoff:
 
 -include model/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 clean:

@@ -57,6 +57,7 @@ signoff:
 -include model/model.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 
 clean:

@@ -76,3 +76,11 @@ lane-grt-3,cme_lane,grt,22565,3403.0,,0.1,0.0,4.8,0,,,cme_lane_route_3.rst
 lane-route-3,cme_lane,route (stopped at 5 violations),22565,3403.0,,,,,,5,160,cme_lane_route_3.rst
 flow-b-eco-1,cme_flow,B eco round 1 (sign-off: 2 pins over 125 ps),20188,2947.5,74.4,6.0,0.0,4.2,,0,85,cme_flow_b_eco_1.rst
 flow-b-eco-2,cme_flow,B eco round 2 (sign-off: 5 pins over 125 ps),20201,2948.7,74.4,10.7,0.0,4.9,,11,72,cme_flow_b_eco_1.rst
+flow-eco-6,cme_flow,eco (2 routed rounds; changed nets routed globally on their own),19971,2914.0,52.9,10.6,0.0,5.0,,0,58,eco_rounds_2.rst
+flow-signoff-6,cme_flow,signoff (PASS: 28 passed),19971,2925.4,52.9,10.6,0.0,5.0,,0,,eco_rounds_2.rst
+lane-route-4,cme_lane,route (0 violations after 7 iterations),22565,3403.0,,,,,,0,176,cme_lane_route_4.rst
+lane-eco-5,cme_lane,eco (routed round stopped with DRT-1231; 8 Vt swaps run by hand),22565,3403.0,,11.0,0.0,0.3,,0,3,cme_lane_route_4.rst
+lane-signoff-5,cme_lane,signoff (PASS: 28 passed),22565,3404.4,64.2,11.0,0.0,0.3,,0,,cme_lane_route_4.rst
+top-route-5,cme_top,route (0 violations after 7 iterations),19685,2805.8,,,,,,0,68,cme_top_route_5.rst
+top-eco-5,cme_top,eco (first round stopped with DRT-1231; final from the routed database),19685,2805.8,,-143.5,,-11.8,,0,,cme_top_route_5.rst
+top-signoff-5,cme_top,signoff layout checks only (routing lvs ir pass; slack and electrical open),19685,2806.2,,-116.3,,-11.8,,0,,cme_top_route_5.rst

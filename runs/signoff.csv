@@ -13,18 +13,18 @@ cme_flow,synth_cells,15799
 cme_flow,timed_endpoints,15204
 cme_flow,wire_length_um,180688
 cme_lane,bench_decoded_bytes_per_cycle,4
-cme_lane,cell_area_um2,3389.56
+cme_lane,cell_area_um2,3404.42
 cme_lane,core_area_um2,11477.4
 cme_lane,die_area_um2,11958.6
 cme_lane,excepted_endpoints,0
 cme_lane,exceptions,2
-cme_lane,hold_slack_ns,0.00132
+cme_lane,hold_slack_ns,0.000328
 cme_lane,period_ns,0.969697
-cme_lane,power_mw,32.0621
-cme_lane,setup_slack_ns,-0.002436
+cme_lane,power_mw,32.0687
+cme_lane,setup_slack_ns,0.010954
 cme_lane,synth_cells,16902
-cme_lane,timed_endpoints,18768
-cme_lane,wire_length_um,150517
+cme_lane,timed_endpoints,18776
+cme_lane,wire_length_um,149980
 cme_top,bench_decoded_bytes_per_cycle,4
 cme_top,cell_area_um2,3207.32
 cme_top,core_area_um2,78184.9

@@ -94,6 +94,54 @@ run of these checks stopped in ir and read 12 nets without parasitics, because t
 branch buffers have their nets' names (``u_flow_clock_branch_1``). The final stage now renames
 such cells, and the second run above is on the renamed netlist.
 
+Flat timing
+-----------
+
+``make flat-timing`` on this top, with the lane's and the flow partition's final netlists and
+the SPEFs of their sign-off runs, failed:
+
+.. code-block:: text
+
+   PATH setup func SS -0.1409 ns u_dispatcher/in_data[73]$_DFF_P_/QN -> u_lane3/u_input_buffer/input_data[73]$_DFF_P_/D
+   PATH hold func SS -0.0390 ns seg_offset[16] -> u_ingress/beat_q[160]$_DFFE_PP_/D
+   PATH hold func FF -0.0271 ns seg_offset[16] -> u_ingress/beat_q[160]$_DFFE_PP_/D
+     func SS: setup -0.1409 ns, hold -0.0390 ns
+     func FF: setup 0.1932 ns, hold -0.0271 ns
+   FAIL flat-timing: func SS: setup -0.1409 ns, hold -0.0390 ns (and 19 more)
+
+The worst setup path is the one that the view-based run read at -116.3 ps, 24.6 ps more
+optimistic, as the views' missing derates predict. The worst hold paths are the top's own
+ingress inputs, which the unfinished ECO did not repair. Launch and capture skew across the
+boundaries (SS / FF, in ps, the worst of each direction; limit 48.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - boundary
+     - SS
+     - FF
+   * - top to a lane
+     - 86.8 to 96.6
+     - 46.0 to 56.0
+   * - a lane to ``u_flow``
+     - -58.2 to -72.5
+     - -45.6 to -58.2
+   * - ``u_flow`` to a lane
+     - 30.2 to 51.6
+     - 18.3 to 38.1
+   * - a lane to top
+     - -3.7 to -49.1
+     - 2.6 to 15.8
+   * - top to ``u_flow`` / ``u_flow`` to top
+     - 11.7 / 20.9
+     - -1.6 / 29.6
+
+The lanes' boundary registers are clocked 87 to 97 ps after the top's at SS. The cause was not
+read in this pass. The lane view's clock insertion fell from 329.3 ps (the view the top was
+built on) to 309.4 ps (this pass), which would move the lanes earlier, not later. The lane's own
+registers spread from 190 to 336 ps of insertion at SS (its measures), so the boundary
+registers may sit at the late end of that spread, which a single view arc does not show.
+
 What was not run or checked
 ---------------------------
 

@@ -84,3 +84,4 @@ lane-signoff-5,cme_lane,signoff (PASS: 28 passed),22565,3404.4,64.2,11.0,0.0,0.3
 top-route-5,cme_top,route (0 violations after 7 iterations),19685,2805.8,,,,,,0,68,cme_top_route_5.rst
 top-eco-5,cme_top,eco (first round stopped with DRT-1231; final from the routed database),19685,2805.8,,-143.5,,-11.8,,0,,cme_top_route_5.rst
 top-signoff-5,cme_top,signoff layout checks only (routing lvs ir pass; slack and electrical open),19685,2806.2,,-116.3,,-11.8,,0,,cme_top_route_5.rst
+flat-timing-4,cme_top,flat timing of the fifth top (FAIL; no ECO),,,,-140.9,,-39.0,,,,cme_top_route_5.rst

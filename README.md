@@ -73,8 +73,11 @@ Open:
   routed round still reroutes the whole block (20 to 26 minutes on the flow partition).
 - Lane hold is +0.3 ps at FF, not the 5 ps margin that the ECO repairs to, and 283 data pins are
   over 124 ps, which the B stepping's 125 ps limit must mend.
-- Flat timing and the four-state simulation need a signed-off top and have not run on this pass
-  (flat timing of the third top: setup -99.3 ps, hold -28.4 ps).
+- Flat timing fails on the fifth top, which has no ECO: setup -140.9 ps at SS (the view-based
+  run read -116.3 ps on the same path), hold -39.0 ps at SS on the top's own ingress inputs, and
+  launch-to-capture skew from the top into the lanes of 87 to 97 ps at SS against 48.5 ps, whose
+  cause was not read ([runs/cme_top_route_5.rst](runs/cme_top_route_5.rst)). The four-state simulation has not run on this
+  pass.
 - The views do not derate their arcs: paths that end at a partition input read 25 to 46 ps
   optimistic at SS in the top's own run ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
 - The B stepping has a routed database only for the flow partition, with 5 pins over 125 ps.
@@ -84,8 +87,8 @@ Open:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps; top -116.3 ps (fifth pass, no ECO) | `signoff run` of each level, this pass |
-| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top -11.8 ps (no ECO) | `signoff run` of each level, this pass |
+| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps; top -116.3 ps (fifth pass, no ECO); flat -140.9 ps | `signoff run` of each level, `make flat-timing`, this pass |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top -11.8 ps (no ECO); flat -39.0 ps | `signoff run` of each level, `make flat-timing`, this pass |
 | AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes on both partitions | `signoff run`, `make scan-shift-NAME` |
 | max transition | 200 ps | flow partition and lane: no pin over; top 67 pins over (worst 284.1 ps, no ECO) | `signoff run` of each level, this pass |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | every level passes sign-off's clock checks | `signoff run` of each level, this pass |
@@ -124,6 +127,7 @@ The IR analysis adds each SRAM's power budget to its Liberty power, as the limit
 | `make synth-NAME`, `make place-NAME` | synthesis and the placement stages of one level under `build/NAME/` |
 | `make final-NAME` | the level through scan chains, clock trees, routing and GDS (`build/NAME/final/`), and a partition's views |
 | `make build/NAME/eco.odb` | the ECO on the routed database: rounds of extraction, timing at each corner alone, repair of setup, hold and transition, and routing, until clean or `eco_rounds`; Vt swaps alone where only setup misses; every level's final stage reads it |
+| `make b-NAME` | the B stepping's margin ECO on the level's A database (`build/NAME/final.odb`) into `build/NAME/b/`, with the B constraints under `eco/`; sign-off by `signoff/NAME_b.toml` |
 | `make congestion-picture-NAME` | the global-route congestion map of a level (`runs/NAME_congestion.png`) |
 | `make VIEW_STAGE=grt ...` | partition views from an earlier stage, so that the top can start before the partitions are routed |
 | `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, and our own checks (several hours) |

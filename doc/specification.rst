@@ -1072,5 +1072,7 @@ partitions' edges, and a counter check in the bench) is a matter of layout, flow
 later RTL change needs a reason from a report, a review or a failing test.
 
 With the freeze the outline joins the limits: the floorplan check (``scripts/check_floorplan.tcl``)
-holds each level to the die above, 131.784 x 90.744 um for a lane, 120.96 x 103.68 um for the
-flow partition and 410.454 x 196.83 um for the top.
+holds each level to its die, 131.784 x 90.744 um for a lane, 120.96 x 103.68 um for the flow
+partition and 432.054 x 196.83 um for the top. The top was 410.454 x 196.83 um (2.09:1) in the
+first full pass, as in the table above, and was widened to 2.195:1 later (see Sizes and
+margins). The widening changed no RTL.

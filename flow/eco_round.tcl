@@ -276,11 +276,11 @@ if {$routed_globally > 0} {
   global_route -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
 }
 
-# The router can stop with DRT-1231, a pin without an access point. On a net that the round did
-# not touch, that net loses its wire too. The lane and the top stopped so on pins of nets that
-# had already lost theirs (a flop's D and SE, with no new cell beside it), so there every other
-# signal net of that cell loses its wire as well. The route then runs again. The error's own
-# message is only its code, so the pin is read from the router's output.
+# The router can stop with DRT-1231, a pin without an access point, on a net that the round did
+# not touch (a flop's D and SE on the lane, with no new cell beside it). That net loses its wire
+# too, and the route runs again. Where the pin's net has no wire left to free, every other signal
+# net of that cell loses its wire instead. The error's own message is only its code, so the pin
+# is read from the router's output.
 for {set attempt 0} {[catch {tee -variable route_log route_details} message]} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message

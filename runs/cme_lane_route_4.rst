@@ -34,11 +34,18 @@ in its detailed route:
    [ERROR DRT-1231] Pin u_context_cache/g_slot\[6\].slot_way\[1\]$_DFF_P_/SE does not have access point
 
 Both flops kept their places, and no new cell stands beside either of them (read in a scratch
-session that ran the round's repair and legalization). The round's retry could not run, for two
-reasons. The caught error's message is only the code, so no pin was named. The pins' nets had
-also already lost their wires in the round, while the retry frees only nets that still have
-one. The retry now reads the pins from the router's output and also frees the other signal nets
-of a named cell. It has not yet run on the lane.
+session that ran the round's repair and legalization). The round's retry could not run, because
+the caught error's message is only the code, so no pin was named. The retry now reads the pins
+from the router's output. Run again from the same routed database in a scratch folder, the round
+stopped on the same two pins and the retry freed their nets, which the round had not touched:
+
+.. code-block:: text
+
+   ECO ROUND eco_0: DRT-1231, rerouting {u_input_buffer/input_data\[75\]} net3057
+
+The second detailed route went past the point where the first had stopped and ended its first
+iteration with 1,697 violations after 24 minutes. The run was stopped there, so its end, its
+timing and whether DRT-1231 comes back were not seen.
 
 For this pass the database was mended by Vt swaps alone (``flow/eco_swap.tcl``, run as its own
 session and its database copied to ``eco.odb`` by hand). The swaps change no wire:
@@ -100,6 +107,7 @@ The repeated run's verdict is in the README.
 What was not run or checked
 ---------------------------
 
-* The ECO's routed round with the new DRT-1231 retry was not run on the lane.
+* The ECO's routed round with the new DRT-1231 retry was run on the lane only to the end of its
+  second route's first iteration.
 * The lane keeps +0.33 ps of hold at FF, and flat timing in other top passes has read hold
   inside a partition a few ps worse than the partition alone.

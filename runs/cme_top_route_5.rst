@@ -48,7 +48,7 @@ nets rerouted, and then stopped in the detailed route:
 
 The retry found no pin to free, since the caught message is only the error's code (the lane
 stopped the same way, ``runs/cme_lane_route_4.rst``). The retry now reads the router's output,
-but no top round was run again in this pass. The final stage was therefore run on the routed
+and freed the lane's two nets in a scratch run, but no top round was run again in this pass. The final stage was therefore run on the routed
 database itself (``route.odb`` copied to ``eco.odb`` by hand), with the GDS and the M9 feed
 points (``signoff/cme_top.sources.toml``) made again from it.
 

@@ -68,9 +68,11 @@ Open:
   pins over 200 ps (worst 284.1 ps). DRC, equivalence, gate simulation, power and the bench have
   not run on it. The top was routed on the partitions' views of the fourth pass and judged
   against this pass's.
-- ECO: the retry after DRT-1231 now reads the pins from the router's output and frees the other
-  nets of each named cell, but it has not completed a routed round on the lane or the top. Each
-  routed round still reroutes the whole block (20 to 26 minutes on the flow partition).
+- ECO: the retry after DRT-1231 could not run, since the caught message holds no pin. It now
+  reads the pins from the router's output, and on the lane it freed the two nets and routed again,
+  but that run was stopped after its first iteration and no round has completed with it on the
+  lane or the top ([runs/cme_lane_route_4.rst](runs/cme_lane_route_4.rst)). Each routed round still reroutes the whole block
+  (20 to 26 minutes on the flow partition).
 - Lane hold is +0.3 ps at FF, not the 5 ps margin that the ECO repairs to, and 283 data pins are
   over 124 ps, which the B stepping's 125 ps limit must mend.
 - Flat timing fails on the fifth top, which has no ECO: setup -140.9 ps at SS (the view-based

@@ -151,6 +151,11 @@ groups, and a value that crosses between them is an ordinary path of one ``clk``
 period. Both are defined at their pins with no source latency, so any offset
 between their edges at the pins must be held at the chip level. Inside, the top's tree delivers both with matched
 insertion delay, and the timing models give that delay as their clock-tree arcs.
+A partition's model also states, in its ``comment`` attribute, the mean clock
+insertion over its registers (for example ``register clock insertion mean
+277.922 ps over 4267 registers`` in the lane's SS view); the top's tree balances
+each partition against that mean, since the clock-tree arc is not the mean
+(309.4 ps in the same view).
 
 Every mode is timed at SS and FF with 5% OCV, 30 ps setup and 5 ps hold
 uncertainty and 200 ps maximum transition.

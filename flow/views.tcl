@@ -41,6 +41,39 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 # One corner a session, so that each view holds its own corner's delays, with the partition's
 # propagated clock tree inside every arc.
 write_timing_model -library_name ${design}_$timing_corner $view_dir/${design}_$timing_corner.lib
+
+# MEAN REGISTER INSERTION
+# The top balances each partition's registers against its own by their mean clock arrival, the
+# point from which both levels count their port budgets. The model's clock-tree-path arc is not
+# that mean (lane 309.4 ps against a mean of 277.9 ps at SS, flow partition 241.6 against 225.8),
+# and a tree built on it clocked the lanes' registers 41 to 51 ps before the top's. The mean goes
+# into the view's comment attribute, which the top's tree stage reads.
+set insertion_total 0.0
+set registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    set insertion_total [expr {$insertion_total + [get_property $pin arrival_max_rise]}]
+    incr registers
+  }
+}
+if {$registers == 0} {
+  utl::error FLW 93 "no register to take the mean clock insertion from"
+}
+set insertion_mean [expr {$insertion_total / $registers}]
+set view_file $view_dir/${design}_$timing_corner.lib
+set source [open $view_file]
+set text [read $source]
+close $source
+set comment [format {comment                        : "register clock insertion mean %.3f ps over %d registers";} \
+  $insertion_mean $registers]
+if {[regsub {comment\s+: "";} $text $comment text] != 1} {
+  utl::error FLW 94 "$view_file: the view has no empty comment attribute to carry the mean insertion"
+}
+set target [open $view_file w]
+puts -nonewline $target $text
+close $target
+puts [format "VIEW %s: register clock insertion mean %.1f ps over %d registers" $timing_corner $insertion_mean $registers]
 if {$timing_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

@@ -136,11 +136,12 @@ boundaries (SS / FF, in ps, the worst of each direction; limit 48.5):
      - 11.7 / 20.9
      - -1.6 / 29.6
 
-The lanes' boundary registers are clocked 87 to 97 ps after the top's at SS. The cause was not
-read in this pass. The lane view's clock insertion fell from 329.3 ps (the view the top was
-built on) to 309.4 ps (this pass), which would move the lanes earlier, not later. The lane's own
-registers spread from 190 to 336 ps of insertion at SS (its measures), so the boundary
-registers may sit at the late end of that spread, which a single view arc does not show.
+The skew is the launch less the capture arrival, so the lanes' registers are clocked 87 to 97 ps
+*before* the top's at SS on those paths; the first reading of this table had the sign the wrong
+way round. In the worst setup path the top's register is clocked at 490.2 ps and lane 3's at
+398.3 ps, which is most of that path's miss. The cause is read in
+``runs/cme_top_clock_balance_1.rst``: the top's tree balanced each partition by its view's
+clock-tree-path arc, which is not the mean of the partition's registers.
 
 What was not run or checked
 ---------------------------

@@ -7,8 +7,8 @@ set db [ord::get_db]
 
 # TREES
 # clk reaches the top's registers and the five partitions, axi_clk only the register interface.
-# The builder reads each partition's clock insertion from the clock-tree-path arcs of its timing
-# view and clocks the partition's pin that much ahead of the top's registers.
+# The builder reads each partition's mean register clock insertion from its timing view and
+# clocks the partition's pin that much ahead of the top's registers.
 # Sign-off holds clock pins to 60 ps at the typical corner, about three quarters of the slow
 # corner's slew, so the top's tree aims lower than the partitions'.
 set tree_slew_goal 70
@@ -185,13 +185,15 @@ proc mean_arrival {pins} {
   }
   expr {$total / [llength $pins]}
 }
+# The mean over the partition's registers, which its view states in its comment attribute; the
+# view's clock-tree-path arc is not that mean and left the lanes' registers 41 to 51 ps early.
 proc partition_insertion {master} {
   global timing_corner
-  set view [open build/$master/${master}_$timing_corner.lib]
+  set view [open [partition_view_dir $master]/${master}_$timing_corner.lib]
   set text [read $view]
   close $view
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-    utl::error FLW 70 "no clock insertion for clk in the $master view"
+  if {![regexp {comment\s+: "register clock insertion mean ([0-9.]+) ps over [0-9]+ registers";} $text -> insertion]} {
+    utl::error FLW 70 "no mean register clock insertion in the $master view"
   }
   return $insertion
 }

@@ -11,6 +11,10 @@ set eco_slew_limit 125
 set eco_slew_margin 4          ;# every data net to 120 ps on extracted wires
 set eco_cell_limit_pct 3       ;# of the level's standard cells, added or moved
 set eco_clock_slew_goal 120
+# The A stepping repairs hold 5 ps over its 5 ps uncertainty for this stepping's 10 ps, so the B
+# ECO keeps only 1 ps over its own uncertainty. With the A margin on top (15 ps in all), the lane's
+# first round wanted 1,075 hold buffers against its 676-cell limit.
+set hold_margin 1
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL

@@ -10,6 +10,13 @@ proc session {script stage label args} {
     lappend env_words $name=$value
   }
   puts "ECO session [file tail $script] $stage $args (log $log)"
+  # The tool reads its script a command at a time as it runs, so a script edited during a
+  # session ran on from the wrong place (an ECO round ended in "invalid command name" past its
+  # last line). Each session runs a copy taken when it starts.
+  file mkdir $build_dir/scripts
+  set copy $build_dir/scripts/${stage}_$label.tcl
+  file copy -force $script $copy
+  set script $copy
   # The log has the tool's messages but not a Tcl error, which only the last lines of the
   # session's output show.
   exec env {*}$env_words $openroad -no_init -exit -threads $threads -log $log $script 2>@ stderr \
@@ -37,11 +44,29 @@ proc router_violations {report} {
 # ROUNDS ON THE ROUTED DATABASE
 # Each round is extracted, timed at each corner alone, and repaired and routed again until setup,
 # hold, transition and the router's checks are clean, or eco_rounds have run.
+# ECO_RESUME=N takes up the rounds at eco_N, whose database an earlier run of the rounds wrote, so
+# that an ECO stopped between rounds needn't repeat the rounds before it.
 file mkdir $build_dir
-file copy -force $eco_input $build_dir/eco_0.odb
-set drc_report $eco_input_drc
+set first_round [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
+if {$first_round == 0} {
+  session flow/eco_names.tcl eco_0 names
+  set drc_report $eco_input_drc
+} else {
+  if {![file exists $build_dir/eco_$first_round.odb] || ![file exists $build_dir/eco_$first_round.changes]} {
+    error "ECO_RESUME=$first_round: no finished eco_$first_round in $build_dir"
+  }
+  # A swap round keeps the router's report of the round before it.
+  set drc_report $eco_input_drc
+  for {set earlier $first_round} {$earlier > 0} {incr earlier -1} {
+    if {[file exists $build_dir/eco_${earlier}_drc.rpt]} {
+      set drc_report $build_dir/eco_${earlier}_drc.rpt
+      break
+    }
+  }
+  puts "ECO resumed at eco_$first_round"
+}
 set clean 0
-for {set round 0} {1} {incr round} {
+for {set round $first_round} {1} {incr round} {
   set stage eco_$round
   set start [clock seconds]
   session flow/eco_extract.tcl $stage extract

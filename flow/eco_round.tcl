@@ -191,6 +191,15 @@ dict for {name unused} [clock_cells] {
   }
 }
 puts "ECO ROUND $stage: $added cells added, $resized resized, $moved moved, $removed removed"
+set added_masters [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    dict incr added_masters [lindex $place 0]
+  }
+}
+dict for {master count} $added_masters {
+  puts "ECO ROUND $stage: added $count $master"
+}
 if {[llength $clock_changes] > 0} {
   utl::error FLW 20 "ECO changed the clock tree beyond resizing: [lrange $clock_changes 0 9]"
 }
@@ -247,6 +256,12 @@ if {$eco_cell_limit_pct > 0} {
 # it rerouted 0 nets and left the repair's new nets with no guide, so the detailed router
 # skipped them and 30 nets stayed open with no violation reported. Routing only the listed nets
 # keeps every other net's guides and wires. A net that came in with no wire is routed too.
+#
+# Where eco_full_reroute is set, every signal net loses its wire and the whole block is routed
+# again from a global route of all nets. The top's round that rerouted only its 1,954 changed
+# nets stopped at 3,191 violations (2,151 shorts) from its fifth iteration to its 64th, and the
+# flow partition's B round at 46, where each block routed from its own global route had ended
+# clean.
 set pins_after [net_pins]
 set rewired 0
 set routed_globally 0
@@ -254,14 +269,16 @@ dict for {name pins} $pins_after {
   set net [$block findNet $name]
   set unchanged [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins}]
   set open [expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
-  if {$unchanged && !$open} {
+  if {$unchanged && !$open && !$eco_full_reroute} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    grt::add_net_to_route $net
+    if {!$eco_full_reroute} {
+      grt::add_net_to_route $net
+    }
     incr routed_globally
   }
   incr rewired
@@ -269,22 +286,26 @@ dict for {name pins} $pins_after {
 puts "ECO ROUND $stage: $rewired nets lose their wires"
 
 # ROUTING
-# With no net listed the global router would route every net, so a round that changed none
-# goes straight to the detailed router.
+# With no net listed the global router routes every net, which a full reroute wants; a round
+# that changed no net goes straight to the detailed router.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
 if {$routed_globally > 0} {
   global_route -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
 }
 
-# The router can stop with DRT-1231, a pin without an access point, on a net that the round did
+# The router can stop with DRT-1231, a pin without an access point, in one of its optimization
+# iterations (its pin access step had found every pin accessible), on a net that the round did
 # not touch (a flop's D and SE on the lane, with no new cell beside it). That net loses its wire
-# too, and the route runs again. Where the pin's net has no wire left to free, every other signal
-# net of that cell loses its wire instead. The error's own message is only its code, so the pin
-# is read from the router's output.
-for {set attempt 0} {[catch {tee -variable route_log route_details} message]} {incr attempt} {
+# too, and the route runs again with another seed for the router's ordering. Where the pin's net
+# has no wire left to free, every other signal net of that cell loses its wire instead; after a
+# full reroute no net has a wire, and only the seed changes. The error's own message is only its
+# code, so the pin is read from the router's output.
+set route_options {}
+for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$route_options]} message]} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
+  set route_options [list -or_seed [expr {$attempt + 2}]]
   set nets {}
   foreach {line word} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
     if {![regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
@@ -310,10 +331,10 @@ for {set attempt 0} {[catch {tee -variable route_log route_details} message]} {i
       }
     }
   }
-  if {[llength $nets] == 0} {
+  if {[llength $nets] == 0 && !$eco_full_reroute} {
     error "DRT-1231 names no net that has a wire"
   }
-  puts "ECO ROUND $stage: DRT-1231, rerouting $nets"
+  puts "ECO ROUND $stage: DRT-1231, routing again with $route_options, freed nets: $nets"
   incr rewired [llength $nets]
 }
 global_connect

@@ -19,17 +19,8 @@ report_clock_tree
 report_stage
 
 # NAME CLASHES
-# The lane's tree named each clock gate's enable buffer after its output net, and a netlist
-# can't hold a cell and a wire of one name (sign-off's gate simulation stopped on it). Such a
-# cell takes a suffix.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    puts "FINAL: cell $name renamed ${name}_cell"
-  }
-}
+# An ECO renames these at its start; a database that came another way is renamed here.
+rename_name_clashes FINAL
 
 # FINAL DATABASE
 # Written before any extraction, which would drop the router's patches.

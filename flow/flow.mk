@@ -92,7 +92,7 @@ build/%/route.odb: build/%/grt.odb flow/route.tcl $(STAGE_SCRIPTS) constraints/%
 	  $(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) -log build/$*/route.log flow/route.tcl
 
 build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_open.tcl \
-    flow/eco_round.tcl flow/eco_swap.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
+    flow/eco_round.tcl flow/eco_swap.tcl flow/eco_names.tcl $(STAGE_SCRIPTS) constraints/%/flow.sdc
 	DESIGN=$* OPENROAD=$(OPENROAD) FLOW_THREADS=$(ROUTE_THREADS) tclsh flow/eco.tcl
 
 # The chain order is written beside the chains stage's database, and the final stage writes the

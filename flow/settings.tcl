@@ -130,6 +130,10 @@ set eco_slew_limit 200         ;# ps, the SDC's max transition
 set eco_cell_limit_pct 0       ;# share of the start's standard cells that may be added or moved, 0 for none
 set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 for none
 set eco_far_load_buffer ""      ;# buffer for the far loads of a long net that the repair leaves, "" for none
+# A routed round routes every net again from a global route of all nets. Rerouting only the
+# changed nets stopped short of clean at every level (top 3,191 violations, flow partition 46,
+# each unchanged over dozens of iterations), and cost the top as long as its whole route.
+set eco_full_reroute 1
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its

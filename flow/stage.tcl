@@ -386,15 +386,15 @@ proc check_supplies {args} {
 # DETAILED ROUTE AND ANTENNAS
 # Each antenna repair reroutes the nets that it touched. The router's violations are counted
 # from its report for the run table.
-proc route_details {} {
+proc route_details {args} {
   global build_dir design route_end_iteration
   set drc_report $build_dir/$::env(OUTPUT_STAGE)_drc.rpt
   file delete $drc_report
   detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter $route_end_iteration
+    -droute_end_iter $route_end_iteration {*}$args
   for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iteration
+    detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_end_iteration {*}$args
   }
   check_antennas -report_file $build_dir/$::env(OUTPUT_STAGE)_antennas.rpt
 
@@ -408,4 +408,23 @@ proc route_details {} {
   puts $metrics "$::env(OUTPUT_STAGE) drc=$violations"
   close $metrics
   puts "ROUTE $design: $violations router violations"
+}
+
+# NAME CLASHES
+# The lane's tree named each clock gate's enable buffer after its output net, and the top's tree
+# its clock branch buffers; a netlist can't hold a cell and a wire of one name (sign-off's gate
+# simulation stopped on it), and a SPEF of such a database names pins that the timer can't find
+# (STA-1652 on the top's clock branches in its first ECO). Such a cell takes a suffix.
+proc rename_name_clashes {label} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      $inst rename ${name}_cell
+      puts "$label: cell $name renamed ${name}_cell"
+      incr renamed
+    }
+  }
+  puts "$label: $renamed cells renamed"
 }

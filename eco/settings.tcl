@@ -15,6 +15,11 @@ set eco_clock_slew_goal 120
 # ECO keeps only 1 ps over its own uncertainty. With the A margin on top (15 ps in all), the lane's
 # first round wanted 1,075 hold buffers against its 676-cell limit.
 set hold_margin 1
+# A margin ECO keeps the A stepping's wires where nothing changed: a full reroute of the flow
+# partition moved timing everywhere (data pins over 120 ps went from 14 to 412 in one round, and
+# three rounds ended at setup -1.2 ps, hold -3.6 ps at FF and 84 pins over 125 ps), where two
+# rounds that rerouted only the changed nets had ended clean of slew in the first B ECO.
+set eco_full_reroute 0
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL

@@ -12,9 +12,12 @@ gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible false
-if {$stage eq "route"} {
+# The final stage's fillers would hide the cells and wires beneath them.
+if {$stage in {route eco final}} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible true
 }
 
 # CONGESTION

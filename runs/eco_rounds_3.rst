@@ -54,8 +54,8 @@ the router's ordering (``-or_seed``), which is all it can change after a full re
 Incremental route stuck
 -----------------------
 
-Each round had freed only the nets whose pins changed (``grt::add_net_to_route``). Two of the
-three then stopped short of clean and stayed there:
+Each round had freed only the nets whose pins changed (``grt::add_net_to_route``). All three
+then stopped short of clean and stayed there:
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,9 @@ three then stopped short of clean and stayed there:
      - 70 min
    * - lane A, eco_0
      - 247
-     - after DRT-1231: 1,697, 818, 769, 42, then (see below)
-     - 
+     - after DRT-1231: 1,697, 818, 769, 42, 9, 7, 7 (clock nets of the loader's gates), then
+       stopped by hand
+     - 150 min
 
 The top's shorts are between nets that the round rerouted and nets that it did not, along the
 top's channels (most at y 80 to 120 um, x 60 to 260 um). The same blocks routed from their own
@@ -113,5 +114,33 @@ The lane's first B round stopped at its cell limit before routing:
 1,075 of them were hold buffers (1,075 endpoints, mostly scan inputs), since the B ECO repaired
 hold to 5 ps over its 10 ps uncertainty, 15 ps in all, on a lane whose A database had kept only
 0.33 ps over 5 ps. The A stepping's own 5 ps margin is what spares the B stepping those buffers,
-so the B ECO now keeps 1 ps over its uncertainty (``eco/settings.tcl``), and the lane's A ECO
-was run to give the lane its margin (84 hold buffers at A, below).
+so the B ECO now keeps 1 ps over its uncertainty (``eco/settings.tcl``). With it the lane's B
+round 0 repair added 308 cells (179 hold buffers), 1.36% against 3%; its route was not run
+(stopped by hand: a full reroute of the lane takes about three hours). The lane's A ECO, run to
+give the lane its 5 ps margin, repaired with 119 cells (84 hold buffers) and its incremental
+route stopped at 7 violations (table above), so the lane's A database stays the signed-off one
+with +0.33 ps at FF.
+
+Flow partition, B stepping, three rounds
+----------------------------------------
+
+``ECO_SETTINGS=eco/settings.tcl`` at six threads on the flow partition's A database, hold margin
+1 ps; round 0 rerouted the changed nets only (stuck at 46 violations, above), rounds 1 and 2
+rerouted every net (the round 1 session was run twice: the first stopped on a Tcl error in the
+new retry line before routing). Each line is the round's extracted timing at its start:
+
+.. code-block:: text
+
+   eco_0 setup_ps 10.63 hold_slow_ps 19.65 hold_fast_ps 0.01 slew_misses 2 data_slew_misses 289 worst_slew_ps 132.3 drc -1
+   eco_1 setup_ps -10.16 hold_slow_ps 19.43 hold_fast_ps 0.91 slew_misses 0 data_slew_misses 14 worst_slew_ps 120.4 drc 46
+   eco_2 setup_ps -27.46 hold_slow_ps 15.38 hold_fast_ps -1.78 slew_misses 195 data_slew_misses 412 worst_slew_ps 231.3 drc 0
+   eco_3 setup_ps -1.17 hold_slow_ps 19.27 hold_fast_ps -3.63 slew_misses 84 data_slew_misses 163 worst_slew_ps 161.4 drc 0
+   ECO NOT CLEAN after 3 rounds
+
+Cells added since the start: 100, 109 and 239 (limit 599, 3% of 19,971), 7 moved. The full
+reroute of round 1 cleared the router's violations but moved timing across the block (data pins
+over 120 ps from 14 to 412), and the next round did not bring it back. The first B ECO, whose
+two rounds rerouted only the changed nets and hit no DRT-1231, had ended at setup +10.7 ps and
+hold +4.9 ps (``runs/cme_flow_b_eco_1.rst``). So a B round keeps the A wires of unchanged nets
+(``eco_full_reroute 0`` in ``eco/settings.tcl``); that setting has not been run since. This B
+database was not taken further (no final stage, views or sign-off).

@@ -85,3 +85,12 @@ top-route-5,cme_top,route (0 violations after 7 iterations),19685,2805.8,,,,,,0,
 top-eco-5,cme_top,eco (first round stopped with DRT-1231; final from the routed database),19685,2805.8,,-143.5,,-11.8,,0,,cme_top_route_5.rst
 top-signoff-5,cme_top,signoff layout checks only (routing lvs ir pass; slack and electrical open),19685,2806.2,,-116.3,,-11.8,,0,,cme_top_route_5.rst
 flat-timing-4,cme_top,flat timing of the fifth top (FAIL; no ECO),,,,-140.9,,-39.0,,,,cme_top_route_5.rst
+top-tree-6,cme_top,tree (balanced on the partitions' mean register insertion),19010,2682.7,,-82.9,-11995.7,-37.4,,,,cme_top_clock_balance_1.rst
+top-cts-6,cme_top,cts,19667,2804.8,,-8.8,-14.4,4.7,,,,cme_top_clock_balance_1.rst
+top-grt-6,cme_top,grt,19667,2804.8,,-43.7,-1224.5,2.5,0,,,cme_top_clock_balance_1.rst
+top-route-6,cme_top,route (0 violations after 7 iterations),19667,2804.8,,-66.2,,-10.5,,0,76,cme_top_route_6.rst
+top-signoff-6,cme_top,signoff layout and timing checks only (ir fails; slack and electrical open),19667,2805.2,,-62.2,,-10.5,,0,,cme_top_route_6.rst
+flat-timing-5,cme_top,flat timing of the sixth top (FAIL; no ECO; skew to 51.0 ps),,,,-86.8,,-17.5,,,,cme_top_route_6.rst
+top-eco-5b,cme_top,eco round on the fifth top (changed nets only; stopped at 3191 router violations),20574,,,,,,,3191,65,eco_rounds_3.rst
+lane-eco-6,cme_lane,eco round for the 5 ps hold margin (changed nets only; stopped at 7 router violations after 7 iterations),22683,,,,,,,7,150,eco_rounds_3.rst
+lane-b-eco-3,cme_lane,B eco round 0 repair (308 added 1.36%; route not run),22873,,,,,,,,,eco_rounds_3.rst

@@ -24,87 +24,88 @@ RTL freeze: the RTL under `rtl/` is frozen as of commit c49fdcf, the last commit
 No run of this pass asks for an RTL change. Coverage runs in CI with the bench (`make ci`), and
 each level's outline is held by the floorplan check.
 
-`cme_lane` and `cme_flow` are signed off (SIGNOFF PASS, 28 checks each) on databases built in
-this pass, and `cme_top` is not. The figures below come from runs named in each row, made with
-the scripts of commits 6ba77e5 (the flow partition's ECO and sign-off) and 0c9b0c6 (the lane's
-and the top's final stages and runs), and not from one `make signoff` from an empty build folder.
-Stages whose inputs had not changed in content were brought forward with `make -t` in earlier
-passes, the lane's Vt swaps and the top's final stage were run as single sessions, and their
-databases were copied into place by hand (see the records). The later merges of the B stepping's
-ECO and of the hand-off views change the ECO, settings and view scripts with A's behaviour kept,
-which was checked by their `make -n` commands and byte-identical views, not by a rebuild.
+`cme_lane` and `cme_flow` are signed off (SIGNOFF PASS, 28 checks each) on the databases of
+the fifth pass, and `cme_top` is not. The partitions' figures come from the runs named in each
+row, made with the scripts of commits 6ba77e5 (the flow partition's ECO and sign-off) and
+0c9b0c6 (the lane's final stage and runs). The top's figures come from its sixth pass, whose
+tree, global route and detailed route ran with the scripts of commit 9208040 and whose ECO runs
+with those of the commit that follows it; none comes from one `make signoff` from an empty build
+folder. Stages whose inputs had not changed in content were brought forward with `make -t` or
+run as single sessions, and some databases were copied into place by hand (see the records).
 Every open item stands in `signoff/pending`.
 
 Closed in this pass:
 
-- Flow partition: SIGNOFF PASS, setup +10.6 ps, hold +5.0 ps at FF, no pin over 200 ps. The ECO's
-  rounds had left 30 nets open because a new session's incremental global router knows no route;
-  each changed net is now routed globally on its own, and a round fails if a net has no wire
-  ([runs/eco_rounds_2.rst](runs/eco_rounds_2.rst)).
-- Lane: SIGNOFF PASS, setup +11.0 ps, hold +0.3 ps at FF, no pin over 200 ps and every clock pin
-  within sign-off's limits. The detailed route that was stopped at 5 violations in the third pass
-  ends clean one iteration later (2 h 56 min at eight threads). The ECO's routed round stopped
-  with DRT-1231, so the database was mended by 8 Vt swaps, which change no wire
-  ([runs/cme_lane_route_4.rst](runs/cme_lane_route_4.rst)).
-- Both partitions pass scan shift, the measures and the abstract check on their final databases.
-- Top seams and grid: the top's detailed route ends with 0 violations on its own convergence (7
-  iterations, 68 minutes), with no short and no open net; the static drop is 1.23% on VDD and
-  1.27% on VSS against 1.75% ([runs/cme_top_route_5.rst](runs/cme_top_route_5.rst)).
-- Netlist names: the final stage renames a cell that has its output net's name (103 clock-gate
-  enable buffers in the lane, 12 clock branch buffers in the top), which had stopped sign-off's
-  gate simulation and IR.
-- B stepping: its ECO runs the A flow's ECO stage on the A database under `eco/` (B margins,
-  clock drivers only resized, a 3% limit on cells added or moved), with B sign-off
-  configurations (`signoff/NAME_b.toml`). It was tried on the flow partition
-  ([runs/cme_flow_b_eco_1.rst](runs/cme_flow_b_eco_1.rst)).
-- Hand-off: `make handoff-NAME` writes each level's views, pin order and flattened SDCs, and
-  [doc/integration.rst](doc/integration.rst) describes the block for chip integration.
+- Clock balance across the boundaries: the top's tree balanced each partition by its view's
+  clock-tree arc, which is not the mean of the partition's registers (lane 309.4 ps against a
+  mean of 277.9 ps), so the lanes' registers were clocked 41 to 51 ps before the top's. The
+  views now state the mean, and the tree balances on it. Every level's registers are now within
+  10.7 ps of each other at SS and FF in flat timing; boundary skew is -48.4 to 51.0 ps, where it
+  was up to 96.6 ps ([runs/cme_top_clock_balance_1.rst](runs/cme_top_clock_balance_1.rst), [runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
+- Top, sixth pass: routed with 0 violations in 7 iterations (76 minutes); before any ECO, setup
+  -62.2 ps at SS by sign-off (fifth pass -116.3 ps) and -86.8 ps flat (fifth -140.9 ps), hold
+  -10.5 ps (fifth -11.8 ps).
+- ECO: it renames cells that have a net's name before its first round (the top's ECO had timed
+  -143.45 ps where sign-off read -116.3 ps, since its SPEF lost the clock branch nets); the retry
+  after DRT-1231 got past it on all three levels; each session runs a copy of its script;
+  `ECO_RESUME` takes an ECO up at a round ([runs/eco_rounds_3.rst](runs/eco_rounds_3.rst)).
+- B stepping: the B ECO keeps 1 ps over its 10 ps hold uncertainty, so that the A stepping's own
+  5 ps margin is not spent twice; the lane's B repair then adds 308 cells (1.36%, 179 hold
+  buffers) where it had wanted 1,075 hold buffers alone, over its 676-cell limit.
 
 Open:
 
-- Top (not signed off; layout checks only, no whole run): the top's ECO stopped with DRT-1231 in
-  its first round, so the routed database went to sign-off unrepaired. Setup -116.3 ps at SS (41
-  endpoints, `u_dispatcher` into `u_lane3/in_data[73]`), hold -11.8 ps at FF (29 endpoints), 67
-  pins over 200 ps (worst 284.1 ps). DRC, equivalence, gate simulation, power and the bench have
-  not run on it. The top was routed on the partitions' views of the fourth pass and judged
-  against this pass's.
-- ECO: the retry after DRT-1231 could not run, since the caught message holds no pin. It now
-  reads the pins from the router's output, and on the lane it freed the two nets and routed again,
-  but that run was stopped after its first iteration and no round has completed with it on the
-  lane or the top ([runs/cme_lane_route_4.rst](runs/cme_lane_route_4.rst)). Each routed round still reroutes the whole block
-  (20 to 26 minutes on the flow partition).
-- Lane hold is +0.3 ps at FF, not the 5 ps margin that the ECO repairs to, and 283 data pins are
-  over 124 ps, which the B stepping's 125 ps limit must mend.
-- Flat timing fails on the fifth top, which has no ECO: setup -140.9 ps at SS (the view-based
-  run read -116.3 ps on the same path), hold -39.0 ps at SS on the top's own ingress inputs, and
-  launch-to-capture skew from the top into the lanes of 87 to 97 ps at SS against 48.5 ps, whose
-  cause was not read ([runs/cme_top_route_5.rst](runs/cme_top_route_5.rst)). The four-state simulation has not run on this
-  pass.
-- The views do not derate their arcs: paths that end at a partition input read 25 to 46 ps
-  optimistic at SS in the top's own run ([runs/flat_timing_3.rst](runs/flat_timing_3.rst)).
-- The B stepping has a routed database only for the flow partition, with 5 pins over 125 ps.
-  The B limits bind only through the B SDCs: sign-off refuses a B `max_slew_ns` over the locked
-  limits, and a 10 ps hold entry in `[[timing.clock]]` does not override the locked 5 ps.
-- No figure comes from one `make signoff` from an empty build folder.
+- Top (not signed off; no whole run): sign-off of the sixth routed database before its ECO
+  (checks other than drc, equivalence, gate simulation, power and the bench) reads setup
+  -62.2 ps on 72 endpoints (`u_dispatcher` into `u_lane3/in_data[73]`), hold -10.5 ps at SS on
+  `scan_in[20]`, 61 pins over 200 ps (worst 285.7 ps), and static drop **over** its share: VDD
+  1.90%, VSS 2.42% against 1.75%, now at the right-hand lanes where the fifth pass read 1.23% /
+  1.27% at `u_flow` on the same grid and feed points; the cause was not read. Its ECO is in the
+  record: see [runs/cme_top_route_6.rst](runs/cme_top_route_6.rst).
+- ECO routing: a round that reroutes only its changed nets stopped short of clean on every level
+  this pass (top 3,191 violations, flow partition 46, lane 7, each unchanged over many
+  iterations); a round that reroutes every net ends clean but moves timing across the block
+  (flow partition B: data pins over 120 ps from 14 to 412). The A stepping reroutes every net,
+  the B stepping only the changed ones; neither is shown to converge here.
+- Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin repaired with 119
+  cells and stopped at 7 router violations (clock nets of the loader's gates), so the signed-off
+  database stands. 283 data pins are over 124 ps.
+- Flat timing fails on the sixth top before its ECO: setup -86.8 ps at SS, hold -17.5 ps on the
+  top's own scan and ingress inputs, and skew 50.7 and 51.0 ps from the table loader into the
+  lanes' loader registers, which sit 47 ps below the lane's mean insertion inside the lane's own
+  tree. The four-state simulation has not run on this pass.
+- The views do not derate their arcs: the worst boundary path reads 24.6 ps more optimistic by
+  the views than flat ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
+- B stepping: no level has a B database that passes its own ECO. The flow partition's three B
+  rounds (the last two rerouting every net) ended at setup -1.2 ps, hold -3.6 ps at FF and 84
+  pins over 125 ps; the lane's B route was not run (a full route of the lane takes about three
+  hours); the top's B needs its A database. The B limits bind only through the B SDCs: sign-off
+  refuses a B `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]`
+  does not override the locked 5 ps.
+- No figure comes from one `make signoff` from an empty build folder. Its stages run one after
+  another for longer than one working session of this project allows: the lane's detailed
+  route alone is about three hours at eight threads, the top's about 75 minutes and each ECO
+  round that routes the top again as long, before the sign-off runs (about 70 minutes for the
+  top).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps; top -116.3 ps (fifth pass, no ECO); flat -140.9 ps | `signoff run` of each level, `make flat-timing`, this pass |
-| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top -11.8 ps (no ECO); flat -39.0 ps | `signoff run` of each level, `make flat-timing`, this pass |
+| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top -62.2 ps (sixth pass, no ECO); flat -86.8 ps (sixth pass) | `signoff run` of each level (the top's without drc, equiv, gatesim, power, bench), `make flat-timing` |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top -10.5 ps (sixth pass, no ECO); flat -17.5 ps | `signoff run` of each level, `make flat-timing` |
 | AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes on both partitions | `signoff run`, `make scan-shift-NAME` |
-| max transition | 200 ps | flow partition and lane: no pin over; top 67 pins over (worst 284.1 ps, no ECO) | `signoff run` of each level, this pass |
+| max transition | 200 ps | flow partition and lane: no pin over; top 61 pins over (worst 285.7 ps, sixth pass, no ECO) | `signoff run` of each level |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | every level passes sign-off's clock checks | `signoff run` of each level, this pass |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run | `signoff run signoff/cme_top.toml` (layout checks) |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | `make check-NAME`, `make measures-NAME` |
 | starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 64.2% (lane) and 52.9% (flow partition) after routing | `make measures-NAME` |
 | routing layers | M1-M6 partitions, M1-M7 top | partitions routed on M2-M6, the top on M2-M7; 0 router violations at every level | `signoff run` of each level, this pass |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.23% / 1.27% | `signoff run`, `make measures-NAME` |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% (sixth pass, over its 1.75%; fifth pass 1.23% / 1.27%) | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | `make measures-NAME` |
-| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 1.7% top (routed, no ECO) | `make measures-NAME`, top's `metrics.txt` |
+| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 1.4% top (sixth pass, routed, no ECO) | `make measures-NAME`, top's `metrics.txt` |
 | hold buffers | under 10% of cell area | 5.51% flow partition, 8.61% lane | `make measures-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 19,685 top (routed, `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 19,667 top (sixth pass routed, no ECO; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save

@@ -149,3 +149,106 @@ loader registers (``u_table_loader/cfg_wr_data[10]`` into ``u_loader/class_data[
 against the lane's 277.9 ps), inside the lane's own tree. The worst setup path is the one of
 the fifth pass, 54 ps better; the views read it 24.6 ps more optimistic than flat, as before.
 The hold misses are the top's own input and scan ports, which the ECO repairs.
+
+ECO, first round
+----------------
+
+``flow/eco.tcl`` at eight threads from the routed database, its routed round rerouting every net
+(``eco_full_reroute``). Round 0 repaired on extracted parasitics and routed again:
+
+.. code-block:: text
+
+   ECO ROUND eco_0: 813 cells added, 45 resized, 20 moved, 3 removed
+   (376 BUFx6f_ASAP7_75t_L, 225 BUFx12f_ASAP7_75t_R, 77 BUFx4f_ASAP7_75t_L, 45 hold buffers BUFx2, ...)
+   ECO ROUND eco_0: 21868 nets lose their wires
+   [INFO DRT-0199]   Number of violations = 10199.   (iteration 0)
+   ... 2168, 1519, 138, 28, 27, 27, then 0 at iteration 7
+   [INFO DRT-0267] cpu time = 08:28:39, elapsed time = 01:28:46
+   ROUTE cme_top: 0 router violations
+   ECO round 0: added 813 resized 45 moved 20 removed 3 rewired 21868, 6114 s
+
+No DRT-1231 came in this route. Extracted and timed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (eco_0)
+     - after round 0 (eco_1)
+   * - setup at SS
+     - -66.21 ps
+     - -42.75 ps
+   * - hold at SS / FF
+     - -10.48 / -6.05 ps
+     - +8.70 / -7.08 ps
+   * - pins over 200 ps
+     - 61 (worst 285.7 ps)
+     - 7 (worst data pin 197.4 ps)
+   * - data pins over 124 ps
+     - 1,743
+     - 493
+   * - router violations
+     - 0
+     - 0
+
+The repair's own estimate had ended setup at +10 ps and hold at 5 ps over its margin; the route
+of every net moved both back, as on the flow partition (``runs/eco_rounds_3.rst``). The second
+round had started when it was stopped, since it could not end within this pass. ``eco_1.odb``
+was taken as the ECO's database by hand for the final stage, the GDS and the run below.
+
+Sign-off and flat timing after the first ECO round
+--------------------------------------------------
+
+The same ``--only`` set at ``-j 8`` on the final stage of ``eco_1``, with the GDS and feed points
+made again (the feed points are unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - routed, before the ECO
+     - after round 0
+   * - slack, func SS setup
+     - -62.2 ps on 72 endpoints
+     - -26.5 ps on 14 endpoints (``u_dispatcher/in_data[20]`` into ``u_lane3/in_data[20]``);
+       output ``scan_out[8]`` -42.8 ps
+   * - slack, hold
+     - -10.5 ps at SS, -6.0 ps at FF
+     - passes at SS; -7.1 ps at FF on 7 endpoints (``seg_data[5]`` into ``u_ingress/beat_q[5]``)
+   * - electrical
+     - 61 pins over 200 ps, worst 285.7 ps
+     - 7 pins over 200 ps, all on ``scan_out`` ports, worst 277.8 ps at ``scan_out[13]``
+   * - ir
+     - VDD 1.90%, VSS 2.42%
+     - VDD 1.90%, VSS 2.42% (same figures and places)
+   * - routing, lvs, grid, placement, parasitics, clocks, sdc, constrained, exceptions,
+       corners, macros
+     - pass
+     - pass
+
+``SIGNOFF PARTIAL cme_top (not signed off): 11 passed; open: ir, slack, electrical``. The static
+drop does not move with the ECO's 813 cells, so it lies in the grid or in the partitions' power
+at their pins rather than in the top's own cells.
+
+``make flat-timing`` on the same database:
+
+.. code-block:: text
+
+     func SS: setup -0.0526 ns, hold 0.0060 ns
+     func FF: setup 0.1685 ns, hold -0.0036 ns
+     boundary top -> u_lane0 at SS: skew 48.8 ps, over the 48.5 ps limit
+   FAIL flat-timing: func SS: setup -0.0526 ns, hold 0.0060 ns (and 2 more)
+
+The worst setup path reads 26.1 ps worse flat than by the views (the views' missing derate).
+Mean register arrivals stay within 13.1 ps of each other at SS (top 401.4, flow partition 399.0,
+lanes 395.0 to 408.1 ps), and one boundary is 0.3 ps over the skew limit, again on the table
+loader's write data into the lane's loader registers.
+
+What was not run or checked
+---------------------------
+
+* drc, equiv, rtl, gatesim, power, the bench, mutants and levels did not run on the sixth top,
+  so it has no whole run and no verdict.
+* The ECO's second round was stopped before its route ended; the figures above are those of
+  its first.
+* The four-state simulation, scan shift and measures were not run on the sixth top.

@@ -94,3 +94,7 @@ flat-timing-5,cme_top,flat timing of the sixth top (FAIL; no ECO; skew to 51.0 p
 top-eco-5b,cme_top,eco round on the fifth top (changed nets only; stopped at 3191 router violations),20574,,,,,,,3191,65,eco_rounds_3.rst
 lane-eco-6,cme_lane,eco round for the 5 ps hold margin (changed nets only; stopped at 7 router violations after 7 iterations),22683,,,,,,,7,150,eco_rounds_3.rst
 lane-b-eco-3,cme_lane,B eco round 0 repair (308 added 1.36%; route not run),22873,,,,,,,,,eco_rounds_3.rst
+top-eco-6,cme_top,eco round 0 (every net rerouted; 0 violations; second round stopped),20477,,,-42.8,,-7.1,,0,102,cme_top_route_6.rst
+top-signoff-7,cme_top,signoff layout and timing checks only after ECO round 0 (ir slack electrical open),20477,,,-26.5,,-7.1,,0,,cme_top_route_6.rst
+flat-timing-6,cme_top,flat timing of the sixth top after ECO round 0 (FAIL; skew 48.8 ps),,,,-52.6,,-3.6,,,,cme_top_route_6.rst
+flow-b-eco-3,cme_flow,B eco three rounds (round 0 changed nets; 1 and 2 every net; NOT CLEAN),20210,,,-1.2,,-3.6,,0,,eco_rounds_3.rst

@@ -355,19 +355,19 @@ Estimates
 Status
 ======
 
-No level is signed off yet. The README's status section holds each level's
-current verdict and figures, and ``signoff/pending`` lists every open item. Each
-hand-off folder carries its level's own sign-off report and summary, so the
-views of a level that is not signed off say so themselves. What is open:
+The lane (``cme_lane``) and the flow partition (``cme_flow``) of the A stepping
+are signed off; the top (``cme_top``) is not. The README's status section holds
+each level's current verdict and figures, and ``signoff/pending`` lists every
+open item. Each hand-off folder carries its level's own sign-off report and
+summary, so the views of a level that is not signed off say so themselves. What
+is open:
 
-* The flow partition's last whole run fails, because an ECO round left some of
-  the nets that it changed unrouted (routing, LVS and parasitics), and one pin
-  misses the slew limit.
-* The lane's last whole run is open on slew, one setup endpoint and clock-pin
-  slew at TT.
-* The top's last whole run fails, and its latest pass has not been routed, so
-  its router violations at the seams, long-net slews and static drop are not
-  measured on it.
-* Flat timing across the partition boundaries fails, and the partitions' timing
-  models do not derate their arcs (see Estimates).
+* The top has had no whole sign-off run on its latest pass. After the first
+  round of its ECO it misses setup by 26.5 ps at SS and hold by 7.1 ps at FF,
+  seven ``scan_out`` ports are over the 200 ps transition limit, and its static
+  drop is 1.90% on VDD and 2.42% on VSS against its 1.75% share.
+* The lane keeps 0.33 ps of hold at FF, not the 5 ps margin that the A stepping
+  keeps for the B stepping's 10 ps uncertainty.
+* Flat timing across the partition boundaries fails (setup misses by 52.6 ps at SS), and
+  the partitions' timing models do not derate their arcs (see Estimates).
 * No level of the B stepping is signed off.

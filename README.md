@@ -86,11 +86,11 @@ Open:
   hours); the top's B needs its A database. The B limits bind only through the B SDCs: sign-off
   refuses a B `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]`
   does not override the locked 5 ps.
-- No figure comes from one `make signoff` from an empty build folder. Its stages run one after
-  another for longer than one working session of this project allows: the lane's detailed
-  route alone is about three hours at eight threads, the top's about 75 minutes and each ECO
-  round that routes the top again as long, before the sign-off runs (about 70 minutes for the
-  top).
+- No figure comes from one `make signoff` from an empty build folder, and none has been run.
+  By the durations in the records its stages take about nine to ten hours one after another:
+  the lane's detailed route alone is about three hours at eight threads and an ECO round that
+  routes it again as long, the top's route about 75 minutes and each of its ECO rounds about
+  100, and the top's whole sign-off about 70 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|

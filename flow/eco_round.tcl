@@ -47,6 +47,21 @@ set places_before [cell_places]
 set pins_before [net_pins]
 set clock_cells_before [clock_cells]
 
+# INCREMENTAL GLOBAL ROUTE
+# Unless every net is routed again, the global router starts here, before any edit: it loads
+# the routed database's guides of every net (OpenROAD keeps them in the database), so that the
+# nets the round changes are routed around the others' usage and not on an empty grid. The
+# round's earlier global route of the listed nets alone, on a grid that held no other net,
+# gave guides through full channels: the top's detailed route then stopped at 3,191 violations
+# (2,151 shorts between rerouted and untouched nets) and the flow partition's at 46.
+if {!$eco_full_reroute} {
+  if {![grt::have_routes]} {
+    utl::error FLW 23 "ECO: the routed database holds no global route guides to route against"
+  }
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
+  global_route -start_incremental
+}
+
 # CLOCK DRIVERS
 # The repair leaves clock nets alone, so a clock pin over the goal gets a larger driver. A
 # resized driver keeps its place, and the wires of its nets are read again after each round.
@@ -117,6 +132,43 @@ dict for {name loads} $far_loads {
     -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
   puts "ECO ROUND $stage: buffer at $location for [llength $pins] far loads of $name"
 }
+# OUTPUT PORTS
+# repair_design resizes the driver of a net that reaches an output port but adds no buffer on it:
+# the top's scan_out[13] ran 94 um from its buffer in the channel to its pin on the south edge,
+# at 277 ps. Each output port over the target gets a buffer halfway between its driver and its
+# pin, which then drives the port.
+set port_count 0
+if {$eco_port_buffer ne ""} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port [get_ports -quiet [string map {\\ {}} [$bterm getName]]]
+    if {$port eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $port slew_max], [get_property [sta::get_port_pin $port] slew_max])}]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$slew <= $slew_target || $driver eq ""} {
+      continue
+    }
+    set box [$bterm getBBox]
+    lassign [$driver getLocation] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 4 + $driver_x / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 4 + $driver_y / 2}]]]
+    set buffer_name ${stage}_port_[incr port_count]
+    insert_buffer -buffer_cell $eco_port_buffer -net [string map {\\ {}} [$net getName]] -location $location \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts "ECO ROUND $stage: buffer at $location for port [$bterm getName] at [format %.1f $slew] ps"
+  }
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 
@@ -251,20 +303,14 @@ if {$eco_cell_limit_pct > 0} {
 }
 
 # WIRES OF CHANGED NETS
-# Each net whose pins changed or moved loses its wire and is given to the global router alone.
-# The incremental global router of a session that has read a routed database knows no route:
-# it rerouted 0 nets and left the repair's new nets with no guide, so the detailed router
-# skipped them and 30 nets stayed open with no violation reported. Routing only the listed nets
-# keeps every other net's guides and wires. A net that came in with no wire is routed too.
+# Each net whose pins changed or moved loses its wire. The incremental global router routes the
+# nets that the round changed (its own record of them) against every other net's guides. A net
+# that came in with no wire keeps the guides it has and is routed by the detailed router.
 #
 # Where eco_full_reroute is set, every signal net loses its wire and the whole block is routed
-# again from a global route of all nets. The top's round that rerouted only its 1,954 changed
-# nets stopped at 3,191 violations (2,151 shorts) from its fifth iteration to its 64th, and the
-# flow partition's B round at 46, where each block routed from its own global route had ended
-# clean.
+# again from a global route of all nets.
 set pins_after [net_pins]
 set rewired 0
-set routed_globally 0
 dict for {name pins} $pins_after {
   set net [$block findNet $name]
   set unchanged [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins}]
@@ -275,22 +321,28 @@ dict for {name pins} $pins_after {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {!$eco_full_reroute} {
-      grt::add_net_to_route $net
-    }
-    incr routed_globally
-  }
   incr rewired
 }
 puts "ECO ROUND $stage: $rewired nets lose their wires"
 
 # ROUTING
-# With no net listed the global router routes every net, which a full reroute wants; a round
-# that changed no net goes straight to the detailed router.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
-if {$routed_globally > 0} {
+if {$eco_full_reroute} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $eco_routing_adjustment
   global_route -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
+}
+# A changed net with no guide would be skipped by the detailed router without a violation.
+set unguided {}
+dict for {name pins} $pins_after {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 24 "ECO: [llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
 }
 
 # The router can stop with DRT-1231, a pin without an access point, in one of its optimization
@@ -300,6 +352,7 @@ if {$routed_globally > 0} {
 # has no wire left to free, every other signal net of that cell loses its wire instead; after a
 # full reroute no net has a wire, and only the seed changes. The error's own message is only its
 # code, so the pin is read from the router's output.
+set route_end_iteration $eco_route_end_iteration
 set route_options {}
 for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$route_options]} message]} {incr attempt} {
   if {$attempt == 3 || ![string match *DRT-1231* $message]} {
@@ -337,6 +390,50 @@ for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$rou
   puts "ECO ROUND $stage: DRT-1231, routing again with $route_options, freed nets: $nets"
   incr rewired [llength $nets]
 }
+# A STALLED ROUTE
+# The detailed router can stall on a round's nets: the flow partition's B round held 48
+# violations (shorts and spacing between new nets and untouched ones) from its fifth iteration to
+# its 64th. The round's route stops at eco_route_end_iteration; each signal net named in a
+# violation that remains then loses its wire and the router runs again with another seed, up to
+# eco_route_retries times. Supply nets keep their wires; a violation against a macro or a supply
+# frees only its signal net.
+proc route_violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+    foreach word $sources {
+      if {[string match net:* $word]} {
+        lappend nets [string range $word 4 end]
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+for {set retry 1} {$retry <= $eco_route_retries} {incr retry} {
+  set drc_report $build_dir/$::env(OUTPUT_STAGE)_drc.rpt
+  set freed {}
+  foreach name [route_violation_nets $drc_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend freed $name
+    }
+  }
+  if {[llength $freed] == 0} {
+    break
+  }
+  puts "ECO ROUND $stage: route retry $retry frees [llength $freed] nets: [lrange $freed 0 19]"
+  incr rewired [llength $freed]
+  route_details -or_seed [expr {10 + $retry}]
+}
+
 global_connect
 check_supplies
 

@@ -123,17 +123,22 @@ set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cos
 set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
 set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
 set eco_routing_adjustment $routing_adjustment
-set eco_rounds 3               ;# repair and route rounds before the ECO gives up
+set eco_rounds 5               ;# repair and route rounds before the ECO gives up
 set eco_input $build_dir/route.odb
 set eco_input_drc $build_dir/route_drc.rpt
 set eco_slew_limit 200         ;# ps, the SDC's max transition
 set eco_cell_limit_pct 0       ;# share of the start's standard cells that may be added or moved, 0 for none
 set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 for none
 set eco_far_load_buffer ""      ;# buffer for the far loads of a long net that the repair leaves, "" for none
-# A routed round routes every net again from a global route of all nets. Rerouting only the
-# changed nets stopped short of clean at every level (top 3,191 violations, flow partition 46,
-# each unchanged over dozens of iterations), and cost the top as long as its whole route.
-set eco_full_reroute 1
+set eco_port_buffer BUFx4f_ASAP7_75t_L ;# buffer halfway to an output port over the target, "" for none
+# A routed round reroutes only the nets that it changed, globally against the routed database's
+# guides of every other net, and keeps every other wire. Routing every net again (1) ended clean
+# but moved timing everywhere: the top's round 0 took setup from a repaired +10 ps to -42.8 ps.
+set eco_full_reroute 0
+# The top's first incremental round routed clean in three iterations; a stalled route is
+# stopped here and its violations' nets routed again (eco_round.tcl).
+set eco_route_end_iteration 20
+set eco_route_retries 2
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its

@@ -123,7 +123,7 @@ set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cos
 set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
 set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
 set eco_routing_adjustment $routing_adjustment
-set eco_rounds 5               ;# repair and route rounds before the ECO gives up
+set eco_rounds 6               ;# repair and route rounds before the ECO gives up
 set eco_input $build_dir/route.odb
 set eco_input_drc $build_dir/route_drc.rpt
 set eco_slew_limit 200         ;# ps, the SDC's max transition
@@ -149,6 +149,9 @@ if {$design eq "cme_top"} {
   # routed database missed setup on hundreds of endpoints.
   set eco_paths_per_round 25
   set eco_routing_adjustment 0.0  ;# as the top's own global route, whose channels are full
+  # The top's routed rounds ended 43 to 53 ps below the repair's own estimate (+10 ps each time:
+  # -42.75 and -32.80 ps), since a new net across the top is routed longer than its estimate.
+  set eco_setup_margin 40
   foreach partition $partitions {
     lappend lef_files [partition_view_dir $partition]/$partition.lef
   }

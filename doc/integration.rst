@@ -362,12 +362,13 @@ open item. Each hand-off folder carries its level's own sign-off report and
 summary, so the views of a level that is not signed off say so themselves. What
 is open:
 
-* The top has had no whole sign-off run on its latest pass. After the first
-  round of its ECO it misses setup by 26.5 ps at SS and hold by 7.1 ps at FF,
-  seven ``scan_out`` ports are over the 200 ps transition limit, and its static
-  drop is 1.90% on VDD and 2.42% on VSS against its 1.75% share.
+* The top is not signed off. On its final database, after six ECO rounds,
+  sign-off's slack and electrical checks pass (setup +3.8 ps, hold +5.3 ps, no pin
+  over 200 ps), and its static drop is 1.90% on VDD and 2.42% on VSS against its
+  1.75% share. That database has not had a whole sign-off run.
 * The lane keeps 0.33 ps of hold at FF, not the 5 ps margin that the A stepping
   keeps for the B stepping's 10 ps uncertainty.
-* Flat timing across the partition boundaries fails (setup misses by 52.6 ps at SS), and
-  the partitions' timing models do not derate their arcs (see Estimates).
+* Flat timing across the partition boundaries fails (setup misses by 41.5 ps at SS
+  on the final top, into the lanes, where the views pass), and the partitions'
+  timing models do not derate their arcs (see Estimates).
 * No level of the B stepping is signed off.

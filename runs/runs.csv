@@ -98,3 +98,15 @@ top-eco-6,cme_top,eco round 0 (every net rerouted; 0 violations; second round st
 top-signoff-7,cme_top,signoff layout and timing checks only after ECO round 0 (ir slack electrical open),20477,,,-26.5,,-7.1,,0,,cme_top_route_6.rst
 flat-timing-6,cme_top,flat timing of the sixth top after ECO round 0 (FAIL; skew 48.8 ps),,,,-52.6,,-3.6,,,,cme_top_route_6.rst
 flow-b-eco-3,cme_flow,B eco three rounds (round 0 changed nets; 1 and 2 every net; NOT CLEAN),20210,,,-1.2,,-3.6,,0,,eco_rounds_3.rst
+top-eco-7,cme_top,eco round 1 (619 changed nets routed against the database's guides; 0 violations in 3 iterations),20736,2999.1,,-32.8,-196.0,-1.9,,0,49,eco_rounds_4.rst
+top-signoff-8,cme_top,signoff layout and timing checks only after ECO round 1 (ir slack electrical open),20736,2999.5,,-32.8,-185.0,-1.9,,0,,eco_rounds_4.rst
+flat-timing-7,cme_top,flat timing after ECO round 1 (FAIL; scan_in[14] into u_lane3 -82.7 ps; skew 51.8 ps),,,,-82.7,-946.2,0.3,,,,eco_rounds_4.rst
+top-eco-8,cme_top,eco round 2 (222 nets; DRT-1231 then 101 violations over 24 iterations),,,,-38.3,,2.7,,101,97,eco_rounds_4.rst
+top-eco-9,cme_top,eco round 3 (849 nets; 40 port buffers; 0 violations in 4 iterations),20942,3042.2,,-14.6,-39.2,3.5,,0,38,eco_rounds_4.rst
+top-eco-10,cme_top,eco round 4 (275 nets; 0 violations in 3 iterations),,,,-1.2,-1.2,0.6,,0,38,eco_rounds_4.rst
+flow-b-eco-4,cme_flow,B eco round 0 (changed nets against guides; 48 violations after two retries; stopped),,,,,,,,48,,eco_rounds_4.rst
+lane-b-eco-4,cme_lane,B eco round 0 (308 added; stopped in its route after DRT-1231),,,,,,,,,,eco_rounds_4.rst
+top-eco-11,cme_top,eco round 5 (194 nets; 0 violations in 3 iterations; ECO clean after six rounds),20985,3052.1,,3.8,0.0,5.3,,0,44,eco_rounds_4.rst
+top-signoff-9,cme_top,whole signoff after ECO round 3 (FAIL on stale pending rows drc and electrical and the record; open slack ir),20942,3042.6,,-14.6,-39.2,3.5,,0,85,eco_rounds_4.rst
+top-signoff-10,cme_top,signoff slack electrical parasitics routing ir lvs clocks placement after the ECO (ir open),20985,3052.6,,3.8,0.0,5.3,,0,,eco_rounds_4.rst
+flat-timing-8,cme_top,flat timing after the ECO (FAIL; skew 49.3 ps),,,,-41.5,-71.1,0.3,,,,eco_rounds_4.rst

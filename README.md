@@ -9,7 +9,7 @@ times), `cme_flow` and `cme_top`, with 20 SRAMs (`fakeram_256x128`) in all.
 
 ![cme_top routed](runs/cme_top_routed.png)
 
-The top after the first round of its ECO in its sixth pass ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)), on the 2.195:1
+The top after its ECO in its sixth pass ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)), on the 2.195:1
 outline: the four lanes as a mirrored 2 x 2 array, the flow partition below the centre column and
 the top's own logic above it, with strips of top rows beside `u_flow` and the seams between the
 lanes. The global-route congestion of the top is in [runs/cme_top_congestion.png](runs/cme_top_congestion.png), and the
@@ -28,88 +28,88 @@ each level's outline is held by the floorplan check.
 the fifth pass, and `cme_top` is not. The partitions' figures come from the runs named in each
 row, made with the scripts of commits 6ba77e5 (the flow partition's ECO and sign-off) and
 0c9b0c6 (the lane's final stage and runs). The top's figures come from its sixth pass, whose
-tree, global route and detailed route ran with the scripts of commit 9208040 and whose ECO ran
-with those of commit baa78d9; none comes from one `make signoff` from an empty build
-folder. Stages whose inputs had not changed in content were brought forward with `make -t` or
-run as single sessions, and some databases were copied into place by hand (see the records).
-Every open item stands in `signoff/pending`.
+tree, global route and detailed route ran with the scripts of commit 9208040, whose ECO's first
+round ran with those of baa78d9 and whose later rounds ran with those of c6afc4a (the top's
+40 ps setup margin and round count of the commit after it came in for rounds 3 to 5); none comes
+from one `make signoff` from an empty build folder. Stages whose inputs had not changed in
+content were brought forward with `make -t` or run as single sessions, and some databases were
+copied into place by hand (see the records). Every open item stands in `signoff/pending`.
 
 Closed in this pass:
 
-- Clock balance across the boundaries: the top's tree balanced each partition by its view's
-  clock-tree arc, which is not the mean of the partition's registers (lane 309.4 ps against a
-  mean of 277.9 ps), so the lanes' registers were clocked 41 to 51 ps before the top's. The
-  views now state the mean, and the tree balances on it. Every level's registers are now within
-  10.7 ps of each other at SS and FF in flat timing; boundary skew is -48.4 to 51.0 ps, where it
-  was up to 96.6 ps ([runs/cme_top_clock_balance_1.rst](runs/cme_top_clock_balance_1.rst), [runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
-- Top, sixth pass: routed with 0 violations in 7 iterations (76 minutes); before any ECO, setup
-  -62.2 ps at SS by sign-off (fifth pass -116.3 ps) and -86.8 ps flat (fifth -140.9 ps), hold
-  -10.5 ps (fifth -11.8 ps); after the ECO's first round -26.5 ps and -52.6 ps flat.
-- ECO: it renames cells that have a net's name before its first round (the top's ECO had timed
-  -143.45 ps where sign-off read -116.3 ps, since its SPEF lost the clock branch nets); the retry
-  after DRT-1231 got past it on all three levels; each session runs a copy of its script;
-  `ECO_RESUME` takes an ECO up at a round ([runs/eco_rounds_3.rst](runs/eco_rounds_3.rst)).
-- B stepping: the B ECO keeps 1 ps over its 10 ps hold uncertainty, so that the A stepping's own
-  5 ps margin is not spent twice; the lane's B repair then adds 308 cells (1.36%, 179 hold
-  buffers) where it had wanted 1,075 hold buffers alone, over its 676-cell limit.
+- ECO routing converges: a round routed only its changed nets on a global grid that held no
+  other net, and stalled at shorts against untouched ones (top 3,191 violations). It now routes
+  them by OpenROAD's incremental global route against the guides that the routed database keeps
+  for every net, and keeps every other wire. The top's rounds then routed clean in three or four
+  iterations, 38 to 48 minutes a round where a round that rerouted every net took about 100
+  ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)).
+- Top transition: `repair_design` leaves a net into an output port unbuffered (`scan_out[13]`
+  ran 94 um at 277 ps); the ECO now buffers such ports halfway. After its fourth round the top
+  has no pin over 200 ps at any corner (sign-off's electrical check passes).
+- Top ECO, sixth pass: setup by the ECO's timing -66.2 ps routed, then -42.8, -32.8, -38.3,
+  -14.6, -1.2 and +3.8 ps after rounds 0 to 5; hold at FF from -6.1 to +5.3 ps; the ECO
+  ended clean after six rounds (`eco_6`). Sign-off's slack and electrical checks pass on it
+  (setup and hold, port budgets, no pin over 200 ps). A whole sign-off run of the database after
+  the fourth round (`eco_4`) passed 25 checks, drc, lvs, equivalence and gate simulation among
+  them, and left slack (-14.6 ps on 3 endpoints) and ir open; it failed only on two pending rows
+  that nothing failed under any more (electrical, drc; removed) and on the record check, whose
+  recorded top figures come from the first pass's outline ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)).
+- Clock balance across the boundaries (earlier in this pass): the views state each partition's
+  mean register insertion and the top's tree balances on it; every level's registers are within
+  10.7 ps of each other at SS and FF ([runs/cme_top_clock_balance_1.rst](runs/cme_top_clock_balance_1.rst)).
 
 Open:
 
-- Top (not signed off; no whole run): after the first round of its ECO (813 cells, every net
-  routed again, 0 router violations; the second round was stopped before it ended), sign-off of
-  every check but drc, equivalence, gate simulation, power, levels and the bench reads setup
-  -26.5 ps at SS on 14 endpoints (`u_dispatcher` into `u_lane3/in_data[20]`), output `scan_out[8]`
-  -42.8 ps, hold -7.1 ps at FF on 7 ingress inputs, 7 `scan_out` pins over 200 ps (worst
-  277.8 ps), and static drop **over** its share: VDD 1.90%, VSS 2.42% against 1.75%, at the
-  right-hand lanes, where the fifth pass read 1.23% / 1.27% at `u_flow` on the same grid and
-  feed points. The ECO's cells did not move it; the cause was not read
-  ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
-- ECO routing: a round that reroutes only its changed nets stopped short of clean on every level
-  this pass (top 3,191 violations, flow partition 46, lane 7, each unchanged over many
-  iterations); a round that reroutes every net ends clean (the top in 7 iterations, 89 minutes) but
-  moves timing across the block (flow partition B: data pins over 120 ps from 14 to 412; the
-  top's setup from the repair's +10 ps estimate back to -42.8 ps). The A stepping reroutes every net,
-  the B stepping only the changed ones; neither is shown to converge here.
-- Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin repaired with 119
-  cells and stopped at 7 router violations (clock nets of the loader's gates), so the signed-off
-  database stands. 283 data pins are over 124 ps.
-- Flat timing fails on the sixth top after its first ECO round: setup -52.6 ps at SS (the views
-  read -26.5 ps), hold -3.6 ps at FF on the top's ingress inputs, and skew 48.8 ps from the table
-  loader into a lane's loader registers, which sit 47 ps below the lane's mean insertion inside
-  the lane's own tree. The four-state simulation, scan shift and measures have not run on the
-  sixth top.
+- Top (not signed off): its static drop (below). The final database (`eco_6`) has had sign-off's
+  slack, electrical, parasitics, routing, ir, lvs, clocks and placement checks, not a whole run; drc, equivalence, gate simulation and power last ran on
+  `eco_4`, two rounds (43 cells added, 157 resized, 41 moved) before it.
+- Top static drop **over** its share: VDD 1.90%, VSS 2.42% against 1.75%, before and after the
+  ECO, each at the node of a right-hand lane instance (its centre), where the fifth pass read
+  1.23% / 1.27% at `u_flow` on the same grid, feed points and partition power; the cause was not
+  found ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
+- The ECO's repair underestimates new nets at the top: each routed round ended 43 to 53 ps of
+  setup below the repair's own estimate, so the top's repair now aims 40 ps over.
+- Flat timing fails on the final top: setup -41.5 ps at SS (`scan_in[6]` into a lane's scan
+  flop in mission mode, which the views read as passing; the worst dispatcher path -25.5 ps where
+  the views pass it), hold passes (+0.3 ps at FF), and boundary skew is -48.6 and -49.3 ps on two
+  boundaries against 48.5 ps (the top into `u_lane2`, `u_flow` into `u_lane3`: capture clocked
+  that much later than launch). The
+  four-state simulation, scan shift and measures have not run on the sixth top.
 - The views do not derate their arcs: the worst boundary path reads 24.6 ps more optimistic by
-  the views than flat ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)).
-- B stepping: no level has a B database that passes its own ECO. The flow partition's three B
-  rounds (the last two rerouting every net) ended at setup -1.2 ps, hold -3.6 ps at FF and 84
-  pins over 125 ps; the lane's B route was not run (a full route of the lane takes about three
-  hours); the top's B needs its A database. The B limits bind only through the B SDCs: sign-off
-  refuses a B `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]`
-  does not override the locked 5 ps.
+  the views than flat ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)); in func mode flat
+  timing also times `scan_in` into the lanes' scan flops, which the views read as passing.
+- Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin was not run again
+  with the new routing. 283 data pins are over 124 ps.
+- B stepping: no level has a B database. The flow partition's B round stalls at the same 48
+  router violations (spacing of clock nets to the rails on M1 and M2; shorts and spacing of the
+  round's new nets near the SRAM ways) after their 42 nets are routed again twice; the lane's B
+  round was stopped in its route (DRT-1231, retried) to give the top the cores; the top's B needs
+  the partitions' B views. The B limits bind only through the B SDCs: sign-off refuses a B
+  `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]` does not
+  override the locked 5 ps.
 - No figure comes from one `make signoff` from an empty build folder, and none has been run.
-  By the durations in the records its stages take about nine to ten hours one after another:
-  the lane's detailed route alone is about three hours at eight threads and an ECO round that
-  routes it again as long, the top's route about 75 minutes and each of its ECO rounds about
-  100, and the top's whole sign-off about 70 minutes.
+  By the durations in the records its stages take about eight to nine hours one after another:
+  the lane's detailed route alone is about three hours at eight threads, the top's route about
+  75 minutes and each top ECO round 38 to 48 minutes, and the top's whole sign-off about 70.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top -26.5 ps (sixth pass, first ECO round); flat -52.6 ps (same database) | `signoff run` of each level (the top's without drc, equiv, gatesim, power, bench), `make flat-timing` |
-| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top -7.1 ps at FF (sixth pass, first ECO round); flat -3.6 ps | `signoff run` of each level, `make flat-timing` |
+| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top +3.8 ps by the ECO and sign-off's slack check passes (sixth pass, after six ECO rounds; whole run on the fourth round's database: -14.6 ps); flat -41.5 ps | `signoff run` of each level (the top's final database: slack, electrical, parasitics, routing, ir, lvs, clocks, placement), `make flat-timing` |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top passes (+5.3 ps at FF by the ECO, sixth pass after six rounds); flat +0.3 ps | `signoff run` of each level, `make flat-timing` |
 | AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes on both partitions | `signoff run`, `make scan-shift-NAME` |
-| max transition | 200 ps | flow partition and lane: no pin over; top 7 pins over, all `scan_out` ports (worst 277.8 ps, sixth pass, first ECO round) | `signoff run` of each level |
+| max transition | 200 ps | flow partition and lane: no pin over; top: no pin over (sixth pass after six ECO rounds, worst 152.2 ps; the `scan_out` ports that reached 277.8 ps are buffered) | `signoff run` of each level |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | every level passes sign-off's clock checks | `signoff run` of each level, this pass |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run | `signoff run signoff/cme_top.toml` (layout checks) |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | `make check-NAME`, `make measures-NAME` |
 | starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 64.2% (lane) and 52.9% (flow partition) after routing | `make measures-NAME` |
 | routing layers | M1-M6 partitions, M1-M7 top | partitions routed on M2-M6, the top on M2-M7; 0 router violations at every level | `signoff run` of each level, this pass |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% (sixth pass before and after its first ECO round, over its 1.75%; fifth pass 1.23% / 1.27%) | `signoff run`, `make measures-NAME` |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% (sixth pass, before and after its ECO, over its 1.75%; fifth pass 1.23% / 1.27%) | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | `make measures-NAME` |
-| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 1.4% top (sixth pass, routed, before its ECO) | `make measures-NAME`, top's `metrics.txt` |
+| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 3.5% top (final stage of the sixth pass after its ECO) | `make measures-NAME`, top's `metrics.txt` |
 | hold buffers | under 10% of cell area | 5.51% flow partition, 8.61% lane | `make measures-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 20,477 top (sixth pass after its first ECO round; 19,667 routed; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 20,985 top (final stage of the sixth pass after its ECO; 19,667 routed before it; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save

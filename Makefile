@@ -3,13 +3,13 @@ LEVELS := cme_lane cme_flow cme_top
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: ci ci-parallel bench-check early-check $(addprefix early-,$(LEVELS)) model check-model signoff clean
+.PHONY: ci ci-parallel bench-check early-check $(addprefix early-,$(LEVELS)) model check-model check-cases signoff clean
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the two partitions' placement; the top is synthesized from the
 # partitions' views, then every level's constraints are judged early and the placed partitions
 # are held to the floorplan and scan targets.
-ci: check-model
+ci: check-model check-cases
 	$(MAKE) -j3 ci-parallel VIEW_STAGE=placed
 	$(MAKE) synth-cme_top VIEW_STAGE=placed
 	$(MAKE) early-check check-cme_lane check-cme_flow
@@ -18,6 +18,12 @@ ci-parallel: bench-check views-cme_lane views-cme_flow
 
 check-model:
 	python3 model/cme_ref.py tests/cases/spec_examples.json
+
+# An own check must fail on its bad case: a partition fed 36 mV below its supply beside the top's via.
+check-cases:
+	python3 scripts/partition_drop.py --ir tests/cases/partition_drop/ir \
+	  --def tests/cases/partition_drop/cme_top.def --build tests/cases/partition_drop \
+	  | tee /dev/stderr | grep -q '^FAIL partition-drop: worst 5.149%'
 
 bench-check:
 	for level in $(LEVELS); do \

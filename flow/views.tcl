@@ -40,7 +40,93 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 # VIEWS
 # One corner a session, so that each view holds its own corner's delays, with the partition's
 # propagated clock tree inside every arc.
-write_timing_model -library_name ${design}_$timing_corner $view_dir/${design}_$timing_corner.lib
+set view_file $view_dir/${design}_$timing_corner.lib
+write_timing_model -library_name ${design}_$timing_corner $view_file
+
+# SETUP AND HOLD ARCS
+# write_timing_model leaves out the SDC's derates and times every input from an ideal edge, and
+# the top derates only a view's delay arcs. Inputs into the lanes then read 24 to 45 ps better at
+# the top than in flat timing, the most where the top drove a lane pin at 107 ps. Each input's
+# setup and hold values are taken again here, derated, as tables of the pin's transition. With
+# the input timed from the clock edge and no uncertainty, the period less its setup slack is the
+# model's setup value and its negated hold slack the hold value (without derates, both equal the
+# model's own to 0.001 ps).
+if {[llength [all_clocks]] != 1} {
+  utl::error FLW 95 "the check arcs are taken for one clock, and the partition has [llength [all_clocks]]"
+}
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set clock_ports [lmap source [get_property $clock sources] {get_full_name $source}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock $clock $data_inputs
+
+# The kit's own input transitions, in ps.
+set input_slews {5 10 20 40 80 160 320}
+set margins {}
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    foreach side {max min} type {setup_rising hold_rising} {
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${side}_$edge]
+        set margin [expr {$side eq "max" ? $period - $slack : -$slack}]
+        dict lappend margins [list [get_full_name $port] $type $edge] [format %.5f $margin]
+      }
+    }
+  }
+}
+
+set source [open $view_file]
+set lines [split [read $source] "\n"]
+close $source
+set template_line [lsearch -regexp $lines {^\s*lu_table_template\(}]
+if {$template_line < 0} {
+  utl::error FLW 96 "$view_file: the view has no table template to put the transition template beside"
+}
+if {[lsearch -regexp $lines {timing_type : combinational}] >= 0} {
+  utl::error FLW 97 "$view_file: an input reaches an output, so its slack is not its check arc's"
+}
+set template [list \
+  "  lu_table_template(input_transition) \{" \
+  "    variable_1 : constrained_pin_transition;" \
+  "    index_1(\"[join $input_slews {, }]\");" \
+  "  \}"]
+set lines [linsert $lines $template_line {*}$template]
+set rewritten {}
+set pin ""
+set timing_type ""
+set key ""
+set replaced 0
+foreach line $lines {
+  regexp {^\s*pin\("(.+)"\)} $line -> pin
+  regexp {^\s*timing_type : (\w+);} $line -> timing_type
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+    set key [list $pin $timing_type $edge]
+    if {![dict exists $margins $key]} {
+      utl::error FLW 98 "$view_file: no derated value for the $timing_type $edge arc of $pin"
+    }
+    lappend rewritten "$indent${edge}_constraint(input_transition) \{"
+    continue
+  }
+  if {$key ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+    lappend rewritten "${indent}values(\"[join [dict get $margins $key] {, }]\");"
+    set key ""
+    incr replaced
+    continue
+  }
+  lappend rewritten $line
+}
+set target [open $view_file w]
+puts -nonewline $target [join $rewritten "\n"]
+close $target
+puts "VIEW $timing_corner: $replaced setup and hold arcs derated, at [llength $input_slews] input transitions"
 
 # MEAN REGISTER INSERTION
 # The top balances each partition's registers against its own by their mean clock arrival, the
@@ -61,7 +147,6 @@ if {$registers == 0} {
   utl::error FLW 93 "no register to take the mean clock insertion from"
 }
 set insertion_mean [expr {$insertion_total / $registers}]
-set view_file $view_dir/${design}_$timing_corner.lib
 set source [open $view_file]
 set text [read $source]
 close $source

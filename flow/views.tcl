@@ -7,14 +7,16 @@ file mkdir $view_dir
 
 # CONSTRAINTS FOR THE MODEL
 # The timing model would count each input's driving cell into every arc, so the views are
-# written from the flow SDC without its driving cells.
+# written from the flow SDC without its driving cells. The input delays are left out too. The
+# model times each input from an edge of its own, and the check arcs below time them from the
+# clock edge, which would have to replace port budgets given with a reference pin.
 set source [open $sdc_file]
 set text [read $source]
 close $source
 set model_sdc $view_dir/views_$timing_corner.sdc
 set target [open $model_sdc w]
 foreach line [split $text "\n"] {
-  if {![string match set_driving_cell* $line]} {
+  if {![string match set_driving_cell* $line] && ![string match set_input_delay* $line]} {
     puts $target $line
   }
 }
@@ -42,91 +44,6 @@ if {$::env(INPUT_STAGE) eq "placed"} {
 # propagated clock tree inside every arc.
 set view_file $view_dir/${design}_$timing_corner.lib
 write_timing_model -library_name ${design}_$timing_corner $view_file
-
-# SETUP AND HOLD ARCS
-# write_timing_model leaves out the SDC's derates and times every input from an ideal edge, and
-# the top derates only a view's delay arcs. Inputs into the lanes then read 24 to 45 ps better at
-# the top than in flat timing, the most where the top drove a lane pin at 107 ps. Each input's
-# setup and hold values are taken again here, derated, as tables of the pin's transition. With
-# the input timed from the clock edge and no uncertainty, the period less its setup slack is the
-# model's setup value and its negated hold slack the hold value (without derates, both equal the
-# model's own to 0.001 ps).
-if {[llength [all_clocks]] != 1} {
-  utl::error FLW 95 "the check arcs are taken for one clock, and the partition has [llength [all_clocks]]"
-}
-set clock [lindex [all_clocks] 0]
-set period [get_property $clock period]
-set_clock_uncertainty -setup 0 $clock
-set_clock_uncertainty -hold 0 $clock
-set clock_ports [lmap source [get_property $clock sources] {get_full_name $source}]
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend data_inputs $port
-  }
-}
-set_input_delay 0 -clock $clock $data_inputs
-
-# The kit's own input transitions, in ps.
-set input_slews {5 10 20 40 80 160 320}
-set margins {}
-foreach slew $input_slews {
-  set_input_transition $slew $data_inputs
-  foreach port $data_inputs {
-    foreach side {max min} type {setup_rising hold_rising} {
-      foreach edge {rise fall} {
-        set slack [get_property $port slack_${side}_$edge]
-        set margin [expr {$side eq "max" ? $period - $slack : -$slack}]
-        dict lappend margins [list [get_full_name $port] $type $edge] [format %.5f $margin]
-      }
-    }
-  }
-}
-
-set source [open $view_file]
-set lines [split [read $source] "\n"]
-close $source
-set template_line [lsearch -regexp $lines {^\s*lu_table_template\(}]
-if {$template_line < 0} {
-  utl::error FLW 96 "$view_file: the view has no table template to put the transition template beside"
-}
-if {[lsearch -regexp $lines {timing_type : combinational}] >= 0} {
-  utl::error FLW 97 "$view_file: an input reaches an output, so its slack is not its check arc's"
-}
-set template [list \
-  "  lu_table_template(input_transition) \{" \
-  "    variable_1 : constrained_pin_transition;" \
-  "    index_1(\"[join $input_slews {, }]\");" \
-  "  \}"]
-set lines [linsert $lines $template_line {*}$template]
-set rewritten {}
-set pin ""
-set timing_type ""
-set key ""
-set replaced 0
-foreach line $lines {
-  regexp {^\s*pin\("(.+)"\)} $line -> pin
-  regexp {^\s*timing_type : (\w+);} $line -> timing_type
-  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
-    set key [list $pin $timing_type $edge]
-    if {![dict exists $margins $key]} {
-      utl::error FLW 98 "$view_file: no derated value for the $timing_type $edge arc of $pin"
-    }
-    lappend rewritten "$indent${edge}_constraint(input_transition) \{"
-    continue
-  }
-  if {$key ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-    lappend rewritten "${indent}values(\"[join [dict get $margins $key] {, }]\");"
-    set key ""
-    incr replaced
-    continue
-  }
-  lappend rewritten $line
-}
-set target [open $view_file w]
-puts -nonewline $target [join $rewritten "\n"]
-close $target
-puts "VIEW $timing_corner: $replaced setup and hold arcs derated, at [llength $input_slews] input transitions"
 
 # MEAN REGISTER INSERTION
 # The top balances each partition's registers against its own by their mean clock arrival, the
@@ -162,6 +79,108 @@ puts [format "VIEW %s: register clock insertion mean %.1f ps over %d registers" 
 if {$timing_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# SETUP AND HOLD ARCS
+# write_timing_model leaves out the SDC's derates and times every input from an ideal edge, and
+# the top derates only a view's delay arcs. Inputs into the lanes then read 24 to 45 ps better at
+# the top than in flat timing, the most where the top drove a lane pin at 107 ps. Each input's
+# setup and hold values are corrected here by the change in its worst slack between the model's
+# conditions (no derates, an ideal edge) and the SDC's derates at each of the kit's input
+# transitions, and become tables of the pin's transition. The inputs are timed from an edge of
+# the first clock with no latency, so that no CRPR enters their slack. An input that reaches
+# registers of two clocks gets its worst path's correction on both arcs.
+set clock [lindex [all_clocks] 0]
+set clock_ports {}
+foreach each_clock [all_clocks] {
+  foreach source [get_property $each_clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay 0 -clock $clock $data_inputs
+
+proc input_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    foreach side {max min} type {setup_rising hold_rising} {
+      foreach edge {rise fall} {
+        dict set slacks [list [get_full_name $port] $type $edge] [get_property $port slack_${side}_$edge]
+      }
+    }
+  }
+  return $slacks
+}
+
+set input_slews {5 10 20 40 80 160 320}  ;# ps, the kit's own table index
+set derated {}
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  lappend derated [input_slacks $data_inputs]
+}
+# The model's own conditions come last, since nothing below times the design again.
+unset_timing_derate
+set_input_transition 0 $data_inputs
+set plain [input_slacks $data_inputs]
+set corrections {}
+dict for {key base} $plain {
+  foreach slacks $derated {
+    set slack [dict get $slacks $key]
+    if {[string is double -strict $base] && [string is double -strict $slack] && abs($base) < 1e20 && abs($slack) < 1e20} {
+      dict lappend corrections $key [expr {$base - $slack}]
+    }
+  }
+}
+
+set source [open $view_file]
+set lines [split [read $source] "\n"]
+close $source
+set template_line [lsearch -regexp $lines {^\s*lu_table_template\(}]
+if {$template_line < 0} {
+  utl::error FLW 96 "$view_file: the view has no table template to put the transition template beside"
+}
+if {[lsearch -regexp $lines {timing_type : combinational}] >= 0} {
+  utl::error FLW 97 "$view_file: an input reaches an output, so its slack is not its check arc's"
+}
+set template [list \
+  "  lu_table_template(input_transition) \{" \
+  "    variable_1 : constrained_pin_transition;" \
+  "    index_1(\"[join $input_slews {, }]\");" \
+  "  \}"]
+set lines [linsert $lines $template_line {*}$template]
+set rewritten {}
+set pin ""
+set timing_type ""
+set key ""
+set replaced 0
+foreach line $lines {
+  regexp {^\s*pin\("(.+)"\)} $line -> pin
+  regexp {^\s*timing_type : (\w+);} $line -> timing_type
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+    set key [list $pin $timing_type $edge]
+    if {![dict exists $corrections $key] || [llength [dict get $corrections $key]] != [llength $input_slews]} {
+      utl::error FLW 98 "$view_file: no derated slack for the $timing_type $edge arc of $pin"
+    }
+    lappend rewritten "$indent${edge}_constraint(input_transition) \{"
+    continue
+  }
+  if {$key ne "" && [regexp {^(\s*)values\("(\S+)"\);$} $line -> indent value]} {
+    set table [lmap correction [dict get $corrections $key] {format %.5f [expr {$value + $correction}]}]
+    lappend rewritten "${indent}values(\"[join $table {, }]\");"
+    set key ""
+    incr replaced
+    continue
+  }
+  lappend rewritten $line
+}
+set target [open $view_file w]
+puts -nonewline $target [join $rewritten "\n"]
+close $target
+puts "VIEW $timing_corner: $replaced setup and hold arcs derated, at [llength $input_slews] input transitions"
 
 # PLANNED BLOCKAGE
 # The writer blocks the bounding box of all shapes, which reaches every edge that has pins. The

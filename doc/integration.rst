@@ -342,11 +342,15 @@ Estimates
   touches an SRAM is an estimate. The kit has no layout for it, so the GDS holds
   the SRAMs as empty cells, and LVS takes them as their LEF pins.
 * The top's own sign-off times the partitions by their timing models, not flat.
-  The models carry each partition's extracted wires and propagated tree but do
-  not derate their arcs, so paths that end at a partition input read optimistic
-  at SS. The project's flat timing check (``make flat-timing``) times the whole
-  design flat across the boundaries. The top's own timing model is written on
-  the partitions' models, so it carries the same estimate.
+  The models carry each partition's extracted wires and propagated tree. Their
+  setup and hold arcs carry the partition's derates and are tables of the
+  input pin's transition. The top derates their delay arcs. Each model takes its
+  clock pin as an ideal edge, so setup into a partition reads about 4 ps
+  pessimistic at SS. Each output has one clock-to-output arc, from the late path,
+  so hold from a partition output reads optimistic (8 ps at FF from the flow
+  partition into a lane). The project's flat timing check (``make flat-timing``)
+  times the whole design flat across the boundaries. The top's own timing model
+  is written on the partitions' models, so it carries the same estimate.
 * The top is routed against the partitions' abstracts, and its own abstract is
   written from that database. Its GDS holds the partitions' own GDS in their
   place, so DRC and LVS of the top see the whole layout.
@@ -369,6 +373,7 @@ is open:
 * The lane keeps 0.33 ps of hold at FF, not the 5 ps margin that the A stepping
   keeps for the B stepping's 10 ps uncertainty.
 * Flat timing across the partition boundaries fails (setup misses by 41.5 ps at SS
-  on the final top, into the lanes, where the views pass), and the partitions'
-  timing models do not derate their arcs (see Estimates).
+  on the final top, into the lanes). The old timing models passed those paths. With
+  models written by the current flow the top's own timing reads -44.5 ps there, so
+  its sign-off pass above no longer holds once the views are written again.
 * No level of the B stepping is signed off.

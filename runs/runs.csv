@@ -110,3 +110,4 @@ top-eco-11,cme_top,eco round 5 (194 nets; 0 violations in 3 iterations; ECO clea
 top-signoff-9,cme_top,whole signoff after ECO round 3 (FAIL on stale pending rows drc and electrical and the record; open slack ir),20942,3042.6,,-14.6,-39.2,3.5,,0,85,eco_rounds_4.rst
 top-signoff-10,cme_top,signoff slack electrical parasitics routing ir lvs clocks placement after the ECO (ir open),20985,3052.6,,3.8,0.0,5.3,,0,,eco_rounds_4.rst
 flat-timing-8,cme_top,flat timing after the ECO (FAIL; skew 49.3 ps),,,,-41.5,-71.1,0.3,,,,eco_rounds_4.rst
+flat-timing-9,cme_top,the top's own timing of its final database on views with derated check arcs tabled by transition (not repaired; flat unchanged at -41.5),,,,-44.5,-85.6,5.3,,,,flat_timing_9.rst

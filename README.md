@@ -79,9 +79,11 @@ Open:
   boundaries against 48.5 ps (the top into `u_lane2`, `u_flow` into `u_lane3`: capture clocked
   that much later than launch). The
   four-state simulation, scan shift and measures have not run on the sixth top.
-- The views do not derate their arcs: the worst boundary path reads 24.6 ps more optimistic by
-  the views than flat ([runs/cme_top_route_6.rst](runs/cme_top_route_6.rst)); in func mode flat
-  timing also times `scan_in` into the lanes' scan flops, which the views read as passing.
+- The views' setup and hold arcs now carry the partitions' derates and depend on the pin's
+  transition. With views written so, the top's own timing of its final database reads -44.5 ps
+  at SS, against +3.8 ps with the old views and -41.5 ps flat, and six paths into the four lanes
+  agree with flat timing to within 4 ps ([runs/flat_timing_9.rst](runs/flat_timing_9.rst)). The
+  top has not been repaired or signed off against them.
 - Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin was not run again
   with the new routing. 283 data pins are over 124 ps.
 - B stepping: no level has a B database. The flow partition's B round stalls at the same 48

@@ -123,7 +123,7 @@ set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cos
 set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
 set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
 set eco_routing_adjustment $routing_adjustment
-set eco_rounds 6               ;# repair and route rounds before the ECO gives up
+set eco_rounds 9               ;# repair and route rounds before the ECO gives up
 set eco_input $build_dir/route.odb
 set eco_input_drc $build_dir/route_drc.rpt
 set eco_slew_limit 200         ;# ps, the SDC's max transition

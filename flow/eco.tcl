@@ -66,6 +66,7 @@ if {$first_round == 0} {
   puts "ECO resumed at eco_$first_round"
 }
 set clean 0
+set clock_swapped 0
 for {set round $first_round} {1} {incr round} {
   set stage eco_$round
   set start [clock seconds]
@@ -88,7 +89,8 @@ for {set round $first_round} {1} {incr round} {
   set others_clean [expr {[dict get $slow hold_ps] >= $hold_margin && [dict get $fast hold_ps] >= $hold_margin &&
     [dict get $slow slew_misses] == 0 && [dict get $fast slew_misses] == 0 && $violations == 0}]
   set clean [expr {$others_clean && [dict get $slow setup_ps] >= 0}]
-  if {$clean || $round == $eco_rounds} {
+  set clock_swaps_due [expr {$clean && [dict size $eco_clock_swaps] > 0 && !$clock_swapped}]
+  if {($clean && !$clock_swaps_due) || $round == $eco_rounds} {
     break
   }
 
@@ -106,7 +108,11 @@ for {set round $first_round} {1} {incr round} {
 
   # A database that misses only setup gets Vt swaps, which need no routing and keep the router's
   # report; anything else is repaired and routed again.
-  if {$others_clean} {
+  # The clock branches' listed flavours come once the database is clean.
+  if {$clock_swaps_due} {
+    session flow/eco_clock_swap.tcl $stage clock_swap OUTPUT_STAGE eco_[expr {$round + 1}]
+    set clock_swapped 1
+  } elseif {$others_clean} {
     session flow/eco_swap.tcl $stage swap OUTPUT_STAGE eco_[expr {$round + 1}]
   } else {
     session flow/eco_round.tcl $stage round OUTPUT_STAGE eco_[expr {$round + 1}]

@@ -131,6 +131,7 @@ set eco_cell_limit_pct 0       ;# share of the start's standard cells that may b
 set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 for none
 set eco_far_load_buffer ""      ;# buffer for the far loads of a long net that the repair leaves, "" for none
 set eco_port_buffer BUFx4f_ASAP7_75t_L ;# buffer halfway to an output port over the target, "" for none
+set eco_clock_swaps {}         ;# clock cells and the flavour each takes once the ECO is clean
 # A routed round reroutes only the nets that it changed, globally against the routed database's
 # guides of every other net, and keeps every other wire. Routing every net again (1) ended clean
 # but moved timing everywhere: the top's round 0 took setup from a repaired +10 ps to -42.8 ps.
@@ -152,6 +153,11 @@ if {$design eq "cme_top"} {
   # The top's routed rounds ended 43 to 53 ps below the repair's own estimate (+10 ps each time:
   # -42.75 and -32.80 ps), since a new net across the top is routed longer than its estimate.
   set eco_setup_margin 40
+  # Flat timing read the launch-to-capture skew into u_lane2 and u_lane3 at 48.6 and 49.3 ps
+  # against 48.5 ps: their branches, three BUFx12 each, reach the lanes' clock pins 20 and 13 ps
+  # after the upper lanes' at SS. One buffer of each goes to SLVT, 5.7 and 4.6 ps earlier, which
+  # leaves the skew out of the lanes (41.7 and 42.1 ps at most) under the limit too.
+  set eco_clock_swaps {u_lane2_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_3_cell BUFx12_ASAP7_75t_SL}
   foreach partition $partitions {
     lappend lef_files [partition_view_dir $partition]/$partition.lef
   }

@@ -345,6 +345,112 @@ if {[llength $unguided] > 0} {
   utl::error FLW 24 "ECO: [llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
 }
 
+# NETS ALONG THE CHANGED NETS
+# The detailed router routes only the nets that have no wire and keeps every other wire as it
+# is. In the flow partition's B round, none of the 17 kept signal nets named in its 48 stalled
+# violations moved in 20 iterations: their wires ran over a new cell's pin (u_lookup/_00531_ on
+# M2 over wire8043/Y) or held the only free track in a changed net's guide. Where
+# eco_free_along_changes is set, each signal net with a wire on a layer and in a gcell that a
+# changed net's guide takes loses its wire too, and keeps its own guides, so that the router
+# places both. Clock nets keep their wires.
+if {$eco_free_along_changes && !$eco_full_reroute} {
+  set gcell_grid [$block getGCellGrid]
+  set gcell_x [$gcell_grid getGridX]
+  set gcell_y [$gcell_grid getGridY]
+  proc gcell_index {grid coordinate} {
+    set low 0
+    set high [expr {[llength $grid] - 1}]
+    while {$low < $high} {
+      set middle [expr {($low + $high + 1) / 2}]
+      if {[lindex $grid $middle] <= $coordinate} {
+        set low $middle
+      } else {
+        set high [expr {$middle - 1}]
+      }
+    }
+    return $low
+  }
+  set taken [dict create]
+  foreach name [dict keys $pins_after] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [[$guide getLayer] getName]
+      for {set i [gcell_index $gcell_x [$box xMin]]} {$i <= [gcell_index $gcell_x [expr {[$box xMax] - 1}]]} {incr i} {
+        for {set j [gcell_index $gcell_y [$box yMin]]} {$j <= [gcell_index $gcell_y [expr {[$box yMax] - 1}]]} {incr j} {
+          dict set taken $layer,$i,$j 1
+        }
+      }
+    }
+  }
+  set freed_along 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+        [llength [$net getGuides]] == 0} {
+      continue
+    }
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {!$hit && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        set i_low [gcell_index $gcell_x [$shape xMin]]
+        set i_high [gcell_index $gcell_x [expr {[$shape xMax] - 1}]]
+        set j_low [gcell_index $gcell_y [$shape yMin]]
+        set j_high [gcell_index $gcell_y [expr {[$shape yMax] - 1}]]
+        foreach layer $layers {
+          for {set i $i_low} {!$hit && $i <= $i_high} {incr i} {
+            for {set j $j_low} {!$hit && $j <= $j_high} {incr j} {
+              set hit [dict exists $taken $layer,$i,$j]
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed_along
+    }
+  }
+  puts "ECO ROUND $stage: $freed_along nets along the changed nets' guides lose their wires"
+  incr rewired $freed_along
+}
+
+# CLOCK RULE BELOW THE CLOCK LAYERS
+# The tree's non-default rule doubles the spacing on every layer, but clock nets are routed from
+# eco_clock_rule_layer up, and below it run only the stubs to their pins. There the doubled
+# spacing can't always be met: clkbuf_3_0_0_clk/A of the flow partition is drawn 18 nm from its
+# own rail. Every detailed route of that A database, with or without changes, kept ten such
+# markers at clock buffer pins in every iteration. Below that layer the rule takes the layer's
+# own width and spacing.
+if {$eco_clock_rule_layer ne ""} {
+  set tech [[ord::get_db] getTech]
+  set rule_level [[$tech findLayer $eco_clock_rule_layer] getRoutingLevel]
+  foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] >= $rule_level} {
+        continue
+      }
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [$layer getSpacing]
+      puts "ECO ROUND $stage: rule [$rule getName] on [$layer getName] at width [$layer getWidth], spacing [$layer getSpacing]"
+    }
+  }
+}
+
 # The router can stop with DRT-1231, a pin without an access point, in one of its optimization
 # iterations (its pin access step had found every pin accessible), on a net that the round did
 # not touch (a flop's D and SE on the lane, with no new cell beside it). That net loses its wire

@@ -347,9 +347,9 @@ if {[llength $unguided] > 0} {
 
 # NETS ALONG THE CHANGED NETS
 # The detailed router routes only the nets that have no wire and keeps every other wire as it
-# is. In the flow partition's B round, none of the 17 kept signal nets named in its 48 stalled
-# violations moved in 20 iterations: their wires ran over a new cell's pin (u_lookup/_00531_ on
-# M2 over wire8043/Y) or held the only free track in a changed net's guide. Where
+# is. In the flow partition's B round, none of the 18 kept signal nets named in its 48 stalled
+# violations moved: their wires ran over a new cell's pin (u_lookup/_00531_ on M2 over
+# wire8043/Y) or held the only free track in a changed net's guide. Where
 # eco_free_along_changes is set, each signal net with a wire on a layer and in a gcell that a
 # changed net's guide takes loses its wire too, and keeps its own guides, so that the router
 # places both. Clock nets keep their wires.
@@ -432,9 +432,9 @@ if {$eco_free_along_changes && !$eco_full_reroute} {
 # The tree's non-default rule doubles the spacing on every layer, but clock nets are routed from
 # eco_clock_rule_layer up, and below it run only the stubs to their pins. There the doubled
 # spacing can't always be met: clkbuf_3_0_0_clk/A of the flow partition is drawn 18 nm from its
-# own rail. Every detailed route of that A database, with or without changes, kept ten such
-# markers at clock buffer pins in every iteration. Below that layer the rule takes the layer's
-# own width and spacing.
+# own rail. That A database routed again unchanged held ten such markers at clock buffer pins,
+# and its B round kept them for 20 iterations. Below that layer the rule takes the layer's own
+# width and spacing.
 if {$eco_clock_rule_layer ne ""} {
   set tech [[ord::get_db] getTech]
   set rule_level [[$tech findLayer $eco_clock_rule_layer] getRoutingLevel]

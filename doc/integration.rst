@@ -366,14 +366,18 @@ open item. Each hand-off folder carries its level's own sign-off report and
 summary, so the views of a level that is not signed off say so themselves. What
 is open:
 
-* The top is not signed off. On its final database, after six ECO rounds,
-  sign-off's slack and electrical checks pass (setup +3.8 ps, hold +5.3 ps, no pin
-  over 200 ps), and its static drop is 1.90% on VDD and 2.42% on VSS against its
-  1.75% share. That database has not had a whole sign-off run.
+* The top is not signed off. A whole sign-off run of its final database passes 28
+  checks and leaves the static drop open: the check feeds each partition's whole
+  current into one column of its M6 stripes and reads 1.90% on VDD and 2.42% on
+  VSS at the lanes' own nodes, against the top's 1.75% share. At the top's vias
+  beside that column the same solution reads 1.38% and 1.42%, and 1.81% and 1.83%
+  with the worst partition's own drop, under the 2.5% per rail.
 * The lane keeps 0.33 ps of hold at FF, not the 5 ps margin that the A stepping
-  keeps for the B stepping's 10 ps uncertainty.
-* Flat timing across the partition boundaries fails (setup misses by 41.5 ps at SS
-  on the final top, into the lanes). The old timing models passed those paths. With
-  models written by the current flow the top's own timing reads -44.5 ps there, so
-  its sign-off pass above no longer holds once the views are written again.
+  keeps for the B stepping's 10 ps uncertainty. Flat timing passes in both modes
+  at SS and FF, and its worst hold (+0.3 ps at FF) is that of the lanes.
+* The partitions' timing views carry derated setup and hold arcs, tabled against
+  the input pin's transition; with them the top's own timing agrees with flat
+  timing on paths into the lanes to within 4 ps, on the pessimistic side. A view
+  has one clock-to-output arc, from the late path, which left hold from the flow
+  partition into ``u_lane3`` 8.3 ps optimistic at FF against flat timing.
 * No level of the B stepping is signed off.

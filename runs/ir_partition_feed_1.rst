@@ -56,12 +56,12 @@ with the worst partition on it.
      - 1.896% at ``u_lane3``
      - 1.379% (``u_lane3``)
      - 0.484%
-     - 1.379% + 0.43% = 1.81%
+     - 1.379% + 0.432% = 1.81%
    * - VSS
      - 2.418% at ``u_lane1``
      - 1.418% (``u_lane0``)
      - 0.923%
-     - 1.418% + 0.42% = 1.84%
+     - 1.418% + 0.415% = 1.83%
 
 The figure still puts the lane's whole current through the two straps beside the column, so it
 overstates the top's strap drop there. It was seen to fail on a bad case

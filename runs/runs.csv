@@ -111,3 +111,7 @@ top-signoff-9,cme_top,whole signoff after ECO round 3 (FAIL on stale pending row
 top-signoff-10,cme_top,signoff slack electrical parasitics routing ir lvs clocks placement after the ECO (ir open),20985,3052.6,,3.8,0.0,5.3,,0,,eco_rounds_4.rst
 flat-timing-8,cme_top,flat timing after the ECO (FAIL; skew 49.3 ps),,,,-41.5,-71.1,0.3,,,,eco_rounds_4.rst
 flat-timing-9,cme_top,the top's own timing of its final database on views with derated check arcs tabled by transition (not repaired; flat unchanged at -41.5),,,,-44.5,-85.6,5.3,,,,flat_timing_9.rst
+top-eco-12,cme_top,eco round 6 against views with derated check arcs (-44.47 ps; 992 Vt swaps in 5 rounds; no wire changed),20985,3052.1,,19.2,0.0,5.3,,0,4,eco_rounds_5.rst
+top-eco-13,cme_top,eco round 7 (two clock branch buffers to SLVT for boundary skew; ECO clean after 8 rounds),20985,3052.1,,19.2,0.0,5.3,,0,4,eco_rounds_5.rst
+top-signoff-11,cme_top,whole signoff of eco_8 with --record (SIGNOFF OPEN; 28 passed; open ir as a tool row),20985,3052.6,,19.2,0.0,5.3,,0,92,eco_rounds_5.rst
+flat-timing-10,cme_top,flat timing of eco_8 (PASS; worst boundary skew 48.0 ps),,,,10.6,0.0,0.3,,,8,eco_rounds_5.rst

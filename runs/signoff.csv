@@ -26,15 +26,15 @@ cme_lane,synth_cells,16902
 cme_lane,timed_endpoints,18776
 cme_lane,wire_length_um,149980
 cme_top,bench_decoded_bytes_per_cycle,4
-cme_top,cell_area_um2,3207.32
-cme_top,core_area_um2,78184.9
-cme_top,die_area_um2,80789.7
+cme_top,cell_area_um2,3052.56
+cme_top,core_area_um2,82343.1
+cme_top,die_area_um2,85041.2
 cme_top,excepted_endpoints,0
 cme_top,exceptions,2
-cme_top,hold_slack_ns,0.003277
+cme_top,hold_slack_ns,0.00529
 cme_top,period_ns,0.969697
-cme_top,power_mw,157.021
-cme_top,setup_slack_ns,-0.005756
+cme_top,power_mw,157.294
+cme_top,setup_slack_ns,0.019237
 cme_top,synth_cells,15469
 cme_top,timed_endpoints,15800
-cme_top,wire_length_um,353148
+cme_top,wire_length_um,376012

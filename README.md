@@ -9,7 +9,7 @@ times), `cme_flow` and `cme_top`, with 20 SRAMs (`fakeram_256x128`) in all.
 
 ![cme_top routed](runs/cme_top_routed.png)
 
-The top after its ECO in its sixth pass ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)), on the 2.195:1
+The top after its ECO in its sixth pass ([runs/eco_rounds_5.rst](runs/eco_rounds_5.rst)), on the 2.195:1
 outline: the four lanes as a mirrored 2 x 2 array, the flow partition below the centre column and
 the top's own logic above it, with strips of top rows beside `u_flow` and the seams between the
 lanes. The global-route congestion of the top is in [runs/cme_top_congestion.png](runs/cme_top_congestion.png), and the
@@ -25,97 +25,87 @@ No run of this pass asks for an RTL change. Coverage runs in CI with the bench (
 each level's outline is held by the floorplan check.
 
 `cme_lane` and `cme_flow` are signed off (SIGNOFF PASS, 28 checks each) on the databases of
-the fifth pass, and `cme_top` is not. The partitions' figures come from the runs named in each
-row, made with the scripts of commits 6ba77e5 (the flow partition's ECO and sign-off) and
-0c9b0c6 (the lane's final stage and runs). The top's figures come from its sixth pass, whose
-tree, global route and detailed route ran with the scripts of commit 9208040, whose ECO's first
-round ran with those of baa78d9 and whose later rounds ran with those of c6afc4a (the top's
-40 ps setup margin and round count of the commit after it came in for rounds 3 to 5); none comes
+the fifth pass. `cme_top` is not: a whole sign-off run of its final database gives SIGNOFF OPEN,
+28 checks passed and only `ir` open, whose pending row has a 'tool:' reason (below). Flat timing,
+scan shift, the four-state simulation and the measures pass on that database.
+
+The partitions' figures come from the runs named in each row, made with the scripts of commits
+6ba77e5 (the flow partition's ECO and sign-off) and 0c9b0c6 (the lane's final stage and runs);
+their views were written again with those of 1edcdc7. The top's figures come from its sixth
+pass: tree, global and detailed route with the scripts of commit 9208040, ECO rounds 0 to 5
+with those of baa78d9 and c6afc4a, the Vt swaps of round 6 against the new views with those of
+3a5a8de and the clock swaps of round 7 with those of f6e1354 (`eco_8`). Its whole sign-off run
+started at commit f6e1354; flat timing and our own checks ran at 10a1120, whose changes touch
+only the B stepping's settings. None comes
 from one `make signoff` from an empty build folder. Stages whose inputs had not changed in
 content were brought forward with `make -t` or run as single sessions, and some databases were
 copied into place by hand (see the records). Every open item stands in `signoff/pending`.
 
 Closed in this pass:
 
-- ECO routing converges: a round routed only its changed nets on a global grid that held no
-  other net, and stalled at shorts against untouched ones (top 3,191 violations). It now routes
-  them by OpenROAD's incremental global route against the guides that the routed database keeps
-  for every net, and keeps every other wire. The top's rounds then routed clean in three or four
-  iterations, 38 to 48 minutes a round where a round that rerouted every net took about 100
-  ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)).
-- Top transition: `repair_design` leaves a net into an output port unbuffered (`scan_out[13]`
-  ran 94 um at 277 ps); the ECO now buffers such ports halfway. After its fourth round the top
-  has no pin over 200 ps at any corner (sign-off's electrical check passes).
-- Top ECO, sixth pass: setup by the ECO's timing -66.2 ps routed, then -42.8, -32.8, -38.3,
-  -14.6, -1.2 and +3.8 ps after rounds 0 to 5; hold at FF from -6.1 to +5.3 ps; the ECO
-  ended clean after six rounds (`eco_6`). Sign-off's slack and electrical checks pass on it
-  (setup and hold, port budgets, no pin over 200 ps). A whole sign-off run of the database after
-  the fourth round (`eco_4`) passed 25 checks, drc, lvs, equivalence and gate simulation among
-  them, and left slack (-14.6 ps on 3 endpoints) and ir open; it failed only on two pending rows
-  that nothing failed under any more (electrical, drc; removed) and on the record check, whose
-  recorded top figures come from the first pass's outline ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)).
-- Clock balance across the boundaries (earlier in this pass): the views state each partition's
-  mean register insertion and the top's tree balances on it; every level's registers are within
-  10.7 ps of each other at SS and FF ([runs/cme_top_clock_balance_1.rst](runs/cme_top_clock_balance_1.rst)).
+- Views against flat timing: `write_timing_model` leaves out the SDC's derates and times each
+  input from an ideal edge, and the top derates only a view's delay arcs, so paths into the
+  lanes read 24 to 45 ps better by the views than flat. The views now correct each setup and
+  hold arc by the change in its input's worst slack under the derates, as a table of the pin's
+  transition; six paths into the four lanes agree with flat timing to within 4 ps
+  ([runs/flat_timing_9.rst](runs/flat_timing_9.rst)).
+- Top timing: against the new views the top's final database read -44.5 ps at SS; the ECO
+  mended it with 992 Vt swaps (no wire changed) to +19.2 ps, hold +5.3 ps at FF. One clock
+  branch buffer of each lower lane went to SLVT, so that the skew across every boundary is
+  within 48.5 ps at SS and FF. Flat timing passes in both modes at SS and FF (setup +10.6 ps,
+  hold +0.3 ps, worst boundary skew 48.0 ps) ([runs/eco_rounds_5.rst](runs/eco_rounds_5.rst)).
+- Top whole sign-off: `SIGNOFF OPEN cme_top (not signed off): 28 passed; open: ir`, drc, lvs,
+  equivalence, gate simulation, power and mutants among the passes; the run was recorded
+  (`--record`, `runs/signoff.csv`).
+- Top static drop: the `ir` check ties a hardened partition's whole current to one column of its
+  M6 supply stripes near the instance's centre, so its figure for the top (VDD 1.90%, VSS 2.42%
+  at the lanes' own nodes, against 1.75%) includes up to 7.8 mV along the lane's own stripe to
+  the top's nearest via, where the lane's current is in fact spread over its width. The row is
+  pending as 'tool:', and `make measures-cme_top` stands in: it reads the check's own segment
+  and node tables and works back to the top's vias beside that column, VDD 1.38% and VSS 1.42%,
+  1.81% and 1.83% with the worst partition ([runs/ir_partition_feed_1.rst](runs/ir_partition_feed_1.rst)).
+- ECO routing converges (earlier in this pass): a round routes its changed nets by OpenROAD's
+  incremental global route against the guides that the routed database keeps for every net, and
+  keeps every other wire; the top's rounds routed clean in three or four iterations
+  ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)). Output ports over the slew target get a
+  buffer halfway.
 
 Open:
 
-- Top (not signed off): its static drop (below). The final database (`eco_6`) has had sign-off's
-  slack, electrical, parasitics, routing, ir, lvs, clocks and placement checks, not a whole run; drc, equivalence, gate simulation and power last ran on
-  `eco_4`, two rounds (43 cells added, 157 resized, 41 moved) before it.
-- Top static drop: sign-off's `ir` check reads VDD 1.90% and VSS 2.42% against the top's 1.75%,
-  each at a lane's own node. The check ties a hardened partition's whole current to one column of
-  its M6 supply stripes near the instance's centre, so the figure includes up to 7.8 mV along the
-  lane's own stripe to the top's nearest via, where the lane's current is in fact spread over its
-  width. The row stays pending with a 'tool:' reason, and `make measures-cme_top` stands in: it
-  reads the check's own segment and node tables and works back to the top's vias beside that
-  column, VDD 1.38% and VSS 1.42%, 1.81% and 1.84% with the worst partition
-  ([runs/ir_partition_feed_1.rst](runs/ir_partition_feed_1.rst)).
-- The ECO's repair underestimates new nets at the top: each routed round ended 43 to 53 ps of
-  setup below the repair's own estimate, so the top's repair now aims 40 ps over.
-- Flat timing fails on the final top: setup -41.5 ps at SS (`scan_in[6]` into a lane's scan
-  flop in mission mode, which the views read as passing; the worst dispatcher path -25.5 ps where
-  the views pass it), hold passes (+0.3 ps at FF), and boundary skew is -48.6 and -49.3 ps on two
-  boundaries against 48.5 ps (the top into `u_lane2`, `u_flow` into `u_lane3`: capture clocked
-  that much later than launch). The
-  four-state simulation, scan shift and measures have not run on the sixth top.
-- The views' setup and hold arcs now carry the partitions' derates and depend on the pin's
-  transition. With views written so, the top's own timing of its final database reads -44.5 ps
-  at SS, against +3.8 ps with the old views and -41.5 ps flat, and six paths into the four lanes
-  agree with flat timing to within 4 ps ([runs/flat_timing_9.rst](runs/flat_timing_9.rst)). The
-  top has not been repaired or signed off against them.
+- Top: sign-off's `ir` item (a 'tool:' row, above); the top is not signed off while it stands.
 - Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin was not run again
-  with the new routing. 283 data pins are over 124 ps.
-- B stepping: no level has a B database. The flow partition's B round stalls at the same 48
-  router violations (spacing of clock nets to the rails on M1 and M2; shorts and spacing of the
-  round's new nets near the SRAM ways) after their 42 nets are routed again twice; the lane's B
-  round was stopped in its route (DRT-1231, retried) to give the top the cores; the top's B needs
-  the partitions' B views. The B limits bind only through the B SDCs: sign-off refuses a B
+  with the new routing. Flat timing's worst hold (+0.3 ps at FF) is inside the lanes.
+- B stepping: no level has a B database (see the B section of the records). The flow
+  partition's B round stalled at the same 48 router violations because the detailed router keeps
+  every kept wire fixed and the tree's double-spacing rule can't be met at some clock buffer pins
+  below M4; the B rounds now route again the nets whose wires lie in the changed nets' guides and
+  keep that rule only from M4 up. Those rounds of the flow partition and the lane were still
+  routing at this commit. The B limits bind only through the B SDCs: sign-off refuses a B
   `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]` does not
   override the locked 5 ps.
 - No figure comes from one `make signoff` from an empty build folder, and none has been run.
   By the durations in the records its stages take about eight to nine hours one after another:
   the lane's detailed route alone is about three hours at eight threads, the top's route about
-  75 minutes and each top ECO round 38 to 48 minutes, and the top's whole sign-off about 70.
+  75 minutes and each top ECO round 38 to 48 minutes, and the top's whole sign-off about 90.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top +3.8 ps by the ECO and sign-off's slack check passes (sixth pass, after six ECO rounds; whole run on the fourth round's database: -14.6 ps); flat -41.5 ps | `signoff run` of each level (the top's final database: slack, electrical, parasitics, routing, ir, lvs, clocks, placement), `make flat-timing` |
-| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top passes (+5.3 ps at FF by the ECO, sixth pass after six rounds); flat +0.3 ps | `signoff run` of each level, `make flat-timing` |
-| AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes on both partitions | `signoff run`, `make scan-shift-NAME` |
-| max transition | 200 ps | flow partition and lane: no pin over; top: no pin over (sixth pass after six ECO rounds, worst 152.2 ps; the `scan_out` ports that reached 277.8 ps are buffered) | `signoff run` of each level |
+| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top +19.2 ps (sixth pass after its ECO, `eco_8`, views with derated check arcs); flat +10.6 ps | `signoff run` of each level, `make flat-timing` |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top +5.3 ps at FF; flat +0.3 ps (inside the lanes) | `signoff run` of each level, `make flat-timing` |
+| AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes at every level (the top's 24 chains on `eco_8`) | `signoff run`, `make scan-shift-NAME` |
+| max transition | 200 ps | flow partition and lane: no pin over; top: no pin over (`eco_8`, worst 148.6 ps; the `scan_out` ports that reached 277.8 ps are buffered) | `signoff run` of each level |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | every level passes sign-off's clock checks | `signoff run` of each level, this pass |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run | `signoff run signoff/cme_top.toml` (layout checks) |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | `make check-NAME`, `make measures-NAME` |
 | starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 64.2% (lane) and 52.9% (flow partition) after routing | `make measures-NAME` |
 | routing layers | M1-M6 partitions, M1-M7 top | partitions routed on M2-M6, the top on M2-M7; 0 router violations at every level | `signoff run` of each level, this pass |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias beside it and 1.81% / 1.84% with the worst partition (sixth pass after its ECO) | `signoff run`, `make measures-NAME` |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias beside it and 1.81% / 1.83% with the worst partition (`eco_8`) | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | `make measures-NAME` |
-| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 3.5% top (final stage of the sixth pass after its ECO) | `make measures-NAME`, top's `metrics.txt` |
-| hold buffers | under 10% of cell area | 5.51% flow partition, 8.61% lane | `make measures-NAME` |
+| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 6.3% top (`eco_8`, after 992 Vt swaps) | `make measures-NAME`, top's `metrics.txt` |
+| hold buffers | under 10% of cell area | 5.51% flow partition, 8.61% lane, 0.56% top | `make measures-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 20,985 top (final stage of the sixth pass after its ECO; 19,667 routed before it; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 20,985 top (6,722 buffers; `eco_8`; 19,667 routed before the ECO; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save

@@ -20,10 +20,8 @@ set hold_margin 1
 # three rounds ended at setup -1.2 ps, hold -3.6 ps at FF and 84 pins over 125 ps), where two
 # rounds that rerouted only the changed nets had ended clean of slew in the first B ECO.
 set eco_full_reroute 0
-# The kept wires are fixed for the detailed router, and the flow partition's round 0 stalled at 48
-# violations where they held a new pin's access or a changed net's track, and at clock buffer
-# pins that the tree's rule can't meet below the clock layers (eco_round.tcl).
-set eco_free_along_changes 1
+# The flow partition's round 0 kept ten markers at clock buffer pins, where the tree's rule can't
+# be met below the clock layers (eco_round.tcl).
 set eco_clock_rule_layer M4
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 

@@ -140,7 +140,6 @@ set eco_full_reroute 0
 # stopped here and its violations' nets routed again (eco_round.tcl).
 set eco_route_end_iteration 20
 set eco_route_retries 2
-set eco_free_along_changes 0   ;# 1: nets with wires in the changed nets' guides are routed again too
 set eco_clock_rule_layer ""    ;# lowest layer that keeps the tree's non-default rule in a round, "" for every layer
 
 # TOP LEVEL

@@ -115,4 +115,4 @@ top-eco-12,cme_top,eco round 6 against views with derated check arcs (-44.47 ps;
 top-eco-13,cme_top,eco round 7 (two clock branch buffers to SLVT for boundary skew; ECO clean after 8 rounds),20985,3052.1,,19.2,0.0,5.3,,0,4,eco_rounds_5.rst
 top-signoff-11,cme_top,whole signoff of eco_8 with --record (SIGNOFF OPEN; 28 passed; open ir as a tool row),20985,3052.6,,19.2,0.0,5.3,,0,92,eco_rounds_5.rst
 flat-timing-10,cme_top,flat timing of eco_8 (PASS; worst boundary skew 48.0 ps),,,,10.6,0.0,0.3,,,8,eco_rounds_5.rst
-flow-b-eco-5,cme_flow,B eco round 0 (nets along the changed nets freed; clock rule from M4; second route after DRT-1231 unfinished),,,,,,,,,,cme_flow_b_eco_2.rst
+flow-b-eco-5,cme_flow,B eco round 0 (clock rule from M4 and nets along changed guides freed; DRT-1231 then 521 stalled; stopped),,,,,,,,521,,cme_flow_b_eco_2.rst

@@ -23,6 +23,9 @@ set eco_full_reroute 0
 # The flow partition's round 0 kept ten markers at clock buffer pins, where the tree's rule can't
 # be met below the clock layers (eco_round.tcl).
 set eco_clock_rule_layer M4
+# A kept wire over a new cell's pin stayed for 20 iterations (u_lookup/_00531_ on M2 over
+# wire8043/Y): nets with low wires within 0.2 um of a changed cell are routed again.
+set eco_free_over_changes 0.2
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL

@@ -345,6 +345,76 @@ if {[llength $unguided] > 0} {
   utl::error FLW 24 "ECO: [llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
 }
 
+# WIRES OVER CHANGED CELLS
+# The detailed router keeps every wire that it was given. In the flow partition's B round a kept
+# wire ran on M2 over a new buffer's output pin (u_lookup/_00531_ over wire8043/Y) and stayed
+# there for 20 iterations. Where eco_free_over_changes is set, each signal net with a wire or via
+# up to M3 within that distance of a new, resized or moved cell loses its wire and keeps its
+# guides. Clock nets keep their wires.
+if {$eco_free_over_changes > 0} {
+  set reach [ord::microns_to_dbu $eco_free_over_changes]
+  set bucket_size [ord::microns_to_dbu 2]
+  set areas [dict create]
+  dict for {name place} $places_after {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    for {set i [expr {[lindex $area 0] / $bucket_size}]} {$i <= [lindex $area 2] / $bucket_size} {incr i} {
+      for {set j [expr {[lindex $area 1] / $bucket_size}]} {$j <= [lindex $area 3] / $bucket_size} {incr j} {
+        dict lappend areas $i,$j $area
+      }
+    }
+  }
+  set low_layers {M1 M2 M3 V0 V1 V2 V3}
+  set freed_over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set hit 0
+    while {!$hit && [$path_iterator getNextPath $path]} {
+      while {!$hit && [$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni $low_layers} {
+          continue
+        }
+        for {set i [expr {[$shape xMin] / $bucket_size}]} {!$hit && $i <= [$shape xMax] / $bucket_size} {incr i} {
+          for {set j [expr {[$shape yMin] / $bucket_size}]} {!$hit && $j <= [$shape yMax] / $bucket_size} {incr j} {
+            if {![dict exists $areas $i,$j]} {
+              continue
+            }
+            foreach area [dict get $areas $i,$j] {
+              lassign $area x0 y0 x1 y1
+              if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed_over
+    }
+  }
+  puts "ECO ROUND $stage: $freed_over nets with wires over the changed cells lose their wires"
+  incr rewired $freed_over
+}
+
 # CLOCK RULE BELOW THE CLOCK LAYERS
 # The tree's non-default rule doubles the spacing on every layer, but clock nets are routed from
 # eco_clock_rule_layer up, and below it run only the stubs to their pins. There the doubled

@@ -26,6 +26,8 @@ set eco_clock_rule_layer M4
 # A kept wire over a new cell's pin stayed for 20 iterations (u_lookup/_00531_ on M2 over
 # wire8043/Y): nets with low wires within 0.2 um of a changed cell are routed again.
 set eco_free_over_changes 0.2
+# Every stalled B route had been its session's second route, after DRT-1231.
+set eco_route_fresh_session 1
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL

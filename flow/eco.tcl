@@ -115,7 +115,16 @@ for {set round $first_round} {1} {incr round} {
   } elseif {$others_clean} {
     session flow/eco_swap.tcl $stage swap OUTPUT_STAGE eco_[expr {$round + 1}]
   } else {
-    session flow/eco_round.tcl $stage round OUTPUT_STAGE eco_[expr {$round + 1}]
+    # A round that stopped on a pin without access is run again in a new session, which frees
+    # the listed pins' nets first (eco_route_fresh_session).
+    set access_file $build_dir/eco_[expr {$round + 1}].access
+    file delete $access_file
+    for {set attempt 0} {[catch {session flow/eco_round.tcl $stage round OUTPUT_STAGE eco_[expr {$round + 1}]} message]} {incr attempt} {
+      if {!$eco_route_fresh_session || ![file exists $access_file] || $attempt == 3} {
+        error $message
+      }
+      puts "ECO round $round: a new session for the pins in [file tail $access_file]"
+    }
     set drc_report $build_dir/eco_[expr {$round + 1}]_drc.rpt
   }
   puts "ECO round $round: [read_figures $build_dir/eco_[expr {$round + 1}].changes],\

@@ -438,22 +438,11 @@ if {$eco_clock_rule_layer ne ""} {
   }
 }
 
-# The router can stop with DRT-1231, a pin without an access point, in one of its optimization
-# iterations (its pin access step had found every pin accessible), on a net that the round did
-# not touch (a flop's D and SE on the lane, with no new cell beside it). That net loses its wire
-# too, and the route runs again with another seed for the router's ordering. Where the pin's net
-# has no wire left to free, every other signal net of that cell loses its wire instead; after a
-# full reroute no net has a wire, and only the seed changes. The error's own message is only its
-# code, so the pin is read from the router's output.
-set route_end_iteration $eco_route_end_iteration
-set route_options {}
-for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$route_options]} message]} {incr attempt} {
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set route_options [list -or_seed [expr {$attempt + 2}]]
+# PINS WITHOUT ACCESS
+# A pin's net, and where that net has no wire left the cell's other signal nets, lose their wires.
+proc free_pin_nets {block pin_names} {
   set nets {}
-  foreach {line word} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+  foreach word $pin_names {
     if {![regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
       continue
     }
@@ -477,6 +466,49 @@ for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$rou
       }
     }
   }
+  return $nets
+}
+
+# Where eco_route_fresh_session is set, a DRT-1231 ends the session, its pins are added to the
+# round's access list, and the driver runs the round again in a new session, which frees those
+# pins' nets before its first route. Every stalled route so far had been a session's second
+# route after DRT-1231.
+set access_file $build_dir/$::env(OUTPUT_STAGE).access
+if {$eco_route_fresh_session && [file exists $access_file]} {
+  set channel [open $access_file]
+  set listed [split [string trim [read $channel]] "\n"]
+  close $channel
+  set nets [free_pin_nets $block $listed]
+  puts "ECO ROUND $stage: pins without access in an earlier session: $listed; freed nets: $nets"
+  incr rewired [llength $nets]
+}
+
+# ROUTE
+# The router can stop with DRT-1231, a pin without an access point, in one of its optimization
+# iterations (its pin access step had found every pin accessible), on a net that the round did
+# not touch (a flop's D and SE on the lane, with no new cell beside it). That net loses its wire
+# too, and the route runs again with another seed for the router's ordering. Where the pin's net
+# has no wire left to free, every other signal net of that cell loses its wire instead; after a
+# full reroute no net has a wire, and only the seed changes. The error's own message is only its
+# code, so the pin is read from the router's output.
+set route_end_iteration $eco_route_end_iteration
+set route_options {}
+for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$route_options]} message]} {incr attempt} {
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set pins {}
+  foreach {line word} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    lappend pins $word
+  }
+  if {$eco_route_fresh_session} {
+    set channel [open $access_file a]
+    puts $channel [join $pins "\n"]
+    close $channel
+    error "ECO ROUND $stage: DRT-1231 at $pins, listed for a new session"
+  }
+  set route_options [list -or_seed [expr {$attempt + 2}]]
+  set nets [free_pin_nets $block $pins]
   if {[llength $nets] == 0 && !$eco_full_reroute} {
     error "DRT-1231 names no net that has a wire"
   }

@@ -136,7 +136,7 @@ lane's A round (7). Routes that met no DRT-1231 ended clean (the flow partition'
 top's rounds 1, 3, 4 and 5), apart from the top's round 0, whose new nets had been routed
 globally on an empty grid (``runs/eco_rounds_4.rst``). The B round's route in a session that has not failed
 was never run past its second iteration, so whether its remaining 38 go in later iterations is
-not known. That is the lead for the next run.
+not known. That is the next run to make.
 
 What was not run or checked
 ---------------------------

@@ -116,3 +116,6 @@ top-eco-13,cme_top,eco round 7 (two clock branch buffers to SLVT for boundary sk
 top-signoff-11,cme_top,whole signoff of eco_8 with --record (SIGNOFF OPEN; 28 passed; open ir as a tool row),20985,3052.6,,19.2,0.0,5.3,,0,92,eco_rounds_5.rst
 flat-timing-10,cme_top,flat timing of eco_8 (PASS; worst boundary skew 48.0 ps),,,,10.6,0.0,0.3,,,8,eco_rounds_5.rst
 flow-b-eco-5,cme_flow,B eco round 0 (clock rule from M4 and nets along changed guides freed; DRT-1231 then 521 stalled; stopped),,,,,,,,521,,cme_flow_b_eco_2.rst
+flow-b-eco-6,cme_flow,B eco round 0 (clock rule from M4; 1355 nets over changed cells freed; new session after each DRT-1231: three sessions stopped by DRT-1231 in iteration 2; stopped by hand in the fourth),,,,,,,,,,b_eco_routes_3.rst
+lane-b-eco-5,cme_lane,B eco round 0 (nets along changed guides freed: 11820; 7711 violations after iteration 0; stopped by hand),,,,,,,,,40,b_eco_routes_3.rst
+lane-b-eco-6,cme_lane,B eco round 0 (clock rule from M4; 2561 nets over changed cells freed; 6313 after iteration 0; DRT-1231 then a new session; stopped by hand),,,,,,,,,,b_eco_routes_3.rst

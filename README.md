@@ -75,14 +75,16 @@ Open:
 - Top: sign-off's `ir` item (a 'tool:' row, above); the top is not signed off while it stands.
 - Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin was not run again
   with the new routing. Flat timing's worst hold (+0.3 ps at FF) is inside the lanes.
-- B stepping: no level has a B database (see the B section of the records). The flow
-  partition's B round stalled at the same 48 router violations because the detailed router keeps
-  every kept wire fixed and the tree's double-spacing rule can't be met at some clock buffer pins
-  below M4; the B rounds now route again the nets whose wires lie in the changed nets' guides and
-  keep that rule only from M4 up. Those rounds of the flow partition and the lane were still
-  routing at this commit. The B limits bind only through the B SDCs: sign-off refuses a B
-  `max_slew_ns` over the locked limits, and a 10 ps hold entry in `[[timing.clock]]` does not
-  override the locked 5 ps.
+- B stepping: no level has a B database. The flow partition's B round had stalled at 48 router
+  violations: ten at clock buffer pins, where the tree's double-spacing rule can't be met below
+  the clock layers, and the rest between rerouted nets and kept wires, which the detailed router
+  never moves ([runs/cme_flow_b_eco_2.rst](runs/cme_flow_b_eco_2.rst)). The B rounds now keep
+  that rule only from M4 up, route again the nets with low wires over a changed cell, and run a
+  new session after DRT-1231. Each new session then met DRT-1231 on another untouched flop's
+  scan pin in the router's iteration 2 (the lane in a later one), and the runs were
+  stopped to end this pass ([runs/b_eco_routes_3.rst](runs/b_eco_routes_3.rst)). The B limits
+  bind only through the B SDCs: sign-off refuses a B `max_slew_ns` over the locked limits, and
+  a 10 ps hold entry in `[[timing.clock]]` does not override the locked 5 ps.
 - No figure comes from one `make signoff` from an empty build folder, and none has been run.
   By the durations in the records its stages take about eight to nine hours one after another:
   the lane's detailed route alone is about three hours at eight threads, the top's route about

@@ -80,8 +80,8 @@ Open:
   the clock layers, and the rest between rerouted nets and kept wires, which the detailed router
   never moves ([runs/cme_flow_b_eco_2.rst](runs/cme_flow_b_eco_2.rst)). The B rounds now keep
   that rule only from M4 up, route again the nets with low wires over a changed cell, and run a
-  new session after DRT-1231. Each new session then met DRT-1231 on another untouched flop's
-  scan pin in the router's iteration 2 (the lane in a later one), and the runs were
+  new session after DRT-1231. Each new session then met DRT-1231 at another untouched flop's
+  pin (scan pins in the flow partition's iteration 2, a D pin in the lane's), and the runs were
   stopped to end this pass ([runs/b_eco_routes_3.rst](runs/b_eco_routes_3.rst)). The B limits
   bind only through the B SDCs: sign-off refuses a B `max_slew_ns` over the locked limits, and
   a 10 ps hold entry in `[[timing.clock]]` does not override the locked 5 ps.

@@ -23,11 +23,14 @@ set eco_full_reroute 0
 # The flow partition's round 0 kept ten markers at clock buffer pins, where the tree's rule can't
 # be met below the clock layers (eco_round.tcl).
 set eco_clock_rule_layer M4
-# A kept wire over a new cell's pin stayed for 20 iterations (u_lookup/_00531_ on M2 over
-# wire8043/Y): nets with low wires within 0.2 um of a changed cell are routed again.
-set eco_free_over_changes 0.2
-# Every stalled B route had been its session's second route, after DRT-1231.
-set eco_route_fresh_session 1
+# Kept wires stalled every B route: a kept wire over a new cell's pin stayed for 20 iterations
+# (u_lookup/_00531_ on M2 over wire8043/Y), and with the nets over changed cells freed and a new
+# session after each DRT-1231, every session met DRT-1231 at another untouched flop's pin in a
+# later iteration (runs/b_eco_routes_3.rst). Every net now loses its wire and is routed again
+# along its guides: the unchanged ones along the A route's, so their topology and layers stay.
+set eco_route_from_guides 1
+set eco_free_over_changes 0
+set eco_route_fresh_session 0
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 
 # TOP LEVEL

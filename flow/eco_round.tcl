@@ -332,11 +332,30 @@ if {$eco_full_reroute} {
 } else {
   global_route -end_incremental -congestion_report_file $build_dir/$::env(OUTPUT_STAGE)_congestion.rpt
 }
-# A changed net with no guide would be skipped by the detailed router without a violation.
+# WIRES FROM GUIDES
+# Where eco_route_from_guides is set, every signal and clock net loses its wire once the global
+# router has given the changed nets their guides, and the detailed router routes the whole block
+# again along the guides it has: the unchanged nets along the A route's own guides, so their
+# topology and layers stay. Kept wires beside rerouted ones had stalled every B route so far:
+# DRT-1231 at untouched flops' pins in a later iteration, on both partitions (runs/b_eco_routes_3.rst).
+if {$eco_route_from_guides} {
+  set freed_all 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr freed_all
+  }
+  puts "ECO ROUND $stage: every net routed again along its guides, $freed_all nets lose their wires"
+  incr rewired $freed_all
+}
+
+# A net with no guide would be skipped by the detailed router without a violation.
 set unguided {}
 dict for {name pins} $pins_after {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+  if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
       [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
     lappend unguided $name
   }
@@ -351,7 +370,7 @@ if {[llength $unguided] > 0} {
 # there for 20 iterations. Where eco_free_over_changes is set, each signal net with a wire or via
 # up to M3 within that distance of a new, resized or moved cell loses its wire and keeps its
 # guides. Clock nets keep their wires.
-if {$eco_free_over_changes > 0} {
+if {$eco_free_over_changes > 0 && !$eco_route_from_guides} {
   set reach [ord::microns_to_dbu $eco_free_over_changes]
   set bucket_size [ord::microns_to_dbu 2]
   set areas [dict create]
@@ -509,7 +528,7 @@ for {set attempt 0} {[catch {tee -variable route_log [list route_details {*}$rou
   }
   set route_options [list -or_seed [expr {$attempt + 2}]]
   set nets [free_pin_nets $block $pins]
-  if {[llength $nets] == 0 && !$eco_full_reroute} {
+  if {[llength $nets] == 0 && !$eco_full_reroute && !$eco_route_from_guides} {
     error "DRT-1231 names no net that has a wire"
   }
   puts "ECO ROUND $stage: DRT-1231, routing again with $route_options, freed nets: $nets"

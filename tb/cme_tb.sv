@@ -2025,7 +2025,48 @@ package cme_tb_pkg;
       if (first_lat != lat_ref || seg_seen[0].slot != 2'd1)
         err($sformatf("second of two flows: latency %0d in lane %0d, expected %0d in lane 1", first_lat, seg_seen[0].slot,
                       lat_ref));
+      beats_back_to_back(8);
       finish_test();
+    endtask
+
+    // BEATS BACK TO BACK
+    // On an idle, enabled engine none of the causes that hold seg_ready low applies, so the beats
+    // of a segment offered back to back are taken at consecutive edges, for a new flow as for a
+    // resident one.
+    task beats_back_to_back(int rounds);
+      int fi;
+      int len;
+      int beats;
+      int unsigned counted;
+      int unsigned taken [$];
+      int t;
+      for (int r = 0; r < rounds; r++) begin
+        wait_idle();
+        if (r % 2 == 0)
+          fi = new_flow();
+        len = 17 + urand(48);
+        beats = (len + 15) / 16;
+        taken.delete();
+        counted = beats_accepted;
+        void'(send_text(fi, plain_text(len), T_BODY, 0));
+        t = 0;
+        while (taken.size() < beats && t < 200) begin
+          @(tick);
+          t++;
+          if (beats_accepted != counted) begin
+            taken.push_back(cycle);
+            counted = beats_accepted;
+          end
+        end
+        if (taken.size() < beats) begin
+          err($sformatf("back to back: %0d of %0d beats taken", taken.size(), beats));
+          continue;
+        end
+        for (int i = 1; i < beats; i++)
+          if (taken[i] != taken[i - 1] + 1)
+            err($sformatf("back to back: beat %0d of flow %04h taken %0d cycles after beat %0d, expected 1", i,
+                          flow_of[fi], taken[i] - taken[i - 1], i - 1));
+      end
     endtask
 
     // COLLISIONS

@@ -166,5 +166,7 @@ one run at a time, three passes          5.0 to 6.1 s    5.7 to 6.5 s
 The machine's load was near 14 throughout, so the spread between passes is larger than
 the change. All runs stay far inside the 40 s budget.
 
-Not run: the gate-level runs, coverage and every other sign-off check. Survivor 26 was
-not looked at.
+Because the lane and flow partition share the bench, ``signoff run signoff/cme_lane.toml
+--only bench -j 2`` and the same for ``cme_flow`` were run as well, and both passed. Not
+run: the mutants of those two levels, the gate-level runs, coverage and every other
+sign-off check. Survivor 26 was not looked at.

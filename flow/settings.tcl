@@ -143,7 +143,11 @@ set eco_route_retries 2
 set eco_clock_rule_layer ""    ;# lowest layer that keeps the tree's non-default rule in a round, "" for every layer
 set eco_free_over_changes 0    ;# um around a changed cell in which other nets' low wires are routed again, 0 for none
 set eco_route_fresh_session 0  ;# 1: a DRT-1231 runs the round again in a new session with its pins' nets freed
-set eco_route_from_guides 0    ;# 1: every signal and clock net is routed again along its guides (the changed nets' new ones)
+# A rebuilt flow partition's round 1 stalled at 27 violations (shorts and spacing between its
+# rerouted nets and kept wires, clock nets among them), and round 2's repair then found nets
+# whose guides missed pins (RSZ-0074). Every net is routed again along its guides instead, which
+# ended the flow partition's B round 0 clean in one route.
+set eco_route_from_guides 1
 
 # TOP LEVEL
 # The top routes one layer higher, carries its grid to M9 and reads each partition by its

@@ -129,7 +129,9 @@ set eco_input_drc $build_dir/route_drc.rpt
 set eco_slew_limit 200         ;# ps, the SDC's max transition
 set eco_cell_limit_pct 0       ;# share of the start's standard cells that may be added or moved, 0 for none
 set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 for none
-set eco_far_load_buffer ""      ;# buffer for the far loads of a long net that the repair leaves, "" for none
+# The rebuilt flow partition kept g_way[0].u_way/_442_/A2 at 224-229 ps through three rounds, a
+# BUFx12f 90 um from its three loads that repair_design leaves alone.
+set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 set eco_port_buffer BUFx4f_ASAP7_75t_L ;# buffer halfway to an output port over the target, "" for none
 set eco_clock_swaps {}         ;# clock cells and the flavour each takes once the ECO is clean
 # A routed round reroutes only the nets that it changed, globally against the routed database's

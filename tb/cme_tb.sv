@@ -2647,7 +2647,172 @@ package cme_tb_pkg;
       expect_lane(seg[0], 0, "beats: chunked flow");
       expect_lane(seg[1], 0, "beats: new flow");
       expect_steps("beats", 7, 1, 0, 0, 1);
+      flow_table_cases();
       finish_test();
+    endtask
+
+    // FLOW TABLE CORNERS
+    // Four flows of a free group whose entry in the way given is at the index given.
+    function bit group_at(int way, logic [7:0] index, output int flows [4]);
+      logic [15:0] start;
+      logic [15:0] base;
+      bit free;
+      start = rand32()[15:0];
+      for (int k = 0; k < 65536; k++) begin
+        base = start + 16'(k);
+        if (way_index(base, way) != index)
+          continue;
+        free = 1'b1;
+        for (int w = 0; w < 4; w++)
+          if (index_blocked[w][way_index(base, w)] || index_use[w][way_index(base, w)] != 0)
+            free = 1'b0;
+        for (int t = 0; t < 4; t++)
+          if (fidx[base ^ 16'(t * 16'h2400)] >= 0)
+            free = 1'b0;
+        if (!free)
+          continue;
+        block_indices(base);
+        for (int t = 0; t < 4; t++)
+          flows[t] = add_flow(base ^ 16'(t * 16'h2400));
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Three flows of a group hold ways 0 to 2 in lane 0, and two more of the group come in
+    // consecutive cycles. The first takes way 3, and the second must see that reservation through
+    // the bypass and stay unplaced.
+    task way_three_bypass();
+      int g [4];
+      int fifth;
+      clear_table();
+      new_group(g);
+      if (fidx[flow_of[g[0]] ^ 16'h9000] >= 0)
+        err($sformatf("way 3 bypass: flow %04h already in use", flow_of[g[0]] ^ 16'h9000));
+      fifth = add_flow(flow_of[g[0]] ^ 16'h9000);
+      mark_counters();
+      for (int k = 0; k < 3; k++) begin
+        void'(send_text(g[k], z_text(4), T_BODY, 0));
+        wait_idle();
+      end
+      void'(send_text(g[3], z_text(4), T_BODY, 0));
+      void'(send_text(fifth, z_text(4), T_BODY, 0));
+      wait_idle();
+      expect_steps("way 3 bypass", 5, 0, 0, 1, 0);
+    endtask
+
+    // Two groups fill all four ways in lane 0, and their entries in way 3 differ in index bit 5
+    // alone. Both must stay apart, so the second group's last flow finds its entry invalid.
+    task way_three_neighbours();
+      int g [4];
+      int h [4];
+      bit found;
+      clear_table();
+      found = 1'b0;
+      for (int tries = 0; tries < 8 && !found; tries++) begin
+        new_group(g);
+        found = group_at(3, way_index(flow_of[g[3]], 3) ^ 8'h20, h);
+      end
+      if (!found) begin
+        err("way 3 neighbours: no second group found");
+        return;
+      end
+      mark_counters();
+      for (int k = 0; k < 4; k++) begin
+        void'(send_text(g[k], z_text(4), T_BODY, 0));
+        wait_idle();
+      end
+      for (int k = 0; k < 4; k++) begin
+        void'(send_text(h[k], z_text(4), T_BODY, 0));
+        wait_idle();
+      end
+      expect_steps("way 3 entries 32 apart", 8, 0, 0, 0, 0);
+    endtask
+
+    // A flow of a group in the way given stops on a percent sign while new flows arrive behind it,
+    // so their restores hold the table for the three cycles in which its save is to be written. The
+    // gap of 20 cycles is set for the eight-byte head. Its lane is then kept busy, and its next
+    // segment moves and completes the escape from the context restored out of that way.
+    task held_save(int way);
+      int g [4];
+      int x;
+      int y;
+      int seg;
+      string head;
+      string digits;
+      clear_table();
+      new_group(g);
+      x = g[way];
+      mark_counters();
+      for (int k = 0; k < way; k++) begin
+        void'(send_text(g[k], z_text(4), T_BODY, 0));
+        wait_idle();
+      end
+      head = plain_text(8);
+      digits = hex2(accepting_byte(state_after(x, head)));
+      void'(send_text(x, {head, "%"}, T_URI, 0));
+      for (int i = 0; i < 3; i++) begin
+        y = new_flow();
+        void'(send_text(y, "z", T_BODY, 0));
+        if (i == 0)
+          beat_q[beat_q.size() - 1].gap = 8'd20;
+      end
+      wait_idle();
+      void'(send_text(g[0], z_text(64), T_BODY, 0));
+      void'(send_text(g[0], z_text(64), T_BODY, 0));
+      seg = send_text(x, {digits, plain_text(6)}, T_URI, 0);
+      wait_idle();
+      if (seg_lane(seg) <= 0)
+        err($sformatf("held save in way %0d: escape completed in lane %0d", way, seg_lane(seg)));
+      expect_steps($sformatf("held save in way %0d", way), way + 5, 1, 0, 0, 0);
+    endtask
+
+    // Four flows take lanes 0 to 3, then their next segments are cut so that all four end in one
+    // cycle. In most rounds a new flow's one-byte segment follows in lane 0, so lane 0 has two saves
+    // of different slots waiting while the other lanes are served. A round without it moves the
+    // queue's write pointer, so both entries take the first of the two. Every flow of lane 0 must
+    // then be idle, which a new stream on each of them shows, since a start waits for a busy flow.
+    task crowded_saves();
+      int p;
+      int o [3];
+      int lane_zero [$];
+      int seg [4];
+      clear_table();
+      p = new_flow();
+      for (int k = 0; k < 3; k++)
+        o[k] = new_flow();
+      mark_counters();
+      seg[0] = send_text(p, "select ", T_BODY, 0);
+      for (int k = 0; k < 3; k++)
+        seg[k + 1] = send_text(o[k], "select ", T_BODY, 0);
+      wait_idle();
+      for (int k = 0; k < 4; k++)
+        expect_lane(seg[k], k, "crowded saves: four flows");
+      for (int r = 0; r < 4; r++) begin
+        for (int k = 0; k < 3; k++)
+          void'(send_text(o[k], z_text(22 - 2 * k), T_BODY, 0));
+        void'(send_text(p, z_text(16), T_BODY, 0));
+        if (r != 2) begin
+          lane_zero.push_back(new_flow());
+          void'(send_text(lane_zero[$], "z", T_BODY, 0));
+        end
+        wait_idle();
+      end
+      lane_zero.push_back(p);
+      foreach (lane_zero[i]) begin
+        new_stream(lane_zero[i], 32'd0);
+        void'(send_text(lane_zero[i], "z", T_BODY, 0));
+      end
+      wait_idle();
+      expect_steps("crowded saves", 11, 0, 0, 0, 0);
+    endtask
+
+    task flow_table_cases();
+      way_three_bypass();
+      way_three_neighbours();
+      held_save(1);
+      held_save(3);
+      crowded_saves();
     endtask
 
     // TABLE WRITES

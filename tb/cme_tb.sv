@@ -2815,6 +2815,62 @@ package cme_tb_pkg;
       crowded_saves();
     endtask
 
+    // A new flow whose entry in the way given is at the index given, and none of whose four entries
+    // any other flow uses.
+    function int flow_at(int way, logic [7:0] index);
+      logic [15:0] start;
+      logic [15:0] flow;
+      bit free;
+      int fi;
+      start = rand32()[15:0];
+      for (int k = 0; k < 65536; k++) begin
+        flow = start + 16'(k);
+        if (fidx[flow] >= 0 || way_index(flow, way) != index)
+          continue;
+        free = 1'b1;
+        for (int w = 0; w < 4; w++)
+          if (index_blocked[w][way_index(flow, w)] || index_use[w][way_index(flow, w)] != 0)
+            free = 1'b0;
+        if (!free)
+          continue;
+        for (int w = 0; w < 4; w++)
+          index_use[w][way_index(flow, w)]++;
+        fi = add_flow(flow);
+        in_unique_set[fi] = 1'b1;
+        return fi;
+      end
+      err($sformatf("no free flow at index %0d of way %0d", index, way));
+      return 0;
+    endfunction
+
+    // Flows saved at the lowest and highest indexes of way 0, where the sweep starts and ends, then
+    // a core reset with ENABLE set. The sweep must open seg_ready within 270 cycles of the release,
+    // and every one of those flows must come back fresh and report its lost history.
+    task sweep_after_reset();
+      int fi [8];
+      int t;
+      wait_idle();
+      for (int i = 0; i < 8; i++) begin
+        fi[i] = flow_at(0, (i < 4) ? 8'(i) : 8'(248 + i));
+        void'(send_text(fi[i], z_text(4 + i), T_BODY, 0));
+        wait_idle();
+      end
+      core_reset(4);
+      t = 0;
+      while (ready_high_cycle <= release_cycle && t < 1000) begin
+        @(tick);
+        t++;
+      end
+      if (ready_high_cycle <= release_cycle)
+        err("seg_ready never rose after the core reset");
+      else if (ready_high_cycle - release_cycle > 270)
+        err($sformatf("seg_ready rose %0d cycles after the core reset, above 270", ready_high_cycle - release_cycle));
+      wait_ready();
+      for (int i = 0; i < 8; i++)
+        void'(send_text(fi[i], z_text(4), T_BODY, 0));
+      wait_idle();
+    endtask
+
     // TABLE WRITES
     task mixed_traffic(int flows [8], int segments, int len_max, int gap_max);
       int fi;
@@ -3114,6 +3170,7 @@ package cme_tb_pkg;
                      ax_t_addr[id_after] - release_cycle));
       wait_ready();
       profile_traffic(f, 12, 80, 16, 64, 2);
+      sweep_after_reset();
       finish_test();
     endtask
 

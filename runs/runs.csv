@@ -119,3 +119,10 @@ flow-b-eco-5,cme_flow,B eco round 0 (clock rule from M4 and nets along changed g
 flow-b-eco-6,cme_flow,B eco round 0 (clock rule from M4; 1355 nets over changed cells freed; new session after each DRT-1231: three sessions stopped by DRT-1231 in iteration 2; stopped by hand in the fourth),,,,,,,,,,b_eco_routes_3.rst
 lane-b-eco-5,cme_lane,B eco round 0 (nets along changed guides freed: 11820; 7711 violations after iteration 0; stopped by hand),,,,,,,,,40,b_eco_routes_3.rst
 lane-b-eco-6,cme_lane,B eco round 0 (clock rule from M4; 2561 nets over changed cells freed; 6313 after iteration 0; DRT-1231 then a new session; stopped by hand),,,,,,,,,,b_eco_routes_3.rst
+flow-route-7,cme_flow,route (rebuilt from an empty build folder),19827,2893.8,,,,,0,0,12,rebuild_1.rst
+flow-eco-7,cme_flow,eco (changed nets only; round 1 stalled at 27 violations; round 2 repair stopped on RSZ-0074),,,,3.6,,5.0,,27,43,rebuild_1.rst
+flow-eco-8,cme_flow,eco (every net along its guides from round 1; clean after 6 rounds),20027,2934.8,53.1,17.7,0.0,5.7,,0,70,rebuild_1.rst
+flow-signoff-7,cme_flow,signoff (PASS: 28 passed),20027,2934.8,53.1,17.7,0.0,5.7,0,0,,rebuild_1.rst
+lane-route-5,cme_lane,route (rebuilt from an empty build folder; 0 violations),22565,3403.0,,,,,0,0,63,rebuild_1.rst
+lane-eco-7,cme_lane,eco round 0 (changed nets only; DRT-1231 then 779 violations after three iterations; stopped),,,,-3.3,,0.3,,779,30,rebuild_1.rst
+lane-eco-8,cme_lane,eco (every net along its guides; rounds 0 and 1 routed clean; still running),,,,10.2,,2.4,,0,,rebuild_1.rst

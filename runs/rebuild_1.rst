@@ -95,3 +95,30 @@ Not done in this run
   settings change.
 - The lane's round 1 was at 16 violations after eight iterations when this was written.
 - The top was not rebuilt.
+
+Flow partition B ECO on the rebuilt A database
+----------------------------------------------
+
+``ECO_SETTINGS=eco/settings.tcl DESIGN=cme_flow FLOW_THREADS=7 tclsh flow/eco.tcl`` on the
+signed-off A final database (the make rule's command, run by hand), with every net routed along
+its guides:
+
+.. code-block:: text
+
+   ECO eco_0 setup_ps 17.68 hold_fast_ps 0.68 slew_misses 51 data_slew_misses 215 worst_slew_ps 193.3
+   ECO round 0: added 63 resized 1 moved 0 removed 0 rewired 21108, 1026 s
+   ECO eco_1 setup_ps 14.20 hold_fast_ps 0.92 slew_misses 6 worst_slew_ps 125.9 drc 0
+   ECO eco_2 setup_ps 16.26 hold_fast_ps 0.78 slew_misses 0 worst_slew_ps 122.2 drc 0
+   ECO eco_3 setup_ps 6.77 hold_fast_ps 0.73 slew_misses 6 worst_slew_ps 126.3 drc 0
+   ECO eco_4 setup_ps 20.39 hold_fast_ps 0.30 slew_misses 0 worst_slew_ps 123.9 drc 1
+   ECO eco_5 setup_ps 17.72 hold_fast_ps 1.56 slew_misses 4 worst_slew_ps 125.7 drc 0
+   ECO eco_6 setup_ps 18.90 hold_fast_ps 1.30 slew_misses 0 worst_slew_ps 124.6 drc 0
+   ECO clean after 6 rounds
+
+Hold is against the B stepping's 10 ps uncertainty with its 1 ps margin, slew against 125 ps.
+The six rounds added 129 cells and moved 1, 0.65% of the 20,027 cells against the 3% limit;
+one clock driver was resized twice. Round 3's route ended with one violation, which round 4's
+route cleared. Each round took 16 to 34 minutes at 7 threads.
+
+The B final stage, views and the B sign-off run (`signoff/cme_flow_b.toml`) were not run, so
+the flow partition's B database has no verdict yet.

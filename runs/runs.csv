@@ -126,3 +126,4 @@ flow-signoff-7,cme_flow,signoff (PASS: 28 passed),20027,2934.8,53.1,17.7,0.0,5.7
 lane-route-5,cme_lane,route (rebuilt from an empty build folder; 0 violations),22565,3403.0,,,,,0,0,63,rebuild_1.rst
 lane-eco-7,cme_lane,eco round 0 (changed nets only; DRT-1231 then 779 violations after three iterations; stopped),,,,-3.3,,0.3,,779,30,rebuild_1.rst
 lane-eco-8,cme_lane,eco (every net along its guides; rounds 0 and 1 routed clean; still running),,,,10.2,,2.4,,0,,rebuild_1.rst
+flow-b-eco-7,cme_flow,B eco on the rebuilt A database (every net along its guides; clean after 6 rounds; 129 added 1 moved),20156,,,18.9,0.0,1.3,,0,122,rebuild_1.rst

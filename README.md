@@ -24,25 +24,42 @@ RTL freeze: the RTL under `rtl/` is frozen as of commit c49fdcf, the last commit
 No run of this pass asks for an RTL change. Coverage runs in CI with the bench (`make ci`), and
 each level's outline is held by the floorplan check.
 
-`cme_lane` and `cme_flow` are signed off (SIGNOFF PASS, 28 checks each) on the databases of
-the fifth pass. `cme_top` is not: a whole sign-off run of its final database gives SIGNOFF OPEN,
-28 checks passed and only `ir` open, whose pending row has a 'tool:' reason (below). Flat timing,
-scan shift, the four-state simulation and the measures pass on that database.
+`cme_flow` is signed off (SIGNOFF PASS, 28 checks) on a database rebuilt from an empty build
+folder in this pass ([runs/rebuild_1.rst](runs/rebuild_1.rst)): synthesis to route by the make
+rules at commit 8f78d96, the ECO's rounds 0 and 1 with those settings and rounds 1 to 5 again
+with the scripts of 5603847 and 8c8173a, and the final stage, GDS and views run from the make
+recipes by hand. Its whole sign-off run was recorded (`--record`) with the bench of 5603847;
+scan shift, measures and the abstract check ran at d7c617a. `cme_lane` was signed off (SIGNOFF
+PASS, 28 checks) on the fifth pass's database, which is not in the build folder any more. The
+rebuilt lane reaches the same first ECO timing, and its ECO was still running when these figures
+were written. `cme_top` is not signed off: a whole sign-off run of its sixth pass's final
+database gave SIGNOFF OPEN, 28 checks passed and only `ir` open, whose pending row has a 'tool:'
+reason (below). Flat timing, scan shift, the four-state simulation and the measures passed on
+that database. The top was not rebuilt in this pass.
 
-The partitions' figures come from the runs named in each row, made with the scripts of commits
-6ba77e5 (the flow partition's ECO and sign-off) and 0c9b0c6 (the lane's final stage and runs);
-their views were written again with those of 1edcdc7. The top's figures come from its sixth
-pass: tree, global and detailed route with the scripts of commit 9208040, ECO rounds 0 to 5
-with those of baa78d9 and c6afc4a, the Vt swaps of round 6 against the new views with those of
-3a5a8de and the clock swaps of round 7 with those of f6e1354 (`eco_8`). Its whole sign-off run
-started at commit f6e1354; flat timing and our own checks ran at 10a1120, whose changes touch
-only the B stepping's settings. None comes
-from one `make signoff` from an empty build folder. Stages whose inputs had not changed in
-content were brought forward with `make -t` or run as single sessions, and some databases were
-copied into place by hand (see the records). Every open item stands in `signoff/pending`.
+The lane's and the top's figures come from the runs named in each row, made with the scripts of
+commit 0c9b0c6 (the lane's final stage and runs; views written again with those of 1edcdc7)
+and, for the top's sixth pass, tree, global and detailed route with the scripts of commit
+9208040, ECO rounds 0 to 5 with those of baa78d9 and c6afc4a, the Vt swaps of round 6 against
+the new views with those of 3a5a8de and the clock swaps of round 7 with those of f6e1354
+(`eco_8`). Its whole sign-off run started at commit f6e1354; flat timing and our own checks ran
+at 10a1120. None of these figures comes from one `make signoff` from an empty build folder.
+Every open item stands in `signoff/pending`.
 
 Closed in this pass:
 
+- ECO routes along guides: after a round's incremental global route every signal and clock net
+  loses its wire and the detailed router lays the whole block again along its guides, in both
+  steppings. Routing only the changed nets stalled on the rebuilt flow partition at 27
+  violations and on the lane at 779; along guides every round of both ended with 0 violations
+  (13 to 16 minutes a round on the flow partition, about an hour on the lane), with timing
+  moving 5 to 19 ps a round ([runs/rebuild_1.rst](runs/rebuild_1.rst)).
+- Mutants: new bench checks (flow table corners in `test=protocol`, `seg_ready` within 270
+  cycles of a core reset, segments taken at consecutive edges in `test=latency`) catch the flow
+  partition's survivors 8, 11, 94, 101 and 108 and the top's 18 and 26; the flow partition's draw
+  went from 27 to 29 of 30, the top's from 26 to 28. The survivors left are explained in
+  [runs/mutants_flow.rst](runs/mutants_flow.rst) and [runs/mutants_top.rst](runs/mutants_top.rst)
+  (not reachable under the interface's rules, equivalent, or outputs the bench can't see).
 - Views against flat timing: `write_timing_model` leaves out the SDC's derates and times each
   input from an ideal edge, and the top derates only a view's delay arcs, so paths into the
   lanes read 24 to 45 ps better by the views than flat. The views now correct each setup and
@@ -64,50 +81,48 @@ Closed in this pass:
   pending as 'tool:', and `make measures-cme_top` stands in: it reads the check's own segment
   and node tables and works back to the top's vias beside that column, VDD 1.38% and VSS 1.42%,
   1.81% and 1.83% with the worst partition ([runs/ir_partition_feed_1.rst](runs/ir_partition_feed_1.rst)).
-- ECO routing converges (earlier in this pass): a round routes its changed nets by OpenROAD's
-  incremental global route against the guides that the routed database keeps for every net, and
-  keeps every other wire; the top's rounds routed clean in three or four iterations
-  ([runs/eco_rounds_4.rst](runs/eco_rounds_4.rst)). Output ports over the slew target get a
-  buffer halfway.
+- Output ports over the slew target get a buffer halfway in each ECO round.
 
 Open:
 
 - Top: sign-off's `ir` item (a 'tool:' row, above); the top is not signed off while it stands.
-- Lane: hold is +0.3 ps at FF, not the 5 ps margin; its A ECO for the margin was not run again
-  with the new routing. Flat timing's worst hold (+0.3 ps at FF) is inside the lanes.
-- B stepping: no level has a B database. The flow partition's B round had stalled at 48 router
-  violations: ten at clock buffer pins, where the tree's double-spacing rule can't be met below
-  the clock layers, and the rest between rerouted nets and kept wires, which the detailed router
-  never moves ([runs/cme_flow_b_eco_2.rst](runs/cme_flow_b_eco_2.rst)). The B rounds now keep
-  that rule only from M4 up, route again the nets with low wires over a changed cell, and run a
-  new session after DRT-1231. Each new session then met DRT-1231 at another untouched flop's
-  pin (scan pins in the flow partition's iteration 2, a D pin in the lane's), and the runs were
-  stopped to end this pass ([runs/b_eco_routes_3.rst](runs/b_eco_routes_3.rst)). The B limits
-  bind only through the B SDCs: sign-off refuses a B `max_slew_ns` over the locked limits, and
-  a 10 ps hold entry in `[[timing.clock]]` does not override the locked 5 ps.
+  Run again in this pass on the same database (`--only ir`), it gave the same figure, VSS
+  2.4184% at `u_lane1` (363.984, 148.473), so the row stands.
+- Lane: the signed-off lane's hold is +0.3 ps at FF, not the 5 ps margin. The rebuilt lane's
+  ECO, routed along guides, read +2.4 ps after its round 0 and was still running. Flat timing's worst hold (+0.3 ps at FF) is inside the lanes.
+- B stepping: no level has a B database with a sign-off verdict. With every net routed along
+  its guides, the flow partition's B round 0 on the earlier machine (100 cells added, none moved)
+  ended with 0 violations, where every earlier B route had stalled
+  ([runs/b_eco_routes_3.rst](runs/b_eco_routes_3.rst)); that machine was replaced during its
+  round 1. On the rebuilt A database the flow partition's B ECO ended clean after six rounds:
+  setup +18.9 ps, hold +1.3 ps over the 10 ps uncertainty at FF, no pin over 125 ps, 0 router
+  violations, 129 cells added and 1 moved (0.65% against 3%)
+  ([runs/rebuild_1.rst](runs/rebuild_1.rst)). Its final stage and B sign-off were not run. The B limits bind only
+  through the B SDCs: sign-off refuses a B `max_slew_ns` over the locked limits, and a 10 ps
+  hold entry in `[[timing.clock]]` does not override the locked 5 ps.
 - No figure comes from one `make signoff` from an empty build folder, and none has been run.
-  By the durations in the records its stages take about eight to nine hours one after another:
-  the lane's detailed route alone is about three hours at eight threads, the top's route about
-  75 minutes and each top ECO round 38 to 48 minutes, and the top's whole sign-off about 90.
+  On the present build machine the flow partition takes 20 minutes from synthesis to a routed
+  database and 13 to 16 minutes an ECO round, and the lane's detailed route and each of its ECO
+  rounds about an hour; the top has not been timed on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 969.697 ps at SS | flow partition +10.6 ps; lane +11.0 ps (fifth pass); top +19.2 ps (sixth pass after its ECO, `eco_8`, views with derated check arcs); flat +10.6 ps | `signoff run` of each level, `make flat-timing` |
-| hold | 5 ps uncertainty, SS and FF | flow partition +5.0 ps; lane +0.3 ps; top +5.3 ps at FF; flat +0.3 ps (inside the lanes) | `signoff run` of each level, `make flat-timing` |
+| core clock | 969.697 ps at SS | flow partition +17.7 ps (rebuilt, flow-signoff-7); lane +11.0 ps (fifth pass); top +19.2 ps (sixth pass after its ECO, `eco_8`, views with derated check arcs); flat +10.6 ps | `signoff run` of each level, `make flat-timing` |
+| hold | 5 ps uncertainty, SS and FF | flow partition +5.7 ps (flow-signoff-7); lane +0.3 ps; top +5.3 ps at FF; flat +0.3 ps (inside the lanes) | `signoff run` of each level, `make flat-timing` |
 | AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; timed in every level's run; scan shift passes at every level (the top's 24 chains on `eco_8`) | `signoff run`, `make scan-shift-NAME` |
 | max transition | 200 ps | flow partition and lane: no pin over; top: no pin over (`eco_8`, worst 148.6 ps; the `scan_out` ports that reached 277.8 ps are buffered) | `signoff run` of each level |
 | clock slew | 125 ps at SS for the later stepping; sign-off's 60 ps at TT | every level passes sign-off's clock checks | `signoff run` of each level, this pass |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run | `signoff run signoff/cme_top.toml` (layout checks) |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | `make check-NAME`, `make measures-NAME` |
-| starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 64.2% (lane) and 52.9% (flow partition) after routing | `make measures-NAME` |
+| starting utilization | 54% lanes, 48% flow partition | floorplans sized at 54% and 48% of placeable area; 64.2% (lane) and 53.1% (flow partition, rebuilt) after routing | `make measures-NAME` |
 | routing layers | M1-M6 partitions, M1-M7 top | partitions routed on M2-M6, the top on M2-M7; 0 router violations at every level | `signoff run` of each level, this pass |
 | static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.42% (VDD / VSS); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias beside it and 1.81% / 1.83% with the worst partition (`eco_8`) | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | `make measures-NAME` |
-| SLVT share | at most 28% | 0.9% flow partition, 0.9% lane, 6.3% top (`eco_8`, after 992 Vt swaps) | `make measures-NAME`, top's `metrics.txt` |
-| hold buffers | under 10% of cell area | 5.51% flow partition, 8.61% lane, 0.56% top | `make measures-NAME` |
+| SLVT share | at most 28% | 1.0% flow partition (rebuilt), 0.9% lane, 6.3% top (`eco_8`, after 992 Vt swaps) | `make measures-NAME`, top's `metrics.txt` |
+| hold buffers | under 10% of cell area | 5.49% flow partition (rebuilt), 8.61% lane, 0.56% top | `make measures-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 19,971 flow partition (5,665 buffers), 20,985 top (6,722 buffers; `eco_8`; 19,667 routed before the ECO; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 22,565 lane (6,803 of them buffers), 20,027 flow partition (5,721 buffers; rebuilt), 20,985 top (6,722 buffers; `eco_8`; 19,667 routed before the ECO; `LANE_CONTEXTS` = 8) | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save

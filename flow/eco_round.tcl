@@ -170,7 +170,7 @@ if {$eco_port_buffer ne ""} {
 }
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + $eco_hold_repair_margin}] -setup_margin $eco_setup_margin
 
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move. Clock

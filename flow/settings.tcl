@@ -121,6 +121,10 @@ foreach flavour {L R SL} {
 # ECO
 set eco_setup_margin 10        ;# ps; rerouting after the first ECO's repair cost its worst path 13 ps
 set eco_paths_per_round 1      ;# worst setup paths whose cells the ECO swaps before timing again
+# A round repairs hold this far over hold_margin, since routing every net again along its guides
+# moved hold after the repair: the rebuilt lane's round 0 repaired to 5 ps and its next timing read
+# +2.37 ps at FF, and rounds 1 to 4 ended between +2.4 and +4.1 ps (runs/rebuild_1.rst).
+set eco_hold_repair_margin 3
 set eco_slew_margin 38         ;# data nets to 125 ps on extracted wires, at every level
 set eco_routing_adjustment $routing_adjustment
 set eco_rounds 9               ;# repair and route rounds before the ECO gives up

@@ -1,17 +1,17 @@
 name,figure,value
 cme_flow,bench_decoded_bytes_per_cycle,4
-cme_flow,cell_area_um2,2934.79
+cme_flow,cell_area_um2,2928.39
 cme_flow,core_area_um2,11589.4
 cme_flow,die_area_um2,12541.1
 cme_flow,excepted_endpoints,0
 cme_flow,exceptions,2
-cme_flow,hold_slack_ns,0.005676
+cme_flow,hold_slack_ns,0.007315
 cme_flow,period_ns,0.969697
-cme_flow,power_mw,19.9815
-cme_flow,setup_slack_ns,0.017683
+cme_flow,power_mw,19.9789
+cme_flow,setup_slack_ns,0.010932
 cme_flow,synth_cells,15799
 cme_flow,timed_endpoints,15204
-cme_flow,wire_length_um,181076
+cme_flow,wire_length_um,181040
 cme_lane,bench_decoded_bytes_per_cycle,4
 cme_lane,cell_area_um2,3404.42
 cme_lane,core_area_um2,11477.4

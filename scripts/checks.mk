@@ -10,7 +10,7 @@ CHECK_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
 check_tool = command -v $(1) >/dev/null || { echo "FAIL $(2): $(1) is not installed"; exit 1; }
 
-.PHONY: four-state flat-timing $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level)) \
+.PHONY: four-state flat-timing $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level) scan-shift-b-$(level) measures-b-$(level)) \
   abstract-cme_lane abstract-cme_flow
 
 define own_check_rule
@@ -21,6 +21,16 @@ scan-shift-$(1):
 measures-$(1):
 	@$$(call check_tool,$$(CHECK_PYTHON),$$@)
 	$$(CHECK_ENV) $$(CHECK_PYTHON) scripts/measures.py $(1) --build $$(CHECK_BUILD) --signoff $$(CHECK_SIGNOFF) \
+	  --work $$(CHECK_WORK)/measures
+
+# The same checks on the B stepping's database and its sign-off run (NAME_b).
+scan-shift-b-$(1):
+	@$$(call check_tool,$$(CHECK_PYTHON),$$@)
+	$$(CHECK_ENV) $$(CHECK_PYTHON) scripts/scan_shift.py $(1) --stepping b --build $$(CHECK_BUILD) --work $$(CHECK_WORK)/scan
+
+measures-b-$(1):
+	@$$(call check_tool,$$(CHECK_PYTHON),$$@)
+	$$(CHECK_ENV) $$(CHECK_PYTHON) scripts/measures.py $(1) --stepping b --build $$(CHECK_BUILD) --signoff $$(CHECK_SIGNOFF) \
 	  --work $$(CHECK_WORK)/measures
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call own_check_rule,$(level))))

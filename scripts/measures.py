@@ -73,14 +73,16 @@ def macro_powers(signoff_dir, design):
         raise Failure(f"{path}: {error}")
 
 
-def database_figures(design, database, signoff_dir, work):
-    """Runs the database session once a corner, side by side; returns the MEASURE lines' fields."""
+def database_figures(design, database, signoff_dir, work, run_name=None):
+    """Runs the database session once a corner, side by side; returns the MEASURE lines' fields.
+    run_name is the sign-off run whose parasitics are read (the design's own by default)."""
+    run_name = run_name or design
     os.makedirs(work, exist_ok=True)
     sessions = {}
     for corner in CORNERS:
         environment = dict(os.environ, DESIGN=design, MEASURE_CORNER=corner, MEASURE_DB=database,
-                           MEASURE_SPEF=os.path.join(signoff_dir, design, "parasitics", f"{corner}.spef"))
-        log = open(os.path.join(work, f"{design}.{corner}.log"), "w")
+                           MEASURE_SPEF=os.path.join(signoff_dir, run_name, "parasitics", f"{corner}.spef"))
+        log = open(os.path.join(work, f"{run_name}.{corner}.log"), "w")
         sessions[corner] = (subprocess.Popen(["openroad", "-no_init", "-exit", "scripts/measures.tcl"],
                                              env=environment, stdout=log, stderr=subprocess.STDOUT), log)
     figures = {}
@@ -111,8 +113,14 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--work", default="build/checks/measures")
+    # The B stepping's database lies in build/NAME/b/ and its sign-off run is NAME_b; its limits
+    # here are the A stepping's.
+    parser.add_argument("--stepping", choices=("a", "b"), default="a")
     arguments = parser.parse_args()
     design = arguments.design
+    stepping_dir = ("b",) if arguments.stepping == "b" else ()
+    run_suffix = "_b" if arguments.stepping == "b" else ""
+    run_name = design + run_suffix
     rows, problems = [], []
 
     def row(name, value, limit, verdict):
@@ -121,10 +129,10 @@ def main():
             problems.append(name)
 
     try:
-        database = os.path.join(arguments.build, design, "final", f"{design}.odb")
+        database = os.path.join(arguments.build, design, *stepping_dir, "final", f"{design}.odb")
         if not os.path.exists(database):
             raise Failure(f"{database} is missing")
-        figures = database_figures(design, database, arguments.signoff, arguments.work)
+        figures = database_figures(design, database, arguments.signoff, arguments.work, run_name)
         cells, cell_area = int(figures["cells"][0]), float(figures["cells"][1])
         placeable = float(figures["placeable"][0])
         if cells == 0 or placeable <= 0:
@@ -156,7 +164,7 @@ def main():
         # MACRO POWER
         if design in MACRO_BUDGET_MW:
             budget = MACRO_BUDGET_MW[design]
-            powers = macro_powers(arguments.signoff, design)
+            powers = macro_powers(arguments.signoff, run_name)
             if len(powers) != 4:
                 raise Failure(f"power/instances.tsv lists {len(powers)} SRAMs, not 4")
             for instance, milliwatts in sorted(powers.items()):
@@ -165,16 +173,16 @@ def main():
         # IR DROP
         # Each level's own share is judged by signoff; the sum of the top's and the worst
         # partition's drop is judged here.
-        drops = rail_drops(arguments.signoff, design)
+        drops = rail_drops(arguments.signoff, run_name)
         for rail, drop in sorted(drops.items()):
             row(f"IR drop {rail}", f"{drop:.3f}%", f"<= {level_limit(design):g}% (signoff)", "-")
         if design == "cme_top":
             # Signoff's figure for the top is a partition's own feed node, where the solver puts
             # the partition's whole current into its supply stripes at one column. The top's drop
             # is judged here at the top's vias beside that column and at its own cells.
-            partitions = {name: rail_drops(arguments.signoff, name) for name in PARTITIONS}
-            ir_dir = os.path.join(arguments.signoff, design, "ir")
-            top_def = os.path.join(arguments.build, design, "final", f"{design}.def")
+            partitions = {name: rail_drops(arguments.signoff, name + run_suffix) for name in PARTITIONS}
+            ir_dir = os.path.join(arguments.signoff, run_name, "ir")
+            top_def = os.path.join(arguments.build, design, *stepping_dir, "final", f"{design}.def")
             platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
             for rail, drop in sorted(drops.items()):
                 inner = [partition[rail] for partition in partitions.values() if rail in partition]
@@ -201,9 +209,9 @@ def main():
     for name, value, limit, verdict in rows:
         print(f"  {name:<{width}}  {value:<48}  {limit:<20}  {verdict}")
     if problems:
-        print(f"FAIL measures-{design}: {', '.join(problems)}")
+        print(f"FAIL measures-{run_name}: {', '.join(problems)}")
         return 1
-    print(f"PASS measures-{design}: {sum(1 for entry in rows if entry[3] == 'PASS')} limits met")
+    print(f"PASS measures-{run_name}: {sum(1 for entry in rows if entry[3] == 'PASS')} limits met")
     return 0
 
 

@@ -329,15 +329,20 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--build", default="build")
     parser.add_argument("--work", default="build/checks/scan")
+    # The B stepping's netlists lie in build/NAME/b/final/; its chains are the A stepping's, which
+    # the ECO may not change.
+    parser.add_argument("--stepping", choices=("a", "b"), default="a")
     arguments = parser.parse_args()
+    stepping_dir = ("b",) if arguments.stepping == "b" else ()
+    label = arguments.design + ("_b" if arguments.stepping == "b" else "")
     design = arguments.design
-    work = os.path.join(arguments.work, design)
+    work = os.path.join(arguments.work, design + ("_b" if arguments.stepping == "b" else ""))
     problems = []
     try:
         cells = cell_models.cell_table()
         levels = {}
         for name in (["cme_lane", "cme_flow"] if design == "cme_top" else []) + [design]:
-            netlist = os.path.join(arguments.build, name, "final", f"{name}.v")
+            netlist = os.path.join(arguments.build, name, *stepping_dir, "final", f"{name}.v")
             chains_file = os.path.join(arguments.build, name, "chains.txt")
             for path in (netlist, chains_file):
                 if not os.path.exists(path):
@@ -440,9 +445,9 @@ def main():
         sizes = ", ".join(f"{chain}:{len(top.traced[chain][0])}{'~' if top.traced[chain][1] else ''}" for chain in sorted(top.traced))
         print(f"  chains (length, ~ inverted): {sizes}")
     if problems:
-        print(f"FAIL scan-shift-{design}: {problems[0]}" + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""))
+        print(f"FAIL scan-shift-{label}: {problems[0]}" + (f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""))
         return 1
-    print(f"PASS scan-shift-{design}: {CHAINS[design]} chains shifted a walking one and a random stream")
+    print(f"PASS scan-shift-{label}: {CHAINS[design]} chains shifted a walking one and a random stream")
     return 0
 
 

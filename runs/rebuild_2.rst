@@ -67,3 +67,44 @@ Sign-off and our own checks on that database:
 
 Sign-off ran in 6 minutes. This is the flow partition's first database that comes from one
 make, from an empty build folder, at one commit, and signs off.
+
+Flow partition B stepping: one make on that database
+-----------------------------------------------------
+
+``make b-cme_flow`` (the B ECO with eco/settings.tcl against the flow SDC with the B margins,
+final stage, GDS and views), then ``signoff run signoff/cme_flow_b.toml --record``. Both ran at
+commit 89027b3, from 18:19 to 18:56.
+
+=========== ======== ========== ========= ======== ======== ======================================
+database    setup    hold FF    pins over worst    cells    next step
+            SS (ps)  over 10 ps 125 ps    slew     added,
+                     (ps)       (SS)      (ps)     moved
+=========== ======== ========== ========= ======== ======== ======================================
+A final     +10.93   +2.32      157       148.5    --       round 0: 131 added, 2 resized, 1 moved
+eco_1       +9.06    +1.73      19        129.4    131, 1   round 1: 51 added, 1 resized
+eco_2       +10.03   +3.22      0         123.6    182, 1   clean (0 router violations)
+=========== ======== ========== ========= ======== ======== ======================================
+
+No clock cell was resized (``CLOCK DRIVERS round 0: 0 resized`` in both rounds). Each round
+repaired hold to 4 ps over the 10 ps uncertainty (the B stepping's ``hold_margin`` of 1 ps and
+the round's 3 ps), and routed every net along its guides with 0 violations.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 63 s
+   slack hold/func/FF pass 0.003223 ns (at least 0), g_way[3].u_way/write_data[44]$_DFFE_PP_/QN to g_way[3].u_way/u_sram/u_macro/wd_in[44]
+   slack setup/func/SS pass 0.010027 ns (at least 0), u_lookup/lookup_low[0][0]$_SDFF_PP0_/QN to u_lookup/load_data[20]$_DFFE_PP_/D
+   electrical slew/func/SS pass 0 pins over; worst u_lookup/place3657/A 0.1236 ns (at most 0.125)
+   figures: ... cell_area_um2=2953.2 ... setup_slack_ns=0.010027 hold_slack_ns=0.003223 ... cells_added_pct=0.89757 cells_moved_pct=0.0049317
+   SIGNOFF PASS cme_flow_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counts 182 cells added, 3 resized, 1 moved and none removed, 0.90% and 0.005%
+of the partition's 20,017 standard cells against 3%, and no change to pins, pin order, outline,
+clock tree or logic. The worst hold path at FF ends at an SRAM's write data pin, whose macro
+model is typical-only. This is the first B database of any level with a sign-off verdict.
+
+Our own checks on the B database (``make scan-shift-b-cme_flow measures-b-cme_flow``, added in
+this run): scan shift passes on the B netlist, and the measures give 20,199 cells (5,893
+buffers), hold buffers 5.68% of cell area, SLVT 1.0%, IR drop 0.403% / 0.338%, SRAM power as in
+A. The B measures were seen to fail on the lane before its B database existed
+(``FAIL measures-cme_lane_b: cannot measure: build/cme_lane/b/final/cme_lane.odb is missing``).

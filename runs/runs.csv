@@ -127,3 +127,8 @@ lane-route-5,cme_lane,route (rebuilt from an empty build folder; 0 violations),2
 lane-eco-7,cme_lane,eco round 0 (changed nets only; DRT-1231 then 779 violations after three iterations; stopped),,,,-3.3,,0.3,,779,30,rebuild_1.rst
 lane-eco-8,cme_lane,eco (every net along its guides; rounds 0 and 1 routed clean; still running),,,,10.2,,2.4,,0,,rebuild_1.rst
 flow-b-eco-7,cme_flow,B eco on the rebuilt A database (every net along its guides; clean after 6 rounds; 129 added 1 moved),20156,,,18.9,0.0,1.3,,0,122,rebuild_1.rst
+flow-route-8,cme_flow,route (one make from an empty build folder at 89027b3; 0 violations),,,,,,,,0,13,rebuild_2.rst
+flow-eco-9,cme_flow,eco (one routed round along guides with hold repaired to 8 ps; one round of Vt swaps; clean),20017,2928.4,53.0,10.9,0.0,7.3,,0,16,rebuild_2.rst
+flow-signoff-8,cme_flow,signoff (PASS: 28 passed; one make at 89027b3),20017,2928.4,53.0,10.9,0.0,7.3,0,0,6,rebuild_2.rst
+flow-b-eco-8,cme_flow,B eco on flow-eco-9 (make b-cme_flow; clean after 2 rounds; 182 added 1 moved),20199,2953.2,53.4,10.0,0.0,3.2,,0,28,rebuild_2.rst
+flow-b-signoff-1,cme_flow,B signoff (PASS: 29 passed; frozen 0.90% added 0.005% moved),20199,2953.2,53.4,10.0,0.0,3.2,0,0,6,rebuild_2.rst

@@ -57,6 +57,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) abstract-cme_lane abstract-cme_flow \
+	  sram-paths-cme_lane sram-paths-cme_flow \
 	  four-state flat-timing || status=1; \
 	exit $$status
 
@@ -65,6 +66,7 @@ signoff:
 -include eco/eco.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include scripts/sram_paths.mk
 
 clean:
 	rm -rf build/*

@@ -28,18 +28,18 @@ cme_flow_b,synth_cells,15799
 cme_flow_b,timed_endpoints,15204
 cme_flow_b,wire_length_um,181039
 cme_lane,bench_decoded_bytes_per_cycle,4
-cme_lane,cell_area_um2,3404.42
+cme_lane,cell_area_um2,3455.43
 cme_lane,core_area_um2,11477.4
 cme_lane,die_area_um2,11958.6
 cme_lane,excepted_endpoints,0
 cme_lane,exceptions,2
-cme_lane,hold_slack_ns,0.000328
+cme_lane,hold_slack_ns,0.005402
 cme_lane,period_ns,0.969697
-cme_lane,power_mw,32.0687
-cme_lane,setup_slack_ns,0.010954
+cme_lane,power_mw,32.0762
+cme_lane,setup_slack_ns,0.007612
 cme_lane,synth_cells,16902
 cme_lane,timed_endpoints,18776
-cme_lane,wire_length_um,149980
+cme_lane,wire_length_um,151333
 cme_top,bench_decoded_bytes_per_cycle,4
 cme_top,cell_area_um2,3052.56
 cme_top,core_area_um2,82343.1

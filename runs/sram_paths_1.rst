@@ -41,4 +41,16 @@ sram-paths-cme_lane: build/cme_lane/final/cme_lane.odb is missing``), on a SPEF 
 nets (``clkbuf_0_clk/Y drives a loaded net that the SS SPEF does not annotate``) and on one cut
 mid-line (``STA-1670 ... syntax error``).
 
-Not covered: the shift mode, and the lane's SRAMs, whose databases did not exist when this ran.
+The lane's SRAMs, on the lane's A database of runs/rebuild_2.rst (lane-signoff-6):
+
+.. code-block:: text
+
+   PASS sram-paths-cme_lane: 4 SRAMs, every interface path met at FF and SS, worst hold 11.58 ps at FF, worst setup 92.75 ps at SS
+
+On the lane the check first failed, since the sign-off run's own copy of the database differs
+from the final database in its bytes. The check now compares the database's SHA-256 with the
+one that the sign-off run's report lists for its input, and was seen to fail on a database that
+is not the run's (``FAIL sram-paths-cme_lane: ... is not the database of the sign-off run
+cme_lane``).
+
+Not covered: the shift mode.

@@ -1,5 +1,6 @@
 import argparse
-import filecmp
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -133,15 +134,24 @@ def main():
 
     try:
         # INPUTS
-        # The SPEF must come from this database, so the sign-off run's copy of it is compared.
+        # The SPEF must come from this database, so its digest is compared with the one that the
+        # sign-off run's report lists for its input. The run's own copy of the database is
+        # written again and differs in its bytes.
         database = os.path.join(arguments.build, design, *stepping_dir, "final", f"{design}.odb")
         spef_dir = os.path.join(arguments.signoff, run_name, "parasitics")
-        signed_database = os.path.join(arguments.signoff, run_name, "layout", "final.odb")
+        report = os.path.join(arguments.signoff, run_name, "report.json")
         sdc_files = func_constraints(run_name)
-        for path in [database, signed_database] + [os.path.join(spef_dir, f"{corner}.spef") for corner in CORNERS] + sdc_files:
+        for path in [database, report] + [os.path.join(spef_dir, f"{corner}.spef") for corner in CORNERS] + sdc_files:
             if not os.path.exists(path):
                 raise Failure(f"{path} is missing")
-        if not filecmp.cmp(database, signed_database, shallow=False):
+        with open(report) as stream:
+            inputs = json.load(stream).get("inputs", {})
+        listed = [digest for path, digest in inputs.items() if os.path.normpath(path) == os.path.normpath(database)]
+        if len(listed) != 1:
+            raise Failure(f"the report of the sign-off run {run_name} lists no input {database}")
+        with open(database, "rb") as stream:
+            digest = hashlib.sha256(stream.read()).hexdigest()
+        if digest != listed[0]:
             raise Failure(f"{database} is not the database of the sign-off run {run_name}, whose parasitics would be read")
         os.makedirs(arguments.work, exist_ok=True)
 

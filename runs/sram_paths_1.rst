@@ -49,8 +49,9 @@ The lane's SRAMs, on the lane's A database of runs/rebuild_2.rst (lane-signoff-6
 
 On the lane the check first failed, since the sign-off run's own copy of the database differs
 from the final database in its bytes. The check now compares the database's SHA-256 with the
-one that the sign-off run's report lists for its input, and was seen to fail on a database that
-is not the run's (``FAIL sram-paths-cme_lane: ... is not the database of the sign-off run
-cme_lane``).
+one that the sign-off run's report lists for its input. It was seen to fail on a report whose
+listed digest is another file's (``FAIL sram-paths-cme_lane: build/cme_lane/final/cme_lane.odb is
+not the database of the sign-off run cme_lane``) and on a database that the report does not list
+(``... lists no input /tmp/fakebuild/cme_lane/final/cme_lane.odb``).
 
 Not covered: the shift mode.

@@ -108,3 +108,60 @@ this run): scan shift passes on the B netlist, and the measures give 20,199 cell
 buffers), hold buffers 5.68% of cell area, SLVT 1.0%, IR drop 0.403% / 0.338%, SRAM power as in
 A. The B measures were seen to fail on the lane before its B database existed
 (``FAIL measures-cme_lane_b: cannot measure: build/cme_lane/b/final/cme_lane.odb is missing``).
+
+Lane: one make, synthesis to views
+----------------------------------
+
+The lane ran in the same make process, every stage from its rule.
+
+=================== ============
+stage ends          time (UTC)
+=================== ============
+synth               17:33
+placed              17:36
+cts                 17:38
+grt                 17:47
+route (0 viol.)     18:46
+eco                 19:59
+final, GDS, views   20:01
+=================== ============
+
+=========== ======== ========= ========== ======== ===========================================
+database    setup    hold FF   data pins  worst    next step
+            (ps)     (ps)      >124 ps    slew
+                               at SS      (ps)
+=========== ======== ========= ========== ======== ===========================================
+eco_0       -3.29    +0.33     283        140.0    round 0: 611 added, 3 resized, 3 moved,
+                                                   1 removed; 22,529 nets routed along their
+                                                   guides (9222, 1833, 1304, 72, 14, 4, 4, 0)
+eco_1       +7.61    +5.40     109        136.8    clean
+=========== ======== ========= ========== ======== ===========================================
+
+The same start as the earlier rebuild (eco_0 is identical), and where that ECO had repaired to
+5 ps and read +2.37 ps after its round 0 and +4.07 ps after round 4, repairing to 8 ps left
++5.40 ps after one round. The price is hold buffers: 611 cells in round 0 against 119.
+
+.. code-block:: text
+
+   $ signoff run signoff/cme_lane.toml -j 6 --record --out build/signoff/cme_lane
+   slack setup/func/SS 0.007612 ns (at least 0), u_compactor/byte_value[3]$_DFF_P_/QN to u_dfa/class_value[3]$_DFF_P_/D
+   slack hold/func/FF 0.005402 ns (at least 0), u_input_buffer/g_entry[0].entry[151]$_DFF_P_/QN to u_input_buffer/g_entry[3].entry[86]$_DFF_P_/SI
+   electrical slew/func/SS 0 pins over; worst u_class_map/g_word[5].word[24]$_DFF_P_/SE 0.1368 ns (at most 0.2)
+   clocks slew/func/TT 31.218 ps (at most 60), u_loader/class_data[10]$_DFF_P_/CLK; 0 of 4267 pins over
+   SIGNOFF PASS cme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   $ make scan-shift-cme_lane measures-cme_lane abstract-cme_lane
+   PASS scan-shift-cme_lane: 4 chains shifted a walking one and a random stream
+     cells                                     23175 (7413 buffers, 15762 without them)
+     utilization of placeable area             65.1% (3454 of 5304 um2)
+     SLVT share of cells                       0.8% (194 of 23175)                               <= 28%                PASS
+     hold buffer area                          9.70% (4594 buffers, 334.9 um2)                   < 10%                 PASS
+     IR drop VDD                               0.426%                                            <= 0.75% (signoff)
+     IR drop VSS                               0.411%                                            <= 0.75% (signoff)
+   PASS measures-cme_lane: 7 limits met
+   PASS abstract cme_lane: 682290 wire points, all inside the abstract's blocked area or a pin
+
+The lane now signs off with hold 5 ps over its uncertainty at FF, the margin that the earlier
+lane (+0.3 ps) missed. Its hold buffers rose from 8.61% to 9.70% of cell area, close to the 10%
+limit, and most of the worst hold paths are scan hops (``.../SI``). The B stepping adds hold
+buffers on top of these, so its measure may pass 10%.

@@ -132,3 +132,6 @@ flow-eco-9,cme_flow,eco (one routed round along guides with hold repaired to 8 p
 flow-signoff-8,cme_flow,signoff (PASS: 28 passed; one make at 89027b3),20017,2928.4,53.0,10.9,0.0,7.3,0,0,6,rebuild_2.rst
 flow-b-eco-8,cme_flow,B eco on flow-eco-9 (make b-cme_flow; clean after 2 rounds; 182 added 1 moved),20199,2953.2,53.4,10.0,0.0,3.2,,0,28,rebuild_2.rst
 flow-b-signoff-1,cme_flow,B signoff (PASS: 29 passed; frozen 0.90% added 0.005% moved),20199,2953.2,53.4,10.0,0.0,3.2,0,0,6,rebuild_2.rst
+lane-route-6,cme_lane,route (one make from an empty build folder at 89027b3; 0 violations),,,,,,,,0,59,rebuild_2.rst
+lane-eco-9,cme_lane,eco (one round along guides with hold repaired to 8 ps; clean; 611 added),23175,3455.4,65.1,7.6,0.0,5.4,,0,73,rebuild_2.rst
+lane-signoff-6,cme_lane,signoff (PASS: 28 passed; one make at 89027b3),23175,3455.4,65.1,7.6,0.0,5.4,0,0,6,rebuild_2.rst

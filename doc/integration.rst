@@ -326,12 +326,12 @@ The netlist, GDS, timing models, SPEF and SDC differ between the two, and the
 chip must time each stepping with its own.
 
 With ``STEPPING=b`` the same targets write ``build/handoff/NAME/b/`` from the B
-database in ``build/NAME/b/``, whose files are named as in ``final/``. Its
-sign-off run is expected in ``build/signoff/NAME.b/``. Because the B stepping
-times hold and transition with its own margins, its mode constraints must be
-named with ``HANDOFF_CONSTRAINTS`` (a folder, with ``NAME`` standing for the
-level), and the target stops without them. ``HANDOFF_DATABASE`` and
-``HANDOFF_SIGNOFF`` move the other two in the same way.
+database in ``build/NAME/b/final/``, its sign-off run in ``build/signoff/NAME_b/``
+and the B stepping's mode constraints in ``eco/constraints/NAME/``, which time hold
+with 10 ps of uncertainty and every net to 125 ps. Its timing views are written
+with the B stepping's settings. ``HANDOFF_DATABASE``, ``HANDOFF_SIGNOFF`` and
+``HANDOFF_CONSTRAINTS`` (folders, with ``NAME`` standing for the level) move the
+three inputs elsewhere.
 
 
 Estimates

@@ -8,15 +8,18 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
 HANDOFF_DATABASE_a := build/NAME/final
-HANDOFF_DATABASE_b := build/NAME/b
+HANDOFF_DATABASE_b := build/NAME/b/final
 HANDOFF_SIGNOFF_a := build/signoff/NAME
-HANDOFF_SIGNOFF_b := build/signoff/NAME.b
+HANDOFF_SIGNOFF_b := build/signoff/NAME_b
 HANDOFF_CONSTRAINTS_a := constraints/NAME
+HANDOFF_CONSTRAINTS_b := eco/constraints/NAME
+HANDOFF_ENV_b := ECO_SETTINGS=eco/settings.tcl
 HANDOFF_DATABASE ?= $(HANDOFF_DATABASE_$(STEPPING))
 HANDOFF_SIGNOFF ?= $(HANDOFF_SIGNOFF_$(STEPPING))
 HANDOFF_CONSTRAINTS ?= $(HANDOFF_CONSTRAINTS_$(STEPPING))
 
-# The B stepping times hold and transition with its own margins, so its mode SDCs must be named.
+# The B stepping times hold and transition with its own margins, in eco/constraints/, and its
+# views are written with its own settings.
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 ifeq ($(HANDOFF_CONSTRAINTS),)
 $(error STEPPING=$(STEPPING) has no mode constraints: set HANDOFF_CONSTRAINTS to their folder, with NAME for the level)
@@ -53,7 +56,7 @@ $(call handoff_dir,$(1))/work/$(1)_$(2).lib $(call handoff_dir,$(1))/work/views_
     $(call handoff_path,DATABASE,$(1))/$(1).odb flow/views.tcl flow/margins.tcl $$(STAGE_SCRIPTS) \
     $(handoff_partition_views_$(1))
 	mkdir -p $$(@D)
-	DESIGN=$(1) INPUT_STAGE=final INPUT_DATABASE=$(call handoff_path,DATABASE,$(1))/$(1).odb \
+	$(HANDOFF_ENV_$(STEPPING)) DESIGN=$(1) INPUT_STAGE=final INPUT_DATABASE=$(call handoff_path,DATABASE,$(1))/$(1).odb \
 	  TIMING_CORNER=$(2) VIEW_DIR=$(call handoff_dir,$(1))/work PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS) \
 	  $$(OPENROAD) -no_init -exit -threads $$(FLOW_THREADS) -log $(call handoff_dir,$(1))/work/views_$(2).log \
 	  flow/views.tcl

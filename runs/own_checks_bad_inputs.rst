@@ -122,3 +122,14 @@ sessions::
 
 The check fails on the real folders too, on setup and hold (``runs/flat_timing_1.rst``,
 ``runs/flat_timing_2.rst``); a passing run has not been seen.
+
+SRAM interface paths and the B stepping's checks
+------------------------------------------------
+
+``make sram-paths-NAME`` fails on a missing SPEF, on a level whose database is not built, on a
+SPEF cut between two nets (an unannotated loaded driver), on a SPEF cut mid-line (STA-1670), and
+on a database whose SHA-256 is not the one that the sign-off run's report lists for its input
+(runs/sram_paths_1.rst). ``make measures-b-cme_lane`` failed before the lane's B database was
+built::
+
+   FAIL measures-cme_lane_b: cannot measure: build/cme_lane/b/final/cme_lane.odb is missing

@@ -165,3 +165,43 @@ The lane now signs off with hold 5 ps over its uncertainty at FF, the margin tha
 lane (+0.3 ps) missed. Its hold buffers rose from 8.61% to 9.70% of cell area, close to the 10%
 limit, and most of the worst hold paths are scan hops (``.../SI``). The B stepping adds hold
 buffers on top of these, so its measure may pass 10%.
+
+Top: one make on the rebuilt partitions' views
+----------------------------------------------
+
+``make final-cme_top`` was started at 20:02, once the lane's views were written, at the same
+commit. The top's stages run from their rules against the views and abstracts of this run's
+partitions.
+
+=========== ========== ========== ========== ======== =========
+stage       ends (UTC) setup (ps) hold (ps)  cells    SLVT
+=========== ========== ========== ========== ======== =========
+placed      20:07      +11.1      +22.8      18,158   0.1%
+detours     20:09      +10.2      +23.0      18,342   0.1%
+tree        20:11      -67.1      -37.3      19,043   0.4%
+cts         20:13      -38.4      +4.9       19,688   1.0%
+grt         20:14      -49.3      +1.6       19,688   1.0%
+route       20:53      0 violations after 9 iterations (9745, 2076, 1598, 81, 52, 3, 2, 2, 0)
+=========== ========== ========== ========== ======== =========
+
+Global route used 12.70% of the top's resources with no overflow
+(``Total 5076447 644541 12.70% 0 / 0 / 0``); the congestion map is
+[cme_top_congestion.png](cme_top_congestion.png), from this run. The routed database starts
+where the sixth pass's did, somewhat worse (sixth pass: grt -43.7 ps, routed -66.2 ps):
+
+=========== ========= ========= ========= ======== ==============================================
+database    setup SS  hold FF   pins over worst    next step
+            (ps)      (ps)      200 ps    slew
+                                (SS)      (ps)
+=========== ========= ========= ========= ======== ==============================================
+eco_0       -82.98    -8.10     65        289.8    round 0: 1,621 added, 494 resized, 200 moved;
+                                                   every net routed again (9069 ... 997 ... 0),
+                                                   about 35 min
+eco_1       -64.51    -5.87     5         222.8    round 1
+=========== ========= ========= ========= ======== ==============================================
+
+The worst path of eco_1 runs from ``u_dispatcher/in_data[13]`` to ``u_lane3/in_data[13]``
+through twelve buffers that the repairs and the far-load rule placed along one net across the
+top region (1190 ps arrival against 1126 ps required, with 447 ps of launch latency at SS). The
+round's repair estimates with placement parasitics and aims at +40 ps, and the routed result
+comes in 60 to 80 ps below it, as in the sixth pass.

@@ -359,25 +359,29 @@ Estimates
 Status
 ======
 
-The lane (``cme_lane``) and the flow partition (``cme_flow``) of the A stepping
-are signed off; the top (``cme_top``) is not. The README's status section holds
-each level's current verdict and figures, and ``signoff/pending`` lists every
-open item. Each hand-off folder carries its level's own sign-off report and
-summary, so the views of a level that is not signed off say so themselves. What
-is open:
+Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off,
+each on a database built by one make from an empty build folder at one commit.
+The flow partition's B stepping is signed off as well. The top (``cme_top``) is
+not signed off in either stepping. The README's status section holds each
+level's current verdict and figures, and ``signoff/pending`` lists every open
+item. Each hand-off folder carries its level's own sign-off report and summary,
+so the views of a level that is not signed off say so themselves. What is open:
 
-* The top is not signed off. A whole sign-off run of its final database passes 28
-  checks and leaves the static drop open: the check feeds each partition's whole
+* The top. Its last final database, from an earlier build, passed 28 sign-off
+  checks and left the static drop open: the check feeds each partition's whole
   current into one column of its M6 stripes and reads 1.90% on VDD and 2.42% on
   VSS at the lanes' own nodes, against the top's 1.75% share. At the top's vias
   beside that column the same solution reads 1.38% and 1.42%, and 1.81% and 1.83%
-  with the worst partition's own drop, under the 2.5% per rail.
-* The lane keeps 0.33 ps of hold at FF, not the 5 ps margin that the A stepping
-  keeps for the B stepping's 10 ps uncertainty. Flat timing passes in both modes
-  at SS and FF, and its worst hold (+0.3 ps at FF) is that of the lanes.
+  with the worst partition's own drop, under the 2.5% per rail. The top rebuilt
+  on the present partitions is routed, and its timing ECO had not converged
+  (setup -64.5 ps at SS after one round).
+* The lane's B stepping is not signed off.
+* The lane's hold buffers are 9.70% of its cell area, against under 10%.
 * The partitions' timing views carry derated setup and hold arcs, tabled against
-  the input pin's transition; with them the top's own timing agrees with flat
+  the input pin's transition; with them the top's own timing agreed with flat
   timing on paths into the lanes to within 4 ps, on the pessimistic side. A view
   has one clock-to-output arc, from the late path, which left hold from the flow
   partition into ``u_lane3`` 8.3 ps optimistic at FF against flat timing.
-* No level of the B stepping is signed off.
+* The margins of both steppings' worst hold paths in the flow partition end at
+  an SRAM's write data, so they rest on the typical-only SRAM model's check
+  times (``make sram-paths-NAME``).

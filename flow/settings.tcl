@@ -167,6 +167,11 @@ if {$design eq "cme_top"} {
   # The top's routed rounds ended 43 to 53 ps below the repair's own estimate (+10 ps each time:
   # -42.75 and -32.80 ps), since a new net across the top is routed longer than its estimate.
   set eco_setup_margin 40
+  # A far-load buffer halves a top net into a lane, and the next round halved the rest again: the
+  # rebuilt top's cfg_wr_data[1] into u_lane2 had a BUFx4f from each of rounds 0 to 2, 80 to 90 ps
+  # each, and setup went from -37.3 to -165.0 ps in round 2. The top's long nets are left to
+  # repair_design.
+  set eco_far_load_buffer ""
   # Flat timing read the launch-to-capture skew into u_lane2 and u_lane3 at 48.6 and 49.3 ps
   # against 48.5 ps: their branches, three BUFx12 each, reach the lanes' clock pins 20 and 13 ps
   # after the upper lanes' at SS. One buffer of each goes to SLVT, 5.7 and 4.6 ps earlier, which

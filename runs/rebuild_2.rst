@@ -197,7 +197,9 @@ database    setup SS  hold FF   pins over worst    next step
 eco_0       -82.98    -8.10     65        289.8    round 0: 1,621 added, 494 resized, 200 moved;
                                                    every net routed again (9069 ... 997 ... 0),
                                                    about 35 min
-eco_1       -64.51    -5.87     5         222.8    round 1
+eco_1       -64.51    -5.87     5         222.8    round 1: 397 added, 342 resized, 89 moved
+eco_2       -37.32    -4.49     12        277.0    round 2: 160 added, 223 resized, 68 moved
+eco_3       -165.03   -0.27     25        285.7    stopped
 =========== ========= ========= ========= ======== ==============================================
 
 The worst path of eco_1 runs from ``u_dispatcher/in_data[13]`` to ``u_lane3/in_data[13]``
@@ -205,3 +207,24 @@ through twelve buffers that the repairs and the far-load rule placed along one n
 top region (1190 ps arrival against 1126 ps required, with 447 ps of launch latency at SS). The
 round's repair estimates with placement parasitics and aims at +40 ps, and the routed result
 comes in 60 to 80 ps below it, as in the sixth pass.
+
+Round 2 took setup from -37.3 to -165.0 ps. The worst path of eco_3 runs from
+``u_table_loader/cfg_wr_data[1]`` to ``u_lane2/cfg_wr_data[1]``:
+
+.. code-block:: text
+
+     1    2.18   13.61   51.89  819.06 v eco_0_far_load_31812046/Y (BUFx4f_ASAP7_75t_L)
+     ...
+     1    3.79   19.48   79.70  992.82 v eco_1_far_load_14812893/Y (BUFx4f_ASAP7_75t_L)
+     ...
+     1   35.29   92.19   88.28 1196.35 v eco_2_far_load_713078/Y (BUFx4f_ASAP7_75t_L)
+                252.32   82.77 1279.12 v u_lane2/cfg_wr_data[1] (cme_lane)
+                               1279.12   data arrival time
+                               1114.08   data required time
+
+The far-load rule (a buffer halfway between a net's driver and its loads over 124 ps) was made
+for one flow-partition net of 90 um. At the top it finds the long nets into the lanes, and each
+round halved the far part of the same net again with a BUFx4f, so one net gained a buffer and
+80 to 90 ps a round while its lane pin still saw 252 ps of slew. The top now adds no far-load
+buffers (commit after 05726f2), and the ECO was stopped and resumed at round 2 from eco_2,
+which still holds the far-load buffers of rounds 0 and 1.

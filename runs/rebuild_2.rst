@@ -166,6 +166,51 @@ lane (+0.3 ps) missed. Its hold buffers rose from 8.61% to 9.70% of cell area, c
 limit, and most of the worst hold paths are scan hops (``.../SI``). The B stepping adds hold
 buffers on top of these, so its measure may pass 10%.
 
+Lane B stepping
+---------------
+
+``make b-cme_lane`` on the lane's A database, from 20:09 to 22:39, then
+``signoff run signoff/cme_lane_b.toml --record``, at commit 89027b3.
+
+=========== ======== ========== ========= ======== ======== ======================================
+database    setup    hold FF    pins over worst    cells    next step
+            SS (ps)  over 10 ps 125 ps    slew     added,
+                     (ps)       (SS)      (ps)     moved
+=========== ======== ========== ========= ======== ======== ======================================
+A final     +7.61    +0.40      70        136.8    --       round 0: 326 added, 1 resized
+eco_1       +8.96    +1.94      38        133.2    326, 0   round 1: 110 added, 1 removed
+eco_2       +9.17    +1.54      8         127.0    436, 0   round 2: 64 added, 1 resized
+eco_3       +17.19   +2.53      0         124.1    500, 0   clean (0 router violations)
+=========== ======== ========== ========= ======== ======== ======================================
+
+No clock cell was resized. The last pins over 125 ps were scan enables of ``u_class_map`` and
+``u_context_cache`` flops.
+
+.. code-block:: text
+
+   slack setup/func/SS 0.017189 ns (at least 0), u_input_buffer/feed_slot[2]$_DFFE_PP_/QN to u_normalizer/queue_offset[30]$_DFF_P_/D
+   slack hold/func/FF 0.002526 ns (at least 0), u_input_buffer/feed_refill_slot[2]$_DFF_P_/QN to u_input_buffer/write_pointer[0]$_SDFFE_PN0P_/SI
+   electrical slew/func/SS 0 pins over; worst u_context_cache/ctx_save_data[74]$_DFF_P_/SE 0.1241 ns (at most 0.125)
+   figures: ... cell_area_um2=3504.1 ... setup_slack_ns=0.017189 hold_slack_ns=0.002526 ... cells_added_pct=2.1544 cells_moved_pct=0
+   SIGNOFF PASS cme_lane_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check counts 500 cells added (2.15% of 23,175 against 3%), none moved, one removed
+and one resized. Our own checks on the B database:
+
+.. code-block:: text
+
+   PASS scan-shift-cme_lane_b: 4 chains shifted a walking one and a random stream
+     hold buffer area                          10.32% (4958 buffers, 361.5 um2)                  < 10%                 FAIL
+   FAIL measures-cme_lane_b: hold buffer area
+   PASS sram-paths-cme_lane_b: 4 SRAMs, every interface path met at FF and SS, worst hold 7.11 ps at FF, worst setup 92.17 ps at SS
+
+The lane's B stepping signs off, but its hold buffers are 10.32% of cell area, over the limit
+of under 10% that our measures hold. The A database had 9.70% after its ECO repaired hold to
+8 ps over 5 ps, and the B ECO's 10 ps uncertainty added 364 hold buffers. Most of the lane's
+worst hold paths are scan hops (``.../SI``), so ordering the chains so that a hop stays within
+one clock gate's leaf group is the cause-level fix that the closure plan names; it was not
+tried. This miss stays listed.
+
 Top: one make on the rebuilt partitions' views
 ----------------------------------------------
 

@@ -135,3 +135,7 @@ flow-b-signoff-1,cme_flow,B signoff (PASS: 29 passed; frozen 0.90% added 0.005% 
 lane-route-6,cme_lane,route (one make from an empty build folder at 89027b3; 0 violations),,,,,,,,0,59,rebuild_2.rst
 lane-eco-9,cme_lane,eco (one round along guides with hold repaired to 8 ps; clean; 611 added),23175,3455.4,65.1,7.6,0.0,5.4,,0,73,rebuild_2.rst
 lane-signoff-6,cme_lane,signoff (PASS: 28 passed; one make at 89027b3),23175,3455.4,65.1,7.6,0.0,5.4,0,0,6,rebuild_2.rst
+lane-b-eco-1,cme_lane,B eco on lane-eco-9 (make b-cme_lane; clean after 3 rounds; 500 added 0 moved),23674,3504.1,66.0,17.2,0.0,2.5,,0,150,rebuild_2.rst
+lane-b-signoff-1,cme_lane,B signoff (PASS: 29 passed; frozen 2.15% added 0% moved; own measures FAIL on hold buffers 10.32%),23674,3504.1,66.0,17.2,0.0,2.5,0,0,8,rebuild_2.rst
+top-route-7,cme_top,route (one make on the rebuilt partitions at 89027b3; 0 violations after 9 iterations),19688,2804.2,,,,,0,0,39,rebuild_2.rst
+top-eco-14,cme_top,eco rounds 0 to 2 (far-load buffers; -83.0 to -64.5 -37.3 then -165.0 ps; stopped),,,,-165.0,-1425.9,-0.3,,0,105,rebuild_2.rst

@@ -273,3 +273,26 @@ round halved the far part of the same net again with a BUFx4f, so one net gained
 80 to 90 ps a round while its lane pin still saw 252 ps of slew. The top now adds no far-load
 buffers (commit after 05726f2), and the ECO was stopped and resumed at round 2 from eco_2,
 which still holds the far-load buffers of rounds 0 and 1.
+
+The resumed round 2, without new far-load buffers, added 99 cells, 179 resized and 48 moved, and
+routed clean:
+
+.. code-block:: text
+
+   ECO eco_3 setup_ps -70.84 hold_slow_ps 17.80 hold_fast_ps 4.20 slew_misses 2 data_slew_misses 60 worst_slew_ps 295.8 drc 0
+
+Against the stopped round's -165.0 ps the worst path lost its third far-load buffer, and total
+negative slack fell from -97.4 ps (eco_2) to -86.6 ps, but the worst path, ``cfg_wr_data[13]``
+into ``u_lane2``, still carries the far-load buffers of rounds 0 and 1 (a BUFx4 of 101 ps among
+them), which the repair does not remove. A fair test of the top's ECO without the rule starts
+again from the routed database. The ECO was stopped here, at the end of the session, so the top
+has no final database and no sign-off run in this pass.
+
+Not done in this run
+--------------------
+
+- The whole ``make signoff``: the partitions and their B steppings came from make at 89027b3,
+  the top from the same make, but its ECO was stopped and resumed by hand with a changed setting.
+- The top's final stage, sign-off, flat timing, four-state simulation and measures; the retry of
+  its ``ir`` 'tool:' row, which needs a final database.
+- The lane's B hand-off (``make handoff-cme_lane STEPPING=b``).

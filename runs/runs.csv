@@ -139,3 +139,4 @@ lane-b-eco-1,cme_lane,B eco on lane-eco-9 (make b-cme_lane; clean after 3 rounds
 lane-b-signoff-1,cme_lane,B signoff (PASS: 29 passed; frozen 2.15% added 0% moved; own measures FAIL on hold buffers 10.32%),23674,3504.1,66.0,17.2,0.0,2.5,0,0,8,rebuild_2.rst
 top-route-7,cme_top,route (one make on the rebuilt partitions at 89027b3; 0 violations after 9 iterations),19688,2804.2,,,,,0,0,39,rebuild_2.rst
 top-eco-14,cme_top,eco rounds 0 to 2 (far-load buffers; -83.0 to -64.5 -37.3 then -165.0 ps; stopped),,,,-165.0,-1425.9,-0.3,,0,105,rebuild_2.rst
+top-eco-15,cme_top,eco round 2 again from eco_2 without far-load buffers (-70.8 ps; hold +4.2 ps FF; stopped at the end of the session),,,,-70.8,-86.6,4.2,,0,30,rebuild_2.rst

@@ -27,23 +27,22 @@ each level's outline is held by the floorplan check.
 
 | level | A stepping | B stepping |
 |---|---|---|
-| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-6) | not signed off: ECO in its third round |
+| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-6) | SIGNOFF PASS, 29 passed (lane-b-signoff-1); our hold-buffer measure fails (10.32%) |
 | `cme_flow` | SIGNOFF PASS, 28 passed (flow-signoff-8) | SIGNOFF PASS, 29 passed (flow-b-signoff-1) |
 | `cme_top` | not signed off: rebuilt in this pass and routed, ECO not converged | not run |
 
 Both partitions were rebuilt in this pass from an empty build folder by one make process at
 commit 89027b3 (`make -j2 final-cme_lane final-cme_flow`, every stage from its rule, no stage by
-hand), and the flow partition's B stepping by `make b-cme_flow` on that database
+hand), and their B steppings by `make b-cme_flow` and `make b-cme_lane` on those databases
 ([runs/rebuild_2.rst](runs/rebuild_2.rst)). Each sign-off run was recorded (`--record`,
 [runs/signoff.csv](runs/signoff.csv)). These are the first partition databases that come from
-one make at one commit and sign off, and the first B database with a verdict. The whole
+one make at one commit and sign off, and the first B databases with a verdict. The whole
 `make signoff`, which builds the top in the same run, has not been run, so no figure comes from
 it. The top's figures below come from its sixth pass on the earlier build machine (scripts of
 f6e1354, checks at 10a1120), whose database is gone. The top
 rebuilt in this pass on the new partitions' views (`make final-cme_top` at the same commit) was
-routed with 0 violations in 39 minutes, and its ECO went from -83.0 ps to -64.5 and -37.3 ps at
-SS in two rounds (hold -4.5 ps at FF) before the session ended, so it has no final database and
-no sign-off run.
+routed with 0 violations in 39 minutes. Its ECO did not converge (below), so it has no final
+database and no sign-off run in this pass.
 
 Closed in this pass:
 
@@ -53,18 +52,22 @@ Closed in this pass:
   hold +5.4 ps at FF), and the flow partition's after one round and one of Vt swaps (+10.9 ps,
   +7.3 ps). The lane's hold buffers rose from 8.61% to 9.70% of cell area for it.
 - Lane hold margin: the lane signs off with hold +5.4 ps at FF, over the 5 ps margin.
+- Lane B stepping: clean after three rounds, 500 cells added and none moved (2.15% against
+  3%), no clock cell resized, setup +17.2 ps, hold +2.5 ps over 10 ps at FF, worst slew
+  124.1 ps; SIGNOFF PASS, 29 passed.
 - Flow partition B stepping: clean after two rounds, 182 cells added and 1 moved (0.90% and
   0.005% against 3%), no clock cell resized, setup +10.0 ps, hold +3.2 ps over the 10 ps
   uncertainty at FF, worst slew 123.6 ps, 0 router violations; SIGNOFF PASS with the frozen
   check of pins, pin order, outline, clock tree and logic.
-- Our own checks on the B databases: `make scan-shift-b-NAME` and `measures-b-NAME` pass on the
-  flow partition's B database.
+- Our own checks on the B databases: `make scan-shift-b-NAME`, `measures-b-NAME` and
+  `sram-paths-b-NAME` pass on both partitions' B databases, except the lane's hold-buffer
+  measure (below).
 - SRAM interface paths at FF and SS, both steppings (`make sram-paths-NAME`,
   `sram-paths-b-NAME`; [runs/sram_paths_1.rst](runs/sram_paths_1.rst)). The flow partition's
   worst hold path of each stepping ends at an SRAM's write data (B: +3.2 ps at FF), so those
   margins rest on the typical-only SRAM model's check times.
 - Hand-off of the B stepping: `make handoff-NAME STEPPING=b` reads the B database, its sign-off
-  run and its constraints; the flow partition's A and B and the lane's A hand-offs were built.
+  run and its constraints; the flow partition's A and B and the lane's A hand-offs were built; the lane's B hand-off was not.
 - Mutants (earlier in this pass): flow partition 29 of 30, top 28 of 30, survivors explained in
   [runs/mutants_flow.rst](runs/mutants_flow.rst) and [runs/mutants_top.rst](runs/mutants_top.rst).
 - ECO routes along guides: every round of both partitions, both steppings, ended with 0 router
@@ -72,18 +75,19 @@ Closed in this pass:
 
 Open:
 
-- Top: not signed off in this pass. Its ECO on the rebuilt database had not converged
-  (eco_2: setup -37.3 ps at SS, hold -4.5 ps at FF, 12 pins over 200 ps with the worst 277 ps
-  at `u_lane2/cfg_wr_data[18]`). The worst path ran from `u_dispatcher` to `u_lane3` through
-  twelve buffers along one net across the top region. A routed round comes in 60 to 80 ps
-  below the repair's own estimate. The sixth pass needed eight rounds to reach +19.2 ps.
+- Top: not signed off in this pass. Its ECO on the rebuilt database went from -83.0 to -64.5
+  and -37.3 ps in two rounds, and then to -165.0 ps: the far-load rule, made for one net of the
+  flow partition, halved the same long nets into the lanes again each round with a BUFx4f. The
+  top now adds no far-load buffers. Round 2 again from eco_2 gave -70.8 ps at SS (hold +4.2 ps
+  at FF, 2 pins over 200 ps), its worst path still through the buffers of rounds 0 and 1. The
+  ECO was stopped there; it must start again from the routed database.
 - Top static drop: the `ir` item stays pending as 'tool:' (the check ties a partition's whole
   current to one column of its M6 stripes); `make measures-cme_top` stands in
   ([runs/ir_partition_feed_1.rst](runs/ir_partition_feed_1.rst)). It could not be tried again
   in this pass, since the top had no final database.
-- Lane B stepping: its ECO was in its third round (500 cells added of 695 allowed; eco_2: setup
-  +9.2 ps, hold +1.5 ps over 10 ps at FF, 8 pins over 125 ps, worst 127.0 ps on scan enables of
-  `u_class_map`).
+- Lane B stepping: signed off, but `make measures-b-cme_lane` fails on hold buffers, 10.32% of
+  cell area against under 10% (A: 9.70%). Most of the lane's worst hold paths are scan hops;
+  ordering each chain within one clock gate's leaf group, the fix at the cause, was not tried.
 - Section 9 of the closure plan, one `make signoff` from an empty build folder, has not been
   run. On this build machine the partitions take 41 minutes (flow partition) and 2.5 hours
   (lane) from synthesis to views, the top 51 minutes to a routed database, and its ECO several
@@ -99,23 +103,23 @@ commit 89027b3 (`make` and `signoff run`) and its B stepping.
 
 | target | specification | A stepping | B stepping | run |
 |---|---|---|---|---|
-| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +10.9 ps (flow-signoff-8); lane +7.6 ps (lane-signoff-6); top +19.2 ps and flat +10.6 ps (sixth pass) | flow partition +10.0 ps (flow-b-signoff-1); lane +9.2 ps (eco_2, not signed off) | `signoff run` of each level, `make flat-timing` |
-| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.3 ps, lane +5.4 ps at FF (this pass); top +5.3 ps, flat +0.3 ps (sixth pass, inside the earlier lanes) | flow partition +3.2 ps at FF, into an SRAM's write data; lane +1.5 ps (eco_2, not signed off) | `signoff run`, `make flat-timing`, `make sram-paths-NAME` |
-| AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; scan shift passes on both partitions (this pass) and the top's 24 chains (sixth pass) | scan shift passes on the flow partition's B netlist | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
-| max transition | 200 ps in A, 125 ps in B | no pin over: worst 148.5 ps flow partition, 136.8 ps lane, 148.6 ps top (sixth pass) | no pin over: worst 123.6 ps flow partition | `signoff run` of each level |
-| clock slew | sign-off's 60 ps at TT; 125 ps in B | 28.5 ps flow partition, 31.2 ps lane; every level passes sign-off's clock checks | 27.8 ps flow partition, no clock cell resized | `signoff run` of each level |
-| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 182 added (0.90%), 1 moved (0.005%); lane 500 added (2.2%, eco_2) | `signoff run signoff/NAME_b.toml` (frozen) |
+| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +10.9 ps (flow-signoff-8); lane +7.6 ps (lane-signoff-6); top +19.2 ps and flat +10.6 ps (sixth pass) | flow partition +10.0 ps (flow-b-signoff-1); lane +17.2 ps (lane-b-signoff-1) | `signoff run` of each level, `make flat-timing` |
+| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.3 ps, lane +5.4 ps at FF (this pass); top +5.3 ps, flat +0.3 ps (sixth pass, inside the earlier lanes) | flow partition +3.2 ps at FF, into an SRAM's write data; lane +2.5 ps at FF (lane-b-signoff-1) | `signoff run`, `make flat-timing`, `make sram-paths-NAME` |
+| AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; scan shift passes on both partitions (this pass) and the top's 24 chains (sixth pass) | scan shift passes on both partitions' B netlists | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
+| max transition | 200 ps in A, 125 ps in B | no pin over: worst 148.5 ps flow partition, 136.8 ps lane, 148.6 ps top (sixth pass) | no pin over: worst 123.6 ps flow partition, 124.1 ps lane | `signoff run` of each level |
+| clock slew | sign-off's 60 ps at TT; 125 ps in B | 28.5 ps flow partition, 31.2 ps lane; every level passes sign-off's clock checks | 27.8 ps flow partition, 30.8 ps lane; no clock cell resized | `signoff run` of each level |
+| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 182 added (0.90%), 1 moved (0.005%); lane 500 added (2.15%), none moved | `signoff run signoff/NAME_b.toml` (frozen) |
 | port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run (sixth pass) | the same SDC with the B margins | `signoff run signoff/cme_top.toml` |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | frozen | `make check-NAME`, `make measures-NAME` |
-| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.1% (lane) and 53.0% (flow partition) after the ECO | flow partition 53.4% | `make measures-NAME` |
-| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level | 0 router violations (flow partition) | `signoff run` of each level |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.41% (VDD / VSS, this pass); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias and 1.81% / 1.83% with the worst partition (sixth pass) | flow partition 0.40% / 0.34% | `signoff run`, `make measures-NAME` |
+| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.1% (lane) and 53.0% (flow partition) after the ECO | flow partition 53.4%, lane 66.0% | `make measures-NAME` |
+| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level | 0 router violations (both partitions) | `signoff run` of each level |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.41% (VDD / VSS, this pass); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias and 1.81% / 1.83% with the worst partition (sixth pass) | flow partition 0.40% / 0.34%, lane 0.42% / 0.41% | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | the same | `make measures-NAME` |
-| SLVT share | at most 28% | 1.0% flow partition, 0.8% lane, 6.3% top (sixth pass) | 1.0% flow partition | `make measures-NAME` |
-| hold buffers | under 10% of cell area | 5.63% flow partition, 9.70% lane, 0.56% top (sixth pass) | 5.68% flow partition; lane +1.5 ps (eco_2, not signed off)BUF | `make measures-NAME`, `measures-b-NAME` |
+| SLVT share | at most 28% | 1.0% flow partition, 0.8% lane, 6.3% top (sixth pass) | 1.0% flow partition, 0.9% lane | `make measures-NAME` |
+| hold buffers | under 10% of cell area | 5.63% flow partition, 9.70% lane, 0.56% top (sixth pass) | 5.68% flow partition; lane +2.5 ps at FF (lane-b-signoff-1)BUF | `make measures-NAME`, `measures-b-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves | RTL unchanged | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | RTL unchanged | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,175 lane (7,413 buffers), 20,017 flow partition (5,711 buffers), 20,985 top (6,722 buffers, sixth pass); `LANE_CONTEXTS` = 8 | 20,199 flow partition | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,175 lane (7,413 buffers), 20,017 flow partition (5,711 buffers), 20,985 top (6,722 buffers, sixth pass); `LANE_CONTEXTS` = 8 | 20,199 flow partition, 23,674 lane | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
 cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save

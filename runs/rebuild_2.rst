@@ -208,8 +208,7 @@ The lane's B stepping signs off, but its hold buffers are 10.32% of cell area, o
 of under 10% that our measures hold. The A database had 9.70% after its ECO repaired hold to
 8 ps over 5 ps, and the B ECO's 10 ps uncertainty added 364 hold buffers. Most of the lane's
 worst hold paths are scan hops (``.../SI``), so ordering the chains so that a hop stays within
-one clock gate's leaf group is the cause-level fix that the closure plan names; it was not
-tried. This miss stays listed.
+one clock gate's leaf group is the fix at the cause; it was not tried. This miss stays listed.
 
 Top: one make on the rebuilt partitions' views
 ----------------------------------------------

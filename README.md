@@ -88,13 +88,13 @@ Open:
 - Lane B stepping: signed off, but `make measures-b-cme_lane` fails on hold buffers, 10.32% of
   cell area against under 10% (A: 9.70%). Most of the lane's worst hold paths are scan hops;
   ordering each chain within one clock gate's leaf group, the fix at the cause, was not tried.
-- Section 9 of the closure plan, one `make signoff` from an empty build folder, has not been
-  run. On this build machine the partitions take 41 minutes (flow partition) and 2.5 hours
-  (lane) from synthesis to views, the top 51 minutes to a routed database, and its ECO several
+- One `make signoff` from an empty build folder has not been run. On this build machine the
+  partitions take 41 minutes (flow partition) and 2.5 hours (lane) from synthesis to views, the top 51 minutes to a routed database, and its ECO several
   rounds of about 35 minutes.
 - B stepping of the top, the B views' use at the top, flat timing of the B databases, and
   release 1.0 have not been run.
-- The lane's hold buffers are 9.70% of cell area against under 10%, most of them on scan hops.
+- The lane's A stepping keeps 9.70% of its cell area in hold buffers, close to the limit of under
+  10%, most of them on scan hops.
 
 Each figure names its run: the rows of [runs/runs.csv](runs/runs.csv), or the top's sixth pass
 (`eco_8`, earlier build machine, records [runs/eco_rounds_5.rst](runs/eco_rounds_5.rst) and

@@ -91,6 +91,9 @@ Open:
 - One `make signoff` from an empty build folder has not been run. On this build machine the
   partitions take 41 minutes (flow partition) and 2.5 hours (lane) from synthesis to views, the top 51 minutes to a routed database, and its ECO several
   rounds of about 35 minutes.
+- `make handoff-NAME` depends on every stage of the level, so after a change to the flow settings
+  it builds the level again first. The lane's B hand-off was not built for that reason, since the
+  top's setting had just changed.
 - B stepping of the top, the B views' use at the top, flat timing of the B databases, and
   release 1.0 have not been run.
 - The lane's A stepping keeps 9.70% of its cell area in hold buffers, close to the limit of under

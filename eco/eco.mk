@@ -7,7 +7,7 @@ B_ENV := ECO_SETTINGS=eco/settings.tcl
 
 # Pinned, since the routers' results depend on the thread count.
 B_THREADS := 7
-B_SCRIPTS := eco/settings.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_open.tcl \
+B_SCRIPTS := eco/settings.tcl flow/eco_hold_swap.tcl flow/eco.tcl flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_open.tcl \
   flow/eco_round.tcl flow/eco_swap.tcl flow/eco_names.tcl $(STAGE_SCRIPTS)
 
 .PHONY: $(foreach level,$(FLOW_LEVELS),b-$(level) b-views-$(level))

@@ -40,3 +40,13 @@ if {$design eq "cme_top"} {
   set lef_files [lmap lef $lef_files {regsub {^build/(cme_lane|cme_flow)/} $lef {build/\1/b/}}]
   set liberty_files [corner_liberty_files $timing_corner]
 }
+
+# HOLD BY DELAY CELLS
+# The lane's first B ECO added about 300 BUFx2 for hold where most paths were short by a few ps,
+# and its hold buffers came to 10.32% of cell area against under 10%. Each round now first turns
+# the A stepping's hold buffers on the missing paths into the kit's HB2xp67, the same five sites
+# with about 6 ps more delay at FF, in place (flow/eco_hold_swap.tcl), before adding any.
+set eco_hold_swaps {BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx3_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+# Most of the rest are scan hops between clock gates' leaf groups with no cell between the flops;
+# their launching flops, and any other cell on such a path, go from the L flavour to the R.
+set eco_hold_flavours {_L _R}

@@ -170,6 +170,9 @@ if {$eco_port_buffer ne ""} {
 }
 
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+if {[info exists eco_hold_swaps] && [dict size $eco_hold_swaps] > 0} {
+  source flow/eco_hold_swap.tcl
+}
 repair_timing -hold -hold_margin [expr {$hold_margin + $eco_hold_repair_margin}] -setup_margin $eco_setup_margin
 
 # LEGALIZATION

@@ -196,3 +196,31 @@ gave five more cases. Each was then run on the design as a directed test.
        its save is written, so the move is a plain restore (17 cycles).
      - ``+test=review``: an idle flow on an idle engine stays in its lane at the
        resident latency of 15 cycles.
+
+Changes after layout
+====================
+
+An RTL change made for timing closure keeps the bench's latency bounds and was read once more
+against the requirements before it went into the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - One set of beat registers in the dispatcher drove all four lanes' 173 beat pins, so each
+       net ran to the four corners of the top. After routing, the path to ``u_lane3``'s
+       ``in_data`` missed setup by 94.5 ps at SS, the top's worst, and the ECO rounds did not
+       close it.
+     - high
+     - Each lane has its own copy of the beat registers, which placement stands beside that
+       lane. The copies hold the same values in the same cycles, so the latency is unchanged,
+       and they are marked ``keep`` because synthesis merges identical registers (519 flops
+       fewer without it). The top has 519 more flops.
+     - The top's bench (``+test=latency``, ``+test=workload``) and a formal comparison of the
+       old and new dispatcher with the old beat outputs copied four times (4,737 points equal).

@@ -25,14 +25,15 @@ module cme_dispatcher
   // beats towards the lanes
   input  logic [LANES-1:0]     lane_in_ready,
   output logic [LANES-1:0]     lane_in_valid,
-  output logic                 in_first,
-  output logic                 in_last,
-  output logic                 in_load,
-  output logic [SLOT_BITS-1:0] in_slot,
-  output logic [127:0]         in_data,
-  output logic [4:0]           in_bytes,
-  output logic [31:0]          in_offset,
-  output logic [1:0]           in_type,
+  // one copy of the beat's registers for each lane
+  output logic [LANES-1:0]                in_first,
+  output logic [LANES-1:0]                in_last,
+  output logic [LANES-1:0]                in_load,
+  output logic [LANES-1:0][SLOT_BITS-1:0] in_slot,
+  output logic [LANES-1:0][127:0]         in_data,
+  output logic [LANES-1:0][4:0]           in_bytes,
+  output logic [LANES-1:0][31:0]          in_offset,
+  output logic [LANES-1:0][1:0]           in_type,
 
   // restore requests, responses and save completions
   output logic                 disp_req_valid,
@@ -337,16 +338,27 @@ module cme_dispatcher
     end
   end
 
-  // BEAT AND REQUEST REGISTERS
+  // BEAT REGISTERS
+  // Each lane has its own copy, which placement can stand beside that lane's pins: one register
+  // for all four lanes drove a net to the four corners of the top, and after routing the path to
+  // u_lane3's in_data missed setup by 95 ps. The copies hold the same values, so synthesis is told
+  // to keep them (keep), which it would otherwise merge into one.
+  for (genvar k = 0; k < LANES; k++) begin : g_beat
+    (* keep *)
+    always_ff @(posedge clk) begin
+      in_first[k] <= head_first;
+      in_last[k] <= head_last;
+      in_data[k] <= head_data;
+      in_bytes[k] <= head_bytes;
+      in_offset[k] <= head_offset;
+      in_type[k] <= head_type;
+      in_load[k] <= head_first & restore;
+      in_slot[k] <= target_slot;
+    end
+  end
+
+  // REQUEST REGISTERS
   always_ff @(posedge clk) begin
-    in_first <= head_first;
-    in_last <= head_last;
-    in_data <= head_data;
-    in_bytes <= head_bytes;
-    in_offset <= head_offset;
-    in_type <= head_type;
-    in_load <= head_first & restore;
-    in_slot <= target_slot;
     disp_req_flow <= head_flow;
     disp_req_lane <= first_lane_index;
     disp_req_slot <= restore_slot;

@@ -114,14 +114,14 @@ module cme_top
   // DISPATCHER
   logic [LANES-1:0]      lane_in_ready;
   logic [LANES-1:0]      lane_in_valid;
-  logic                  in_first;
-  logic                  in_last;
-  logic                  in_load;
-  logic [SLOT_BITS-1:0]  in_slot;
-  logic [127:0]          in_data;
-  logic [4:0]            in_bytes;
-  logic [31:0]           in_offset;
-  logic [1:0]            in_type;
+  logic [LANES-1:0]                in_first;   // one copy for each lane
+  logic [LANES-1:0]                in_last;
+  logic [LANES-1:0]                in_load;
+  logic [LANES-1:0][SLOT_BITS-1:0] in_slot;
+  logic [LANES-1:0][127:0]         in_data;
+  logic [LANES-1:0][4:0]           in_bytes;
+  logic [LANES-1:0][31:0]          in_offset;
+  logic [LANES-1:0][1:0]           in_type;
 
   logic                  disp_req_valid;
   logic                  disp_req_release;
@@ -224,15 +224,15 @@ module cme_top
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
     .in_valid        (lane_in_valid[0]),
-    .in_first        (in_first),
-    .in_last         (in_last),
-    .in_load         (in_load),
+    .in_first        (in_first[0]),
+    .in_last         (in_last[0]),
+    .in_load         (in_load[0]),
     .in_ready        (lane_in_ready[0]),
-    .in_data         (in_data),
-    .in_bytes        (in_bytes),
-    .in_offset       (in_offset),
-    .in_type         (in_type),
-    .in_slot         (in_slot),
+    .in_data         (in_data[0]),
+    .in_bytes        (in_bytes[0]),
+    .in_offset       (in_offset[0]),
+    .in_type         (in_type[0]),
+    .in_slot         (in_slot[0]),
     .ctx_load_valid  (ctx_load_valid[0]),
     .ctx_load_placed (ctx_load_placed[0]),
     .ctx_load_fresh  (ctx_load_fresh[0]),
@@ -264,15 +264,15 @@ module cme_top
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
     .in_valid        (lane_in_valid[1]),
-    .in_first        (in_first),
-    .in_last         (in_last),
-    .in_load         (in_load),
+    .in_first        (in_first[1]),
+    .in_last         (in_last[1]),
+    .in_load         (in_load[1]),
     .in_ready        (lane_in_ready[1]),
-    .in_data         (in_data),
-    .in_bytes        (in_bytes),
-    .in_offset       (in_offset),
-    .in_type         (in_type),
-    .in_slot         (in_slot),
+    .in_data         (in_data[1]),
+    .in_bytes        (in_bytes[1]),
+    .in_offset       (in_offset[1]),
+    .in_type         (in_type[1]),
+    .in_slot         (in_slot[1]),
     .ctx_load_valid  (ctx_load_valid[1]),
     .ctx_load_placed (ctx_load_placed[1]),
     .ctx_load_fresh  (ctx_load_fresh[1]),
@@ -304,15 +304,15 @@ module cme_top
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
     .in_valid        (lane_in_valid[2]),
-    .in_first        (in_first),
-    .in_last         (in_last),
-    .in_load         (in_load),
+    .in_first        (in_first[2]),
+    .in_last         (in_last[2]),
+    .in_load         (in_load[2]),
     .in_ready        (lane_in_ready[2]),
-    .in_data         (in_data),
-    .in_bytes        (in_bytes),
-    .in_offset       (in_offset),
-    .in_type         (in_type),
-    .in_slot         (in_slot),
+    .in_data         (in_data[2]),
+    .in_bytes        (in_bytes[2]),
+    .in_offset       (in_offset[2]),
+    .in_type         (in_type[2]),
+    .in_slot         (in_slot[2]),
     .ctx_load_valid  (ctx_load_valid[2]),
     .ctx_load_placed (ctx_load_placed[2]),
     .ctx_load_fresh  (ctx_load_fresh[2]),
@@ -344,15 +344,15 @@ module cme_top
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
     .in_valid        (lane_in_valid[3]),
-    .in_first        (in_first),
-    .in_last         (in_last),
-    .in_load         (in_load),
+    .in_first        (in_first[3]),
+    .in_last         (in_last[3]),
+    .in_load         (in_load[3]),
     .in_ready        (lane_in_ready[3]),
-    .in_data         (in_data),
-    .in_bytes        (in_bytes),
-    .in_offset       (in_offset),
-    .in_type         (in_type),
-    .in_slot         (in_slot),
+    .in_data         (in_data[3]),
+    .in_bytes        (in_bytes[3]),
+    .in_offset       (in_offset[3]),
+    .in_type         (in_type[3]),
+    .in_slot         (in_slot[3]),
     .ctx_load_valid  (ctx_load_valid[3]),
     .ctx_load_placed (ctx_load_placed[3]),
     .ctx_load_fresh  (ctx_load_fresh[3]),

@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 # The function checks run beside the two partitions' placement; the top is synthesized from the
 # partitions' views, then every level's constraints are judged early and the placed partitions
 # are held to the floorplan and scan targets.
-ci: check-model check-cases
+ci: check-model check-cases check-scan-ports-cases
 	$(MAKE) -j3 ci-parallel VIEW_STAGE=placed
 	$(MAKE) synth-cme_top VIEW_STAGE=placed
 	$(MAKE) early-check check-cme_lane check-cme_flow
@@ -58,7 +58,7 @@ signoff:
 	done; \
 	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) abstract-cme_lane abstract-cme_flow \
 	  sram-paths-cme_lane sram-paths-cme_flow \
-	  four-state flat-timing || status=1; \
+	  four-state flat-timing scan-ports || status=1; \
 	exit $$status
 
 -include model/model.mk

@@ -110,12 +110,12 @@ facing the logic that serves it:
      - south, between ``u_lane2`` and ``u_flow``
      - M5
      - ``scan_en``, ``scan_in[23:0]``
-     - 30% of the clock period (see Scan)
+     - 30% of the shift period (see Scan)
    * - scan outputs
      - south, between ``u_flow`` and ``u_lane3``
      - M5
      - ``scan_out[23:0]``
-     - 30% of the clock period (see Scan)
+     - 30% of the shift period (see Scan)
 
 The seams hold about 200 pins each in 10.8 um, so the pin placer may use every
 track of M4 and M6 there. The pin order gives each pin's layer. Other pins keep three M5 tracks clear on each side of ``clk`` and
@@ -287,8 +287,13 @@ chains after synthesis, and no chain mixes clocks. Chain k runs from ``scan_in[k
 In the shift mode ``scan_en`` is 1, both clocks run at 10 ns in phase, and
 every port gets 30% of that period outside the block, chain 23's ports against
 ``axi_clk`` and the rest against ``clk``. In the functional mode ``scan_en``
-must be held at 0. The scan ports then get 30% of their clock's period, and
-``scan_in`` still meets a setup check into the partitions in one ``clk`` cycle.
+must be held at 0. The scan data ports then carry no data: their hold is timed
+against their clock with the same budgets, and their setup only in the shift mode.
+The inputs enter west of ``u_flow`` and the outputs leave east of it, so the east
+lanes' inputs and the west lanes' outputs go round ``u_flow``, which one ``clk``
+cycle does not allow. ``make scan-ports`` shows on the flat netlist that every scan
+input reaches only scan flops' SI pins and every scan output is driven only by a
+chain's last flop.
 The order of each chain is written by the flow beside the chains stage's
 database (``build/NAME/chains.txt``).
 

@@ -10,7 +10,7 @@ CHECK_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
 check_tool = command -v $(1) >/dev/null || { echo "FAIL $(2): $(1) is not installed"; exit 1; }
 
-.PHONY: four-state flat-timing $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level) scan-shift-b-$(level) measures-b-$(level)) \
+.PHONY: four-state flat-timing scan-ports check-scan-ports-cases $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level) scan-shift-b-$(level) measures-b-$(level)) \
   abstract-cme_lane abstract-cme_flow
 
 define own_check_rule
@@ -52,3 +52,25 @@ abstract-$(1):
 	  --def $$(CHECK_BUILD)/$(1)/final/$(1).def
 endef
 $(foreach level,cme_lane cme_flow,$(eval $(call abstract_check_rule,$(level))))
+
+# Mission mode excludes the scan ports' setup checks only while they carry no mission data.
+scan-ports:
+	@$(call check_tool,sta,$@)
+	$(CHECK_ENV) TOP_NETLIST=$(CHECK_BUILD)/cme_top/final/cme_top.v \
+	  LANE_NETLIST=$(CHECK_BUILD)/cme_lane/final/cme_lane.v FLOW_NETLIST=$(CHECK_BUILD)/cme_flow/final/cme_flow.v \
+	  WORK_DIR=$(CHECK_WORK)/scan_ports sta -no_init -no_splash -exit scripts/scan_ports.tcl
+
+# Each bad top breaks one property on its own chain, and all share the small partitions.
+SCAN_PORT_CASES := tests/cases/scan_ports
+scan_ports_case = $(CHECK_ENV) TOP_NETLIST=$(SCAN_PORT_CASES)/$(1).v LANE_NETLIST=$(SCAN_PORT_CASES)/cme_lane.v \
+  FLOW_NETLIST=$(SCAN_PORT_CASES)/cme_flow.v WORK_DIR=$(CHECK_WORK)/scan_ports/cases/$(1) \
+  sta -no_init -no_splash -exit scripts/scan_ports.tcl | tee /dev/stderr | grep -q '^$(2)'
+
+check-scan-ports-cases:
+	@$(call check_tool,sta,$@)
+	$(call scan_ports_case,good,PASS scan-ports: 6 scan_in ports)
+	$(call scan_ports_case,bad_capture,FAIL scan-ports: scan_in\[5\] reaches capture/D )
+	$(call scan_ports_case,bad_bypass,FAIL scan-ports: scan_in\[5\] reaches port scan_out\[5\])
+	$(call scan_ports_case,bad_tied_enable,FAIL scan-ports: merge_0/SE is not reached from scan_en)
+	$(call scan_ports_case,bad_inverted_enable,FAIL scan-ports: merge_0/SE is 1)
+	$(call scan_ports_case,bad_gate,FAIL scan-ports: scan_out\[5\] is driven through scan_out_gate )

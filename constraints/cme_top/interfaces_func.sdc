@@ -39,3 +39,11 @@ set_input_delay {*}$axi -max [expr {0.30 * $axi_period}] [get_ports {scan_in[23]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$axi -max [expr {0.30 * $axi_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[23]}]
+
+# In mission mode scan enable is low, so the scan data ports carry no data and their setup is
+# timed in the shift mode only. The partitions' timing views give their scan_in pins a setup
+# check whatever scan enable holds. make scan-ports shows that every scan input reaches only scan
+# flops' SI pins, whose SE pins scan_en drives, and that every scan output is driven only by a
+# chain's last flop. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

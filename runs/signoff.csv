@@ -56,15 +56,15 @@ cme_lane_b,synth_cells,16902
 cme_lane_b,timed_endpoints,18776
 cme_lane_b,wire_length_um,152503
 cme_top,bench_decoded_bytes_per_cycle,4
-cme_top,cell_area_um2,3052.56
+cme_top,cell_area_um2,3208.08
 cme_top,core_area_um2,82343.1
 cme_top,die_area_um2,85041.2
-cme_top,excepted_endpoints,0
-cme_top,exceptions,2
-cme_top,hold_slack_ns,0.00529
+cme_top,excepted_endpoints,48
+cme_top,exceptions,4
+cme_top,hold_slack_ns,0.007976
 cme_top,period_ns,0.969697
-cme_top,power_mw,157.294
-cme_top,setup_slack_ns,0.019237
-cme_top,synth_cells,15469
-cme_top,timed_endpoints,15800
-cme_top,wire_length_um,376012
+cme_top,power_mw,158.766
+cme_top,setup_slack_ns,0.039391
+cme_top,synth_cells,16543
+cme_top,timed_endpoints,17828
+cme_top,wire_length_um,374966

@@ -47,6 +47,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps in scan flops and stitches the top's four chains after synthesis. The RTL has all 24 scan ports, with scan_out tied low."
 
+# SCAN DATA PORTS
+# Mission mode times only their hold, so the search takes them as asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_flow.scan_in", "u_lane*.scan_in"]
+reason = "scan data: with scan_en low in mission mode every scan flop deselects SI, and the shift mode times these ports in one shift period; make scan-ports shows that each scan_in port reaches only SI pins of scan flops whose SE scan_en drives"
+
 # CONSTANT OUTPUTS
 [[allow]]
 what = "constant_output"

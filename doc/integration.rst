@@ -307,6 +307,10 @@ It keeps the floorplan, pins, macros, power grid and clock-tree topology of A, s
 its abstract, pin order, supply pins and bump lattice are those of A. Clock cells
 may be resized but not added or moved, and at most 3% of each level's standard
 cells are added or moved. The lane ECO is one database for all four copies.
+The B ECO repairs hold in place before it adds buffers. Hold buffers of A on
+paths that miss become the kit's HB2xp67 delay cell, and cells on scan hops,
+launching flops included, go from the L to the R flavour, both of the same
+footprint. The B netlists therefore hold HB cells, which A does not use.
 
 .. list-table::
    :header-rows: 1
@@ -372,16 +376,16 @@ level's current verdict and figures, and ``signoff/pending`` lists every open
 item. Each hand-off folder carries its level's own sign-off report and summary,
 so the views of a level that is not signed off say so themselves. What is open:
 
-* The top. Its last final database, from an earlier build, passed 28 sign-off
-  checks and left the static drop open: the check feeds each partition's whole
-  current into one column of its M6 stripes and reads 1.90% on VDD and 2.42% on
-  VSS at the lanes' own nodes, against the top's 1.75% share. At the top's vias
-  beside that column the same solution reads 1.38% and 1.42%, and 1.81% and 1.83%
-  with the worst partition's own drop, under the 2.5% per rail. The top rebuilt
-  on the present partitions is routed, and its timing ECO had not converged
-  (setup -64.5 ps at SS after one round).
-* The lane's B stepping has 10.32% of its cell area in hold buffers, over the
-  project's limit of under 10%.
+* The top's A stepping. Its sign-off passes 28 checks and leaves the static drop
+  open: the check feeds each partition's whole current into one column of its M6
+  stripes and reads 1.90% on VDD and 2.42% on VSS at the lanes' own nodes,
+  against the top's 1.75% share. At the top's vias beside that column the same
+  solution reads 1.38% and 1.42%, and 1.81% and 1.83% with the worst partition's
+  own drop, under the 2.5% per rail.
+* Flat timing of the top meets setup and hold in both modes, but the skew between
+  launching and capturing registers across the east lanes' boundaries is up to
+  55.6 ps at SS, over the 48.5 ps that the project holds it to.
+* The top's B stepping has not been built.
 * The partitions' timing views carry derated setup and hold arcs, tabled against
   the input pin's transition; with them the top's own timing agreed with flat
   timing on paths into the lanes to within 4 ps, on the pessimistic side. A view

@@ -140,3 +140,12 @@ lane-b-signoff-1,cme_lane,B signoff (PASS: 29 passed; frozen 2.15% added 0% move
 top-route-7,cme_top,route (one make on the rebuilt partitions at 89027b3; 0 violations after 9 iterations),19688,2804.2,,,,,0,0,39,rebuild_2.rst
 top-eco-14,cme_top,eco rounds 0 to 2 (far-load buffers; -83.0 to -64.5 -37.3 then -165.0 ps; stopped),,,,-165.0,-1425.9,-0.3,,0,105,rebuild_2.rst
 top-eco-15,cme_top,eco round 2 again from eco_2 without far-load buffers (-70.8 ps; hold +4.2 ps FF; stopped at the end of the session),,,,-70.8,-86.6,4.2,,0,30,rebuild_2.rst
+top-eco-16,cme_top,eco again from route of top-route-7 without far-load buffers (-83.0 then -94.5 ps into u_lane3/in_data; stopped for the RTL change),,,,-94.5,-1235.6,-7.5,,0,60,rebuild_3.rst
+top-route-8,cme_top,route (make final-cme_top at 1488f51 with per-lane beat registers; grt -41.3 ps 12.60% no overflow),20896,3028.4,,-41.3,-2038.3,-0.5,0,0,50,rebuild_3.rst
+top-eco-17,cme_top,eco (clean after 4 rounds; scan ports on the shift period from round 1),21888,3207.6,15.4,39.4,0.0,8.0,,0,55,rebuild_3.rst
+top-signoff-12,cme_top,signoff at edbed77 (FAIL: crossings for the scan ports; levels; ir open),21888,3208.1,15.4,39.4,0.0,8.0,0,0,42,rebuild_3.rst
+flow-signoff-9,cme_flow,signoff again at 558d76c for the top's levels check (PASS: 28 passed),20017,2928.4,53.0,10.9,0.0,7.3,0,0,15,rebuild_3.rst
+lane-signoff-7,cme_lane,signoff again at 558d76c for the top's levels check (PASS: 28 passed),23175,3455.4,65.1,7.6,0.0,5.4,0,0,15,rebuild_3.rst
+lane-b-eco-2,cme_lane,B eco with in-place hold repair (make b-cme_lane at 0c035ce; clean after 4 rounds; 149 added 2 moved),23323,3477.0,65.5,16.1,0.0,3.2,,0,160,rebuild_3.rst
+lane-b-signoff-2,cme_lane,B signoff (PASS: 29 passed; frozen 0.64% added 0.009% moved; own measures pass with hold buffers 9.67%),23323,3477.0,65.5,16.1,0.0,3.2,0,0,20,rebuild_3.rst
+top-signoff-13,cme_top,signoff at 558d76c (OPEN: 28 passed; ir pending as tool),21888,3208.1,15.4,39.4,0.0,8.0,0,0,45,rebuild_3.rst

@@ -41,20 +41,20 @@ cme_lane,synth_cells,16902
 cme_lane,timed_endpoints,18776
 cme_lane,wire_length_um,151333
 cme_lane_b,bench_decoded_bytes_per_cycle,4
-cme_lane_b,cell_area_um2,3504.14
-cme_lane_b,cells_added_pct,2.15443
-cme_lane_b,cells_moved_pct,0
+cme_lane_b,cell_area_um2,3476.98
+cme_lane_b,cells_added_pct,0.64202
+cme_lane_b,cells_moved_pct,0.00861772
 cme_lane_b,core_area_um2,11477.4
 cme_lane_b,die_area_um2,11958.6
 cme_lane_b,excepted_endpoints,0
 cme_lane_b,exceptions,2
-cme_lane_b,hold_slack_ns,0.002526
+cme_lane_b,hold_slack_ns,0.003221
 cme_lane_b,period_ns,0.969697
-cme_lane_b,power_mw,32.0936
-cme_lane_b,setup_slack_ns,0.017189
+cme_lane_b,power_mw,32.088
+cme_lane_b,setup_slack_ns,0.016077
 cme_lane_b,synth_cells,16902
 cme_lane_b,timed_endpoints,18776
-cme_lane_b,wire_length_um,152503
+cme_lane_b,wire_length_um,151520
 cme_top,bench_decoded_bytes_per_cycle,4
 cme_top,cell_area_um2,3208.08
 cme_top,core_area_um2,82343.1

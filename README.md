@@ -32,10 +32,12 @@ floorplan check.
 | `cme_top` | SIGNOFF OPEN, 28 passed, open: `ir` (pending as 'tool:') (top-signoff-13) | not run |
 
 The partitions' A databases were built by one make process at commit 89027b3
-([runs/rebuild_2.rst](runs/rebuild_2.rst)) and signed off again at this commit, since the top's
+([runs/rebuild_2.rst](runs/rebuild_2.rst)) and signed off again at 558d76c, since the top's
 RTL had changed. The top was rebuilt from synthesis on their views by `make final-cme_top` at
-1488f51, and its ECO read the scan-port constraints of edbed77 from its second round on
-([runs/rebuild_3.rst](runs/rebuild_3.rst)). The lane's B stepping was built again by
+1488f51 (with `-o` on the partitions' databases and views, whose inputs' content had not
+changed), and its ECO read the scan-port constraints of edbed77 from its second round on
+([runs/rebuild_3.rst](runs/rebuild_3.rst)). Since the flow SDC changed after the top's placement,
+`make` at this commit would build the top again from synthesis. The lane's B stepping was built again by
 `make b-cme_lane` at 0c035ce. Each sign-off run was recorded (`--record`,
 [runs/signoff.csv](runs/signoff.csv)). The whole `make signoff` from an empty build folder has
 not been run, so no figure comes from it.

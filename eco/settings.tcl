@@ -39,6 +39,9 @@ set partition_views b/
 if {$design eq "cme_top"} {
   set lef_files [lmap lef $lef_files {regsub {^build/(cme_lane|cme_flow)/} $lef {build/\1/b/}}]
   set liberty_files [corner_liberty_files $timing_corner]
+  # The top's long nets stay with repair_design, as in its A ECO (flow/settings.tcl): a far-load
+  # buffer on a net into a lane was halved again by the next round.
+  set eco_far_load_buffer ""
 }
 
 # HOLD BY DELAY CELLS

@@ -84,18 +84,16 @@ if {[info exists eco_hold_flavours] && [llength $eco_hold_flavours] == 2} {
         lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       }
     }
-    set endpoint [string map {[ {\[} ] {\]}} [get_full_name [get_property $path_end endpoint]]]
-    lappend endpoints [list $endpoint $cells]
+    # The endpoint is kept as the timer's pin, which outlives the path ends. Looked up again by
+    # its name, an SRAM's bus pin (u_macro/wd_in[80]) was not found, since an escaped bracket
+    # matches only a bracket inside a name.
+    lappend endpoints [list [get_property $path_end endpoint] $cells]
   }
   set flavour_swaps 0
   set flavour_back 0
   set flavour_closed 0
   foreach entry $endpoints {
-    lassign $entry endpoint cells
-    set endpoint_pin [get_pins -quiet $endpoint]
-    if {$endpoint_pin eq ""} {
-      set endpoint_pin [get_ports $endpoint]
-    }
+    lassign $entry endpoint_pin cells
     foreach inst $cells {
       if {[get_property $endpoint_pin slack_min] >= $hold_target} {
         break

@@ -176,7 +176,16 @@ if {$design eq "cme_top"} {
   # against 48.5 ps: their branches, three BUFx12 each, reach the lanes' clock pins 20 and 13 ps
   # after the upper lanes' at SS. One buffer of each goes to SLVT, 5.7 and 4.6 ps earlier, which
   # leaves the skew out of the lanes (41.7 and 42.1 ps at most) under the limit too.
-  set eco_clock_swaps {u_lane2_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_3_cell BUFx12_ASAP7_75t_SL}
+  # On the top rebuilt with per-lane beat registers, flat timing read 55.6 ps into u_lane3 and
+  # 50.2 ps into u_lane1 at SS: their clock pins came 163.9 and 156.2 ps after the clock port
+  # buffer, against 151.1 ps for u_lane0. Their other branch buffers go to SLVT as well (about
+  # 5.5 ps each), and u_lane2's middle one, which stood at 47.0 ps.
+  set eco_clock_swaps {
+    u_lane2_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_3_cell BUFx12_ASAP7_75t_SL
+    u_lane3_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+    u_lane1_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane1_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+    u_lane2_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+  }
   foreach partition $partitions {
     lappend lef_files [partition_view_dir $partition]/$partition.lef
   }

@@ -63,8 +63,8 @@ cme_top,excepted_endpoints,48
 cme_top,exceptions,4
 cme_top,hold_slack_ns,0.007976
 cme_top,period_ns,0.969697
-cme_top,power_mw,158.766
-cme_top,setup_slack_ns,0.039391
+cme_top,power_mw,158.781
+cme_top,setup_slack_ns,0.034265
 cme_top,synth_cells,16543
 cme_top,timed_endpoints,17828
 cme_top,wire_length_um,374966

@@ -13,20 +13,20 @@ cme_flow,synth_cells,15799
 cme_flow,timed_endpoints,15204
 cme_flow,wire_length_um,181040
 cme_flow_b,bench_decoded_bytes_per_cycle,4
-cme_flow_b,cell_area_um2,2953.21
-cme_flow_b,cells_added_pct,0.897569
+cme_flow_b,cell_area_um2,2952.83
+cme_flow_b,cells_added_pct,0.803866
 cme_flow_b,cells_moved_pct,0.0049317
 cme_flow_b,core_area_um2,11589.4
 cme_flow_b,die_area_um2,12541.1
 cme_flow_b,excepted_endpoints,0
 cme_flow_b,exceptions,2
-cme_flow_b,hold_slack_ns,0.003223
+cme_flow_b,hold_slack_ns,0.003366
 cme_flow_b,period_ns,0.969697
-cme_flow_b,power_mw,19.9811
-cme_flow_b,setup_slack_ns,0.010027
+cme_flow_b,power_mw,19.9791
+cme_flow_b,setup_slack_ns,0.013461
 cme_flow_b,synth_cells,15799
 cme_flow_b,timed_endpoints,15204
-cme_flow_b,wire_length_um,181039
+cme_flow_b,wire_length_um,180995
 cme_lane,bench_decoded_bytes_per_cycle,4
 cme_lane,cell_area_um2,3455.43
 cme_lane,core_area_um2,11477.4

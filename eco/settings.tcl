@@ -39,9 +39,10 @@ set partition_views b/
 if {$design eq "cme_top"} {
   set lef_files [lmap lef $lef_files {regsub {^build/(cme_lane|cme_flow)/} $lef {build/\1/b/}}]
   set liberty_files [corner_liberty_files $timing_corner]
-  # The top's long nets stay with repair_design, as in its A ECO (flow/settings.tcl): a far-load
-  # buffer on a net into a lane was halved again by the next round.
-  set eco_far_load_buffer ""
+  # The B top keeps the far-load step, which its A ECO leaves out (flow/settings.tcl). Rounds 0
+  # to 2 ran without it, and repair_design left the same single-load nets over 125 ps in each:
+  # a BUFx12f or BUFx16f west of u_flow driving a repeater above it, 93 um away (wire10466/A
+  # 145.2 ps, wire10792/A 132.9 ps at eco_3), on paths with 57 ps or more of setup slack.
 }
 
 # HOLD BY DELAY CELLS

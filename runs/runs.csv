@@ -149,3 +149,12 @@ lane-signoff-7,cme_lane,signoff again at 558d76c for the top's levels check (PAS
 lane-b-eco-2,cme_lane,B eco with in-place hold repair (make b-cme_lane at 0c035ce; clean after 4 rounds; 149 added 2 moved),23323,3477.0,65.5,16.1,0.0,3.2,,0,160,rebuild_3.rst
 lane-b-signoff-2,cme_lane,B signoff (PASS: 29 passed; frozen 0.64% added 0.009% moved; own measures pass with hold buffers 9.67%),23323,3477.0,65.5,16.1,0.0,3.2,0,0,20,rebuild_3.rst
 top-signoff-13,cme_top,signoff at 558d76c (OPEN: 28 passed; ir pending as tool),21888,3208.1,15.4,39.4,0.0,8.0,0,0,45,rebuild_3.rst
+top-eco-18,cme_top,eco taken up at round 4 at 9848da7 (clock swap of five more lane branch buffers to SLVT; clean at eco_5),21888,3207.6,15.4,34.3,0.0,8.0,,0,8,rebuild_4.rst
+top-signoff-14,cme_top,signoff at 9848da7 (OPEN: 28 passed; ir pending as tool; flat timing passes its boundary skew at 45.9 ps),21888,3208.1,15.4,34.3,0.0,8.0,0,0,28,rebuild_4.rst
+flow-b-eco-2,cme_flow,B eco with in-place hold repair (make b-cme_flow at 9848da7; clean after 3 rounds; 163 added 1 moved),20180,2952.8,53.4,13.5,0.0,3.4,,0,60,rebuild_4.rst
+flow-b-signoff-2,cme_flow,B signoff at 9848da7 (PASS: 29 passed; frozen 0.80% added 0.005% moved; own B checks pass),20180,2952.8,53.4,13.5,0.0,3.4,0,0,10,rebuild_4.rst
+lane-release-1,cme_lane,signoff --release at 717faec (PASS: 29 passed with the record check),23175,3455.4,65.1,7.6,0.0,5.4,0,0,15,rebuild_4.rst
+flow-release-1,cme_flow,signoff --release at 717faec (PASS: 29 passed with the record check),20017,2928.4,53.0,10.9,0.0,7.3,0,0,12,rebuild_4.rst
+lane-b-release-1,cme_lane,B signoff --release at 717faec (PASS: 30 passed with the record check),23323,3477.0,65.5,16.1,0.0,3.2,0,0,15,rebuild_4.rst
+flow-b-release-1,cme_flow,B signoff --release at 717faec (PASS: 30 passed with the record check),20180,2952.8,53.4,13.5,0.0,3.4,0,0,10,rebuild_4.rst
+top-release-1,cme_top,signoff --release at 717faec (FAIL: 29 passed; ir fails as a release allows nothing open),21888,3208.1,15.4,34.3,0.0,8.0,0,0,35,rebuild_4.rst

@@ -10,7 +10,7 @@ CHECK_ENV := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow)
 
 check_tool = command -v $(1) >/dev/null || { echo "FAIL $(2): $(1) is not installed"; exit 1; }
 
-.PHONY: four-state flat-timing scan-ports check-scan-ports-cases $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level) scan-shift-b-$(level) measures-b-$(level)) \
+.PHONY: four-state flat-timing flat-timing-b scan-ports check-scan-ports-cases $(foreach level,$(CHECK_LEVELS),scan-shift-$(level) measures-$(level) scan-shift-b-$(level) measures-b-$(level)) \
   abstract-cme_lane abstract-cme_flow
 
 define own_check_rule
@@ -42,6 +42,12 @@ four-state:
 flat-timing:
 	@$(call check_tool,sta,$@)
 	$(CHECK_ENV) SIGNOFF_DIR=$(CHECK_SIGNOFF) WORK_DIR=$(CHECK_WORK)/flat_timing \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# The same on the B stepping: every level's B sign-off run (NAME_b) and the B constraints.
+flat-timing-b:
+	@$(call check_tool,sta,$@)
+	$(CHECK_ENV) FLAT_STEPPING=b SIGNOFF_DIR=$(CHECK_SIGNOFF) WORK_DIR=$(CHECK_WORK)/flat_timing_b \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 # A partition's routed wires stay inside the area that its abstract blocks.

@@ -3,6 +3,7 @@ set work_dir [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "build/ch
 set modes {func shift}
 set corners {SS FF}
 set partitions {u_lane0 cme_lane u_lane1 cme_lane u_lane2 cme_lane u_lane3 cme_lane u_flow cme_flow}
+set check_name [expr {[info exists ::env(FLAT_STEPPING)] && $::env(FLAT_STEPPING) ne "" ? "flat-timing-$::env(FLAT_STEPPING)" : "flat-timing"}]
 file mkdir $work_dir
 
 # SESSIONS
@@ -145,14 +146,14 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
     if {[llength $problems] > 0} {
       set more [expr {[llength $problems] > 1 ? " (and [expr {[llength $problems] - 1}] more)" : ""}]
-      puts "FAIL flat-timing: [lindex $problems 0]$more"
+      puts "FAIL $check_name: [lindex $problems 0]$more"
       exit 1
     }
   } message]} {
-    puts "FAIL flat-timing: $message"
+    puts "FAIL $check_name: $message"
     exit 1
   }
-  puts "PASS flat-timing: setup and hold met in [join $modes {, }] at [join $corners {, }], boundary skew within limit"
+  puts "PASS $check_name: setup and hold met in [join $modes {, }] at [join $corners {, }], boundary skew within limit"
   exit 0
 }
 
@@ -168,15 +169,19 @@ foreach vt {LVT RVT SLVT} {
   lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend libraries $lib_dir/fakeram_256x128.lib
+# A later stepping (FLAT_STEPPING=b) reads every level's sign-off run of that stepping (NAME_b)
+# and the top's constraints with that stepping's margins.
+set suffix [expr {[info exists ::env(FLAT_STEPPING)] && $::env(FLAT_STEPPING) ne "" ? "_$::env(FLAT_STEPPING)" : ""}]
+set constraints [expr {$suffix eq "" ? "constraints/cme_top/$mode.sdc" : "eco/constraints/cme_top/$mode.sdc"}]
 set netlists {}
 foreach level {cme_lane cme_flow cme_top} {
-  lappend netlists $signoff_dir/$level/layout/final.v
+  lappend netlists $signoff_dir/$level$suffix/layout/final.v
 }
-set parasitics [list {} $signoff_dir/cme_top/parasitics/$corner.spef]
+set parasitics [list {} $signoff_dir/cme_top$suffix/parasitics/$corner.spef]
 foreach {instance level} $partitions {
-  lappend parasitics $instance $signoff_dir/$level/parasitics/$corner.spef
+  lappend parasitics $instance $signoff_dir/$level$suffix/parasitics/$corner.spef
 }
-foreach path [concat $libraries $netlists [dict values $parasitics] constraints/cme_top/$mode.sdc] {
+foreach path [concat $libraries $netlists [dict values $parasitics] $constraints] {
   if {![file exists $path]} {
     puts "ERROR $path is missing"
     exit 1
@@ -202,7 +207,7 @@ foreach {instance spef} $parasitics {
 # CONSTRAINTS
 # The top's SDC measures port budgets from the propagated tree.
 set ::clock_tree_built 1
-read_sdc constraints/cme_top/$mode.sdc
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # The partitions' SRAMs are timed here, and their Liberty is typical only, so they take the 10%

@@ -371,7 +371,8 @@ Status
 Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off,
 each on a database built by one make from an empty build folder at one commit.
 Both partitions' B steppings are signed off as well. The top (``cme_top``) is
-not signed off in either stepping. The README's status section holds each
+not signed off in either stepping; its B stepping has been built once and fails
+sign-off on two pins over 125 ps. The README's status section holds each
 level's current verdict and figures, and ``signoff/pending`` lists every open
 item. Each hand-off folder carries its level's own sign-off report and summary,
 so the views of a level that is not signed off say so themselves. What is open:
@@ -382,10 +383,15 @@ so the views of a level that is not signed off say so themselves. What is open:
   against the top's 1.75% share. At the top's vias beside that column the same
   solution reads 1.38% and 1.42%, and 1.81% and 1.83% with the worst partition's
   own drop, under the 2.5% per rail.
-* Flat timing of the top meets setup and hold in both modes, but the skew between
-  launching and capturing registers across the east lanes' boundaries is up to
-  55.6 ps at SS, over the 48.5 ps that the project holds it to.
-* The top's B stepping has not been built.
+* Flat timing of the top meets setup and hold in both modes, and the skew between
+  launching and capturing registers across each partition boundary stays under
+  the 48.5 ps that the project holds it to (45.9 ps at most).
+* The top's B stepping. Its ECO was stopped after six rounds with two pins over
+  the 125 ps limit (``u_flow/disp_req_flow[5]`` at 135.1 ps and a repeater's
+  input at 127.9 ps, at SS), since each round moved other long nets over the
+  limit by a few ps. Its sign-off fails on those two pins and leaves the static
+  drop open as in A; setup and hold pass with the B margins. Its hand-off views
+  carry that report.
 * The partitions' timing views carry derated setup and hold arcs, tabled against
   the input pin's transition; with them the top's own timing agreed with flat
   timing on paths into the lanes to within 4 ps, on the pessimistic side. A view

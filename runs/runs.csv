@@ -158,3 +158,5 @@ flow-release-1,cme_flow,signoff --release at 717faec (PASS: 29 passed with the r
 lane-b-release-1,cme_lane,B signoff --release at 717faec (PASS: 30 passed with the record check),23323,3477.0,65.5,16.1,0.0,3.2,0,0,15,rebuild_4.rst
 flow-b-release-1,cme_flow,B signoff --release at 717faec (PASS: 30 passed with the record check),20180,2952.8,53.4,13.5,0.0,3.4,0,0,10,rebuild_4.rst
 top-release-1,cme_top,signoff --release at 717faec (FAIL: 29 passed; ir fails as a release allows nothing open),21888,3208.1,15.4,34.3,0.0,8.0,0,0,35,rebuild_4.rst
+top-b-eco-1,cme_top,B eco (make b-cme_top at 9848da7; far-load step from round 3 at 9db44b7; stopped at eco_6 not clean: 2 pins over 125 ps; 344 added 19 moved),22232,3268.2,15.7,42.6,0.0,3.7,,0,185,rebuild_4.rst
+top-b-signoff-1,cme_top,B signoff at 915d26f (FAIL: 28 passed; electrical fails on 2 pins over 125 ps; ir pending as tool; frozen 1.57% added 0.087% moved),22232,3268.2,15.7,42.6,0.0,3.7,0,0,28,rebuild_4.rst

@@ -80,7 +80,7 @@ Open:
 - One `make signoff` from an empty build folder, and with it release 1.0, has not been run. On
   this build machine its longest chain is the lane to its views (about 2.5 hours), the lane's
   B ECO (2.5 hours), the top's B ECO on the B views (3 hours in this pass, stopped unconverged) and the top's B sign-off
-  (30 minutes), over 7 hours, which is longer than a working session here; the top's A
+  (30 minutes), over 7 hours in all; the top's A
   stepping (about 2 hours) runs beside the lane's B ECO.
 - The scan ports' placement (all inputs west of `u_flow`, all outputs east) makes half of the
   chains run round `u_flow`; with setup timed in the shift mode this meets timing, but a pin

@@ -152,8 +152,9 @@ module cme_context_cache
       slot_state <= load_here ? load_data[CTX_STATE_LSB +: 9] : writeback_state;
     end
 
+    // A segment that ends in the cycle its load arrives writes its own result over the load.
     always_ff @(posedge segment_clk) begin
-      if (load_here) begin
+      if (load_here && !segment_here) begin
         slot_pend_count <= load_data[CTX_PEND_COUNT_LSB +: 2];
         slot_pend_byte <= load_data[CTX_PEND_BYTE_LSB +: 8];
         slot_pend_offset <= load_data[CTX_PEND_OFFSET_LSB +: 32];
@@ -187,11 +188,11 @@ module cme_context_cache
       if (!rst_n) begin
         loaded[s] <= 1'b0;
       end
-      else if (load_valid && load_slot == SLOT_BITS'(s)) begin
-        loaded[s] <= 1'b1;
-      end
       else if (segment_open_load && segment_slot == SLOT_BITS'(s)) begin
         loaded[s] <= 1'b0;
+      end
+      else if (load_valid && load_slot == SLOT_BITS'(s)) begin
+        loaded[s] <= 1'b1;
       end
     end
   end
@@ -216,13 +217,11 @@ module cme_context_cache
       if (load_valid && load_slot == SLOT_BITS'(s)) begin
         value = {load_data[CTX_PEND_COUNT_LSB +: 2], 1'b1, load_fresh};
       end
-      else if (segment_slot == SLOT_BITS'(s)) begin
-        if (segment_write) begin
-          value[3:2] = segment_write_pend_count;
-        end
-        if (segment_open_load) begin
-          value[1] = 1'b0;
-        end
+      if (segment_write && segment_slot == SLOT_BITS'(s)) begin
+        value[3:2] = segment_write_pend_count;
+      end
+      if (segment_open_load && segment_slot == SLOT_BITS'(s)) begin
+        value[1] = 1'b0;
       end
       slot_summary[4*s +: 4] = value;
     end
@@ -262,9 +261,15 @@ module cme_context_cache
     end
   end
 
-  assign segment_loaded = head_loaded;
-  assign segment_fresh = head_fresh;
-  assign segment_pend_count = head_pend_count;
+  // LOAD BYPASS
+  // A load for the window slot goes straight to the normalizer from the input register, so a
+  // restored segment starts in the cycle after the load arrives, before the slot holds it.
+  logic load_head;
+
+  assign load_head = load_valid && load_slot == segment_slot;
+  assign segment_loaded = head_loaded || load_head;
+  assign segment_fresh = load_head ? load_fresh : head_fresh;
+  assign segment_pend_count = load_head ? load_data[CTX_PEND_COUNT_LSB +: 2] : head_pend_count;
 
   // READ PORTS
   always_comb begin
@@ -287,6 +292,12 @@ module cme_context_cache
       if (record_slot == SLOT_BITS'(s)) begin
         record_flow = flow[s];
       end
+    end
+    if (load_head) begin
+      segment_pend_byte = load_data[CTX_PEND_BYTE_LSB +: 8];
+      segment_pend_offset = load_data[CTX_PEND_OFFSET_LSB +: 32];
+      segment_chunk_state = load_data[CTX_CHUNK_STATE_LSB +: 3];
+      segment_chunk_count = load_data[CTX_CHUNK_COUNT_LSB +: 24];
     end
   end
 

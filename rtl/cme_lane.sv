@@ -211,6 +211,7 @@ module cme_lane
   cme_lane_loader u_loader (
     .clk         (clk),
     .rst_n       (reset_n),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .cfg_wr_valid(cfg_wr_valid),
     .cfg_wr_addr (cfg_wr_addr),

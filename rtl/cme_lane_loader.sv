@@ -2,6 +2,7 @@
 module cme_lane_loader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,   // the lane's reset port, one edge ahead of rst_n
   input  logic         scan_en,
 
   input  logic         cfg_wr_valid,
@@ -23,8 +24,9 @@ module cme_lane_loader (
   logic [12:0] write_address;
   logic [31:0] write_data;
 
+  // A write that the top's registers refuse in reset must not reach the tables one edge later.
   always_ff @(posedge clk) begin
-    write_valid <= rst_n & cfg_wr_valid;
+    write_valid <= rst_n & port_rst_n & cfg_wr_valid;
     write_address <= cfg_wr_addr;
     write_data <= cfg_wr_data;
   end

@@ -2850,6 +2850,16 @@ package cme_tb_pkg;
       int fi [8];
       int t;
       wait_idle();
+
+      // The traffic before may hold any index, so a core reset empties the table and the set first.
+      core_reset(4);
+      wait_ready();
+      forget_contexts();
+      for (int i = 0; i < nflows; i++)
+        in_unique_set[i] = 1'b0;
+      foreach (index_use[w, i])
+        index_use[w][i] = 0;
+
       for (int i = 0; i < 8; i++) begin
         fi[i] = flow_at(0, (i < 4) ? 8'(i) : 8'(248 + i));
         void'(send_text(fi[i], z_text(4 + i), T_BODY, 0));

@@ -41,9 +41,13 @@ package cme_tb_pkg;
   localparam logic [7:0] CR = 8'h0D;
   localparam logic [7:0] LF = 8'h0A;
 
-  localparam int RESTORED_LATENCY_MAX = 18;  // west to east for a restored flow on an idle engine
-  localparam int RESIDENT_LATENCY = 15;      // west to east for a flow that stays in its lane
-  localparam int LATENCY_MIN = 12;           // west register plus the fixed 11 cycles
+  // LATENCY IN CLK EDGES, BEAT TAKEN TO RECORD SAMPLED
+  localparam int WEST_EAST_MAX = 18;         // any first byte without contention
+  localparam int RESTORED_LATENCY = 17;      // first byte of a flow restored on an idle engine
+  localparam int LOST_REPORT_LATENCY = 17;   // lost-context report, its first byte one edge later
+  localparam int RESIDENT_LATENCY_MAX = 17;  // first byte of a flow resident in a lane
+  localparam int RESIDENT_LATENCY = 16;      // the same, exactly, for a flow that stays in its lane
+  localparam int LATENCY_MIN = 13;           // west and dispatcher registers plus the fixed 11 cycles
   localparam int SWEEP_CYCLES = 256;
   localparam int ENABLE_LAG = 8;             // CTRL write response or axi reset to seg_ready low
   localparam int PROFILE_URI = 0;
@@ -994,6 +998,7 @@ package cme_tb_pkg;
     bit judge;
     bit axi_judge;
     int unsigned release_cycle;
+    int unsigned assert_cycle;         // edge at which rst_n was last first sampled low
     bit released;
     int unsigned axi_release_cycle;
     bit en_state;
@@ -1075,6 +1080,8 @@ package cme_tb_pkg;
     endfunction
 
     // RECORD MONITOR
+    // A record read after edge c was loaded into the east output register at c and is sampled at the
+    // pins at c + 1, which is the edge that the latency counts to.
     function void record_step(int unsigned c);
       logic v;
       logic [5:0] rule;
@@ -1112,19 +1119,6 @@ package cme_tb_pkg;
           continue;
         end
         e = exp_q[fi].pop_front();
-        if (e.rule != rule || e.offset != offset) begin
-          err($sformatf("slot %0d flow %04h: expected rule %02h offset %08h, seen rule %02h offset %08h (segment %0d)",
-                        k, flow, e.rule, e.offset, rule, offset, e.seg));
-          continue;
-        end
-        if (c - e.hs < LATENCY_MIN)
-          err($sformatf("flow %04h offset %08h: record %0d cycles after its beat, below %0d", flow, offset, c - e.hs,
-                        LATENCY_MIN));
-        seen_records++;
-        if (e.lost)
-          seen_lost++;
-        else
-          seen_matches++;
         if (log_on) begin
           s.flow = 8'(fi);
           s.rule = rule;
@@ -1137,6 +1131,19 @@ package cme_tb_pkg;
           s.pos = e.pos;
           seen_log.push_back(s);
         end
+        if (e.rule != rule || e.offset != offset) begin
+          err($sformatf("slot %0d flow %04h: expected rule %02h offset %08h, seen rule %02h offset %08h (segment %0d)",
+                        k, flow, e.rule, e.offset, rule, offset, e.seg));
+          continue;
+        end
+        if (c + 1 - e.hs < LATENCY_MIN)
+          err($sformatf("flow %04h offset %08h: record sampled %0d cycles after its beat, below %0d", flow, offset,
+                        c + 1 - e.hs, LATENCY_MIN));
+        seen_records++;
+        if (e.lost)
+          seen_lost++;
+        else
+          seen_matches++;
       end
     endfunction
 
@@ -1394,6 +1401,8 @@ package cme_tb_pkg;
       if (!judge && rst_hist[2:0] == 3'b000)
         judge = 1'b1;
       if (judge) begin
+        if (rst_hist[1:0] == 2'b10)
+          assert_cycle = c;
         if (rst_hist[1:0] == 2'b01) begin
           release_cycle = c;
           released = 1'b1;
@@ -1424,13 +1433,14 @@ package cme_tb_pkg;
         end
         record_step(c);
 
-        // a core-side access still unanswered once the registered rst_n is low must fail
+        // A core-side access still unanswered once the registered rst_n is low must fail. A response
+        // taken at this edge has already been given, although axi_step retires it only below.
         if (rst_hist[2:0] == 3'b100) begin
-          if (rd_act && ar_ok && !s_axi_rvalid && core_side(ax_addr[rd_id])) begin
+          if (rd_act && ar_ok && !s_axi_rvalid && !r_hs && core_side(ax_addr[rd_id])) begin
             ax_must_err[rd_id] = 1'b1;
             ax_why[rd_id] = "pending as rst_n asserted";
           end
-          if (wr_act && aw_ok && w_ok && !s_axi_bvalid && core_side(ax_addr[wr_id])) begin
+          if (wr_act && aw_ok && w_ok && !s_axi_bvalid && !b_hs && core_side(ax_addr[wr_id])) begin
             ax_must_err[wr_id] = 1'b1;
             ax_why[wr_id] = "pending as rst_n asserted";
           end
@@ -1866,6 +1876,10 @@ package cme_tb_pkg;
     // LATENCY
     seen_t seg_seen [$];
 
+    function int west_to_east(seen_t s);
+      return int'(s.cycle - s.hs) + 1;
+    endfunction
+
     function void collect(int seg);
       seg_seen.delete();
       foreach (seen_log[i])
@@ -1892,10 +1906,10 @@ package cme_tb_pkg;
       first = 0;
       slot = int'(seg_seen[0].slot);
       if (seg_seen[0].lost) begin
-        lat = int'(seg_seen[0].cycle - seg_seen[0].hs);
+        lat = west_to_east(seg_seen[0]);
         note($sformatf("latency %s: lost-context report %0d cycles after its beat", name, lat));
-        if (lat > RESTORED_LATENCY_MAX)
-          err($sformatf("latency %s: report %0d cycles west to east, above %0d", name, lat, RESTORED_LATENCY_MAX));
+        if (lat > LOST_REPORT_LATENCY)
+          err($sformatf("latency %s: report %0d cycles west to east, above %0d", name, lat, LOST_REPORT_LATENCY));
         if (seg_seen.size() > 1 && seg_seen[1].cycle != seg_seen[0].cycle + 1)
           err($sformatf("latency %s: first byte %0d cycles after the report, expected 1", name,
                         seg_seen[1].cycle - seg_seen[0].cycle));
@@ -1903,9 +1917,9 @@ package cme_tb_pkg;
       end
       if (seg_seen.size() <= first)
         return;
-      lat = int'(seg_seen[first].cycle - seg_seen[first].hs);
-      if (typ != T_CHUNK && lat > RESTORED_LATENCY_MAX)
-        err($sformatf("latency %s: first byte %0d cycles west to east, above %0d", name, lat, RESTORED_LATENCY_MAX));
+      lat = west_to_east(seg_seen[first]);
+      if (typ != T_CHUNK && lat > WEST_EAST_MAX)
+        err($sformatf("latency %s: first byte %0d cycles west to east, above %0d", name, lat, WEST_EAST_MAX));
       for (int i = first + 1; i < seg_seen.size(); i++) begin
         gap = int'(seg_seen[i].cycle - seg_seen[i - 1].cycle);
         raw_gap = int'(seg_seen[i].offset - seg_seen[i - 1].offset);
@@ -1940,6 +1954,26 @@ package cme_tb_pkg;
       init_dut();
       log_on = 1'b1;
 
+      // four bytes of a new flow at offset 0, then of another at offset 5000, each on an idle engine
+      fi = new_flow();
+      latency_trial(fi, "zzzz", T_BODY, "first new flow", lat, slot);
+      if (lat != RESTORED_LATENCY)
+        err($sformatf("first byte of a new flow sampled %0d cycles after its beat, expected %0d", lat,
+                      RESTORED_LATENCY));
+      fi = new_flow();
+      g_off[fi] = 32'd5000;
+      latency_trial(fi, "zzzz", T_BODY, "first lost context", lat, slot);
+      if (seg_seen.size() < 2 || !seg_seen[0].lost)
+        err("new flow at offset 5000: no lost-context report ahead of its first byte");
+      else begin
+        if (west_to_east(seg_seen[0]) != LOST_REPORT_LATENCY)
+          err($sformatf("lost-context report sampled %0d cycles after its beat, expected %0d",
+                        west_to_east(seg_seen[0]), LOST_REPORT_LATENCY));
+        if (lat != LOST_REPORT_LATENCY + 1)
+          err($sformatf("first byte after a lost-context report sampled %0d cycles after its beat, expected %0d", lat,
+                        LOST_REPORT_LATENCY + 1));
+      end
+
       // new flows restored fresh on an idle engine
       lat_ref = -1;
       for (int i = 0; i < 6; i++) begin
@@ -1953,6 +1987,8 @@ package cme_tb_pkg;
           err($sformatf("restored-flow latency %0d, earlier %0d", lat, lat_ref));
       end
       note($sformatf("west to east for a restored flow on an idle engine: %0d cycles", lat_ref));
+      if (lat_ref != RESTORED_LATENCY)
+        err($sformatf("restored-flow latency %0d, expected %0d", lat_ref, RESTORED_LATENCY));
 
       // resident flow
       fi = new_flow();
@@ -1966,6 +2002,8 @@ package cme_tb_pkg;
           err($sformatf("resident-flow latency %0d, earlier %0d", lat, lat_res));
       end
       note($sformatf("west to east for a resident flow on an idle engine: %0d cycles", lat_res));
+      if (lat_res > RESIDENT_LATENCY_MAX)
+        err($sformatf("resident-flow latency %0d, above %0d", lat_res, RESIDENT_LATENCY_MAX));
 
       // four beats at full rate
       z64 = "";
@@ -2016,12 +2054,12 @@ package cme_tb_pkg;
       seg_b = send_str(b, "zzzz", T_BODY);
       wait_idle();
       collect(seg_a);
-      first_lat = int'(seg_seen[0].cycle - seg_seen[0].hs);
+      first_lat = west_to_east(seg_seen[0]);
       if (first_lat != lat_ref || seg_seen[0].slot != 2'd0)
         err($sformatf("first of two flows: latency %0d in lane %0d, expected %0d in lane 0", first_lat, seg_seen[0].slot,
                       lat_ref));
       collect(seg_b);
-      first_lat = int'(seg_seen[0].cycle - seg_seen[0].hs);
+      first_lat = west_to_east(seg_seen[0]);
       if (first_lat != lat_ref || seg_seen[0].slot != 2'd1)
         err($sformatf("second of two flows: latency %0d in lane %0d, expected %0d in lane 1", first_lat, seg_seen[0].slot,
                       lat_ref));
@@ -2604,10 +2642,10 @@ package cme_tb_pkg;
       expect_lane(seg[4], 1, "move at once: P's next segment");
       collect(seg[3]);
       note($sformatf("move at once: P's moved segment retired its first record %0d cycles after its beat",
-                     seg_seen[0].cycle - seg_hs[seg[3]]));
-      if (seg_seen[0].cycle - seg_hs[seg[3]] > RESTORED_LATENCY_MAX)
+                     west_to_east(seg_seen[0])));
+      if (west_to_east(seg_seen[0]) > WEST_EAST_MAX)
         err($sformatf("move at once: P's first record %0d cycles after its beat, above %0d",
-                      seg_seen[0].cycle - seg_hs[seg[3]], RESTORED_LATENCY_MAX));
+                      west_to_east(seg_seen[0]), WEST_EAST_MAX));
       expect_steps("move at once", 3, 1, 0, 0, 0);
 
       // BEAT BOUNDARIES
@@ -3171,7 +3209,157 @@ package cme_tb_pkg;
       wait_ready();
       profile_traffic(f, 12, 80, 16, 64, 2);
       sweep_after_reset();
+      loader_reset_sweep();
       finish_test();
+    endtask
+
+    // TABLE WRITE AGAINST A CORE RESET
+    // The table loader raises its write to the lanes a few edges after the address, so rst_n is
+    // first sampled low at each edge of that window in turn. A write answered SLVERR must leave the
+    // word as it was, and one answered OKAY must have written it.
+    task reset_both();
+      rst_req = 1'b0;
+      axi_rst_req = 1'b0;
+      cycles(10);
+      rst_req = 1'b1;
+      axi_rst_req = 1'b1;
+      while (rst_hist[0] != 1'b1 || axi_rst_hist[0] != 1'b1)
+        @(tick);
+      wait_ready();
+    endtask
+
+    task write_tt_model(int state, int half);
+      logic [127:0] w;
+      w = tt_word(state, half);
+      wr_expect(A_TT_ADDR, {22'd0, state[8], half[0], state[7:0]}, OKAY, "TT_ADDR");
+      for (int p = 0; p < 4; p++)
+        wr_expect(A_TT_DATA + 16'(4 * p), w[32 * p +: 32], OKAY, "TT_DATA");
+    endtask
+
+    task write_under_reset(logic [15:0] a, logic [31:0] d, int offset, output logic [1:0] resp);
+      int id;
+      id = axi_submit(2'd1, a, d, 4'hF, 16'd0);
+      while (!(wr_act && wr_id == id && aw_hs))
+        @(tick);
+      // the address is taken at the next edge, and rst_n set now is first sampled there
+      cycles(offset);
+      rst_req = 1'b0;
+      cycles(6);
+      rst_req = 1'b1;
+      axi_wait(id);
+      resp = ax_resp[id];
+      note($sformatf("write %04h with rst_n first low %0d edges after its address: %s, response %0d edges after it", a,
+                     offset, (resp == OKAY) ? "OKAY" : "SLVERR", ax_t_resp[id] - ax_t_addr[id]));
+      while (rst_hist[0] != 1'b1)
+        @(tick);
+      if (int'(assert_cycle - ax_t_addr[id]) != offset)
+        err($sformatf("bench error: rst_n first sampled low %0d edges after the address, meant %0d",
+                      assert_cycle - ax_t_addr[id], offset));
+      wait_ready();
+    endtask
+
+    task check_probe(int seg, string want, string other, string what);
+      string seen;
+      seen = records_of(seg);
+      if (seen != want)
+        err($sformatf("%s: records%s, expected%s%s", what, seen, want,
+                      (seen == other) ? ", so the write's effect does not follow its response" : ""));
+    endtask
+
+    task loader_reset_sweep();
+      int probe;
+      int k;
+      int half;
+      int seg;
+      string text;
+      string old_records;
+      string new_records;
+      string what;
+      logic [3:0] old_word [8];
+      logic [15:0] old_half [8];
+      logic [31:0] d;
+      logic [127:0] w;
+      logic [1:0] resp;
+      wait_idle();
+      log_on = 1'b1;
+      probe = new_flow();
+
+      // state 0 accepts every class with a rule of its own, so each record shows its byte's class
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      for (int c = 0; c < 16; c++)
+        tt[0][c] = {1'b1, 6'(16 + c), 9'd0};
+      k = 15;
+      text = "";
+      for (int j = 0; j < 8; j++)
+        text = $sformatf("%s%c", text, 8'(8 * k + j));
+
+      // CLASS_MAP15 against rst_n
+      for (int offset = 0; offset <= 12; offset++) begin
+        reset_both();
+        write_tt_model(0, 0);
+        write_tt_model(0, 1);
+        write_class_word(k, OKAY);
+        restart(probe);
+        old_records = model_records('0, text, T_BODY, 32'd0);
+        for (int j = 0; j < 8; j++) begin
+          old_word[j] = cmap[8 * k + j];
+          cmap[8 * k + j] = old_word[j] ^ 4'h8;
+        end
+        new_records = model_records('0, text, T_BODY, 32'd0);
+        d = class_word(k);
+        for (int j = 0; j < 8; j++)
+          cmap[8 * k + j] = old_word[j];
+        write_under_reset(A_CLASS_MAP + 16'(4 * k), d, offset, resp);
+        if (resp == OKAY)
+          for (int j = 0; j < 8; j++)
+            cmap[8 * k + j] = old_word[j] ^ 4'h8;
+        wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+        seg = send_str(probe, text, T_BODY);
+        wait_idle();
+        what = $sformatf("CLASS_MAP%0d write with rst_n %0d edges after its address, answered %s", k, offset,
+                         (resp == OKAY) ? "OKAY" : "SLVERR");
+        if (resp == OKAY)
+          check_probe(seg, new_records, old_records, what);
+        else
+          check_probe(seg, old_records, new_records, what);
+        wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      end
+
+      // TT_DATA3 of state 0 against rst_n, on the half that holds the class of z
+      half = int'(cmap[8'h7A][3]);
+      for (int offset = 0; offset <= 12; offset++) begin
+        reset_both();
+        write_class_word(k, OKAY);
+        write_tt_model(0, 1 - half);
+        write_tt_model(0, half);
+        restart(probe);
+        old_records = model_records('0, text, T_BODY, 32'd0);
+        for (int c = 0; c < 8; c++) begin
+          old_half[c] = tt[0][8 * half + c];
+          tt[0][8 * half + c][14:9] = old_half[c][14:9] ^ 6'h20;
+        end
+        new_records = model_records('0, text, T_BODY, 32'd0);
+        w = tt_word(0, half);
+        for (int c = 0; c < 8; c++)
+          tt[0][8 * half + c] = old_half[c];
+        for (int p = 0; p < 3; p++)
+          wr_expect(A_TT_DATA + 16'(4 * p), w[32 * p +: 32], OKAY, "TT_DATA");
+        write_under_reset(A_TT_DATA + 16'hC, w[127:96], offset, resp);
+        if (resp == OKAY)
+          for (int c = 0; c < 8; c++)
+            tt[0][8 * half + c][14:9] = old_half[c][14:9] ^ 6'h20;
+        wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+        seg = send_str(probe, text, T_BODY);
+        wait_idle();
+        what = $sformatf("TT_DATA3 write with rst_n %0d edges after its address, answered %s", offset,
+                         (resp == OKAY) ? "OKAY" : "SLVERR");
+        if (resp == OKAY)
+          check_probe(seg, new_records, old_records, what);
+        else
+          check_probe(seg, old_records, new_records, what);
+        wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      end
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
     endtask
 
     task test_axi_reset();
@@ -3692,11 +3880,10 @@ package cme_tb_pkg;
       expect_lane(seg[0], 2, "move: G");
       expect_lane(seg[1], 0, "move: F behind G");
       collect(seg[1]);
-      lat = int'(seg_seen[0].cycle - seg_seen[0].hs);
+      lat = west_to_east(seg_seen[0]);
       note($sformatf("idle flow moved out of a busy lane: %0d cycles west to east", lat));
-      if (lat > RESTORED_LATENCY_MAX)
-        err($sformatf("idle flow moved out of a busy lane: %0d cycles west to east, above %0d", lat,
-                      RESTORED_LATENCY_MAX));
+      if (lat > WEST_EAST_MAX)
+        err($sformatf("idle flow moved out of a busy lane: %0d cycles west to east, above %0d", lat, WEST_EAST_MAX));
       expect_steps("move", 1, 1, 0, 0, 0);
       latency_trial(f, z_text(8), T_BODY, "moved flow stays", lat, slot);
       if (slot != 0 || lat != RESIDENT_LATENCY)

@@ -233,6 +233,7 @@ taken.
   segment.
 * Every beat but the last carries 16 bytes. ``seg_offset`` is the raw offset of
   the beat's byte 0, so beat k of a segment starts 16k bytes after the first.
+  Offsets count modulo 2^32.
 * Bytes at and above ``seg_bytes`` are ignored.
 * The next segment of a flow continues its stream where the last one ended.
   The engine does not check this.
@@ -248,9 +249,15 @@ taken.
 ``seg_ready`` is low while the core is in reset or the flow table is swept,
 while CTRL.ENABLE is 0, and while the dispatcher must wait (no lane that can
 start a segment has a usable cache slot, the flow's own lane cannot start one,
-or a start waits for the old stream of its handle). When ENABLE falls in the middle of a segment, ``seg_ready``
-stays high until that segment's last beat has been taken, and no new segment is
-taken after it.
+or a start waits for the old stream of its handle). After a CTRL write that
+clears ENABLE, no first beat is taken after the ``clk`` edge that follows the
+one at which its ``s_axi_bvalid`` rises. When ENABLE falls in the middle of a
+segment, ``seg_ready`` stays high until that segment's last beat has been
+taken, and no new segment is taken after it.
+
+A core reset ends every segment. While ``rst_n`` is asserted the sender may
+withdraw a beat not yet taken, and its first beat after the reset starts a
+segment.
 
 A flow gives peak throughput only alongside others. One flow is processed by one
 lane at a time, so at least four active flows are needed for four decoded bytes
@@ -312,7 +319,9 @@ west pins to the edge at which its record is sampled at the east pins.
      - 17 + n
 
 A plain byte or a complete escape takes one cycle at the decoder input, and a
-framing byte at most one. Nothing after the decoder input stalls.
+framing byte at most one. The last byte of a segment waits at the decoder input
+while the lane has two saves outstanding. Nothing after the decoder input
+stalls.
 
 
 Registers
@@ -429,10 +438,12 @@ Notes on the registers:
   unplaced restore, so CNT_RESTORE is at least CNT_HIT + CNT_EVICT +
   CNT_UNPLACED.
 * TT_ADDR does not advance by itself. TT_DATA0 to TT_DATA2 are staged in the
-  lanes and change nothing until TT_DATA3 is written. After a core reset the
-  staged parts must be written again.
+  lanes and change nothing until TT_DATA3 is written. They keep their values
+  after TT_DATA3 is written and over an AXI reset. After a core reset the staged
+  parts must be written again.
 * Transition-table words and class maps cannot be read back.
-* A write to CLEAR with bit 0 at 0 does nothing and completes with OKAY.
+* A write to CLEAR with bit 0 at 0 does nothing. It completes with OKAY unless
+  a rule below refuses it.
 
 Bus behaviour
 -------------
@@ -441,9 +452,10 @@ Bus behaviour
   of the last transaction has been accepted.
 * The write address and write data are taken together: ``s_axi_awready`` and
   ``s_axi_wready`` rise in the same cycle, once both valids are high.
-* When a write and a read are both pending, the write is served first. A read
-  offered together with a write to the same register returns the written value.
-  A master that keeps a write pending at every turn holds off its reads.
+* A write is pending once ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+  high. When a write and a read are both pending, the write is served first. A
+  read offered together with a write to the same register returns the written
+  value. A master that keeps a write pending at every turn holds off its reads.
 * Accesses to AXI-side registers complete in a few ``axi_clk`` cycles. Core-side
   accesses take longer, and table, class-map and CLEAR writes wait for the lanes
   to drain. No fixed response time may be assumed.
@@ -454,7 +466,8 @@ An access completes with SLVERR and has no effect when:
 * a write has ``s_axi_wstrb`` other than 0xF,
 * a write is to a read-only register,
 * it is to a core-side register (read or write) while ``rst_n`` is asserted or
-  the flow table is being swept, or it is still pending when ``rst_n`` asserts,
+  the flow table is swept after its release, or it is still pending when
+  ``rst_n`` asserts,
 * it writes TT_DATA, CLASS_MAP or CLEAR while CTRL.ENABLE is 1.
 
 Otherwise it completes with OKAY. A read of a write-only register returns 0. A
@@ -548,6 +561,10 @@ Requests that meet
    * - an AXI reset against traffic
      - ENABLE falls and the lanes drain. Segments already taken are processed
        and their records delivered.
+   * - a core-side access and a CLEAR sweep
+     - An access addressed while a CLEAR sweeps, which only an AXI reset that
+       dropped the CLEAR's response allows, waits until the sweep ends and is
+       then served.
    * - a new flow with every cache slot busy
      - The beat waits in the west register and ``seg_ready`` stays low until a
        slot becomes idle.
@@ -564,7 +581,8 @@ Requests that meet
        counts its restore while CNT_HIT does not.
    * - a CLEAR with contexts still cached in lanes
      - The directory is emptied, so every cached context is dropped and each
-       flow's next segment is restored from the swept table, fresh.
+       flow's next segment is restored from the swept table, fresh. Each lane's
+       victim pointer is kept.
 
 
 Partition ports

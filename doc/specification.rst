@@ -91,7 +91,8 @@ For the first beat of a segment of flow F:
   and a free or idle slot is chosen (lowest index on ties), then its lowest free
   slot, else the next idle slot at or after that lane's rotating pointer. An
   idle slot so taken is a victim, and its flow-table entry is released if it was
-  placed. F is restored into the slot. With no such lane the beat waits in the
+  placed. The lane's rotating pointer then moves to the slot after the victim.
+  F is restored into the slot. With no such lane the beat waits in the
   west register.
 
 A segment whose first beat has ``seg_start`` high begins a new stream on its
@@ -329,9 +330,10 @@ see each other's reservations through a bypass.
 
 Every release of ``rst_n``, and a CLEAR, starts a sweep that writes invalid into
 all four ways at one index a cycle and clears every reserved bit, 256 cycles in
-all. No request is accepted during the sweep. This also keeps power-up contents
-from ever being read. Our SRAM simulation model overwrites a word on a write,
-because the kit's model ORs the write data into it.
+all. The sweep also returns the rotating pointer to way 0. No request is
+accepted during the sweep. This also keeps power-up contents from ever being
+read. Our SRAM simulation model overwrites a word on a write, because the kit's
+model ORs the write data into it.
 
 Match merge, registers and loader
 ---------------------------------

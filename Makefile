@@ -47,19 +47,29 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partitions first since the top reads their views, then
-# the whole sign-off of each level and our own checks. Every step runs, and the target fails if
-# any of them failed.
+# the B stepping's ECOs, the top's on the partitions' B views. Then the whole sign-off of each
+# level in both steppings and our own checks on both.
+SIGNOFF_RUNS := $(LEVELS) $(addsuffix _b,$(LEVELS))
+SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) abstract-cme_lane abstract-cme_flow \
+  sram-paths-cme_lane sram-paths-cme_flow four-state flat-timing scan-ports \
+  $(foreach level,$(LEVELS),scan-shift-b-$(level) measures-b-$(level)) sram-paths-b-cme_lane sram-paths-b-cme_flow \
+  flat-timing-b
+
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+# The runs and checks go one at a time and in this order, since a top's run reads its partitions'
+# reports and the checks read the runs. With -k every one runs, and the target fails if any failed.
+# make -n still runs a recipe line that calls make, so the runs are targets of their own and are
+# only printed there.
 signoff:
 	$(MAKE) final-cme_lane final-cme_flow
 	$(MAKE) final-cme_top
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) -k $(foreach level,$(LEVELS),scan-shift-$(level) measures-$(level)) abstract-cme_lane abstract-cme_flow \
-	  sram-paths-cme_lane sram-paths-cme_flow \
-	  four-state flat-timing scan-ports || status=1; \
-	exit $$status
+	$(MAKE) b-cme_lane b-cme_flow
+	$(MAKE) b-cme_top
+	$(MAKE) -j1 -k $(addprefix signoff-run-,$(SIGNOFF_RUNS)) $(SIGNOFF_CHECKS)
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
 -include model/model.mk
 -include flow/flow.mk

@@ -146,7 +146,7 @@ The IR analysis adds each SRAM's power budget to its Liberty power, as the limit
 | `make b-NAME` | the B stepping's margin ECO on the level's A database (`build/NAME/final.odb`) into `build/NAME/b/`, with the B constraints under `eco/`; sign-off by `signoff/NAME_b.toml` |
 | `make congestion-picture-NAME` | the global-route congestion map of a level (`runs/NAME_congestion.png`) |
 | `make VIEW_STAGE=grt ...` | partition views from an earlier stage, so that the top can start before the partitions are routed |
-| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, and our own checks (several hours) |
+| `make signoff` | every level from a clean checkout to GDS in both steppings (the B top on the partitions' B views), the whole `signoff run` of each level and stepping, and our own checks of both (several hours) |
 | `make handoff-NAME`, `make handoff` | a level's views for chip integration under `build/handoff/NAME/a/` (GDS, database, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC of each mode, pin order, sign-off report and summary) from its final database and sign-off run; `STEPPING=b` for the B stepping; see [doc/integration.rst](doc/integration.rst) |
 | `make scan-shift-NAME`, `four-state`, `flat-timing`, `measures-NAME` | our own checks on the final netlists and sign-off reports; flat timing also holds the skew between launching and capturing registers across each partition boundary |
 | `make scan-shift-b-NAME`, `measures-b-NAME`, `flat-timing-b` | the same checks on the B stepping's databases and sign-off runs (`build/signoff/NAME_b`), flat timing with the B constraints |

@@ -284,10 +284,12 @@ chains after synthesis, and no chain mixes clocks. Chain k runs from ``scan_in[k
      - top
      - ``axi_clk``
 
-In the shift mode ``scan_en`` is 1, both clocks run at 10 ns in phase, and
-every port gets 30% of that period outside the block, chain 23's ports against
-``axi_clk`` and the rest against ``clk``. In the functional mode ``scan_en``
-must be held at 0. The scan data ports then carry no data: their hold is timed
+In the shift mode both clocks run at 10 ns in phase, and every port gets 30% of
+that period outside the block, chain 23's ports against ``axi_clk`` and the rest
+against ``clk``. ``scan_en`` is 1 while the chains shift, but the shift mode
+leaves it free, so its paths to every scan flop and clock gate are timed in one
+shift period, and so are the functional paths that capture at the shift clock.
+In the functional mode ``scan_en`` must be held at 0. The scan data ports then carry no data: their hold is timed
 against their clock with the same budgets, and their setup only in the shift mode.
 The inputs enter west of ``u_flow`` and the outputs leave east of it, so the east
 lanes' inputs and the west lanes' outputs go round ``u_flow``, which one ``clk``

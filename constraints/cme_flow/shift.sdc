@@ -1,7 +1,7 @@
 source constraints/cme_flow/clocks_shift.sdc
 source constraints/cme_flow/margins.sdc
 
-# Scan enable is high while the chains shift, so the flops capture their scan inputs.
-set_case_analysis 1 [get_ports scan_en]
-
+# Scan enable has no case analysis here, so its paths to every scan flop and clock gate are
+# timed, and so are the functional paths that capture at the shift clock. The clock runs at the
+# shift period, which gives these paths one shift period without a multicycle.
 source constraints/cme_flow/interfaces.sdc

@@ -449,7 +449,7 @@ discarded with the rest of the traffic.
    * - ``shift``
      - 10 ns
      - 10 ns, in phase
-     - 1
+     - timed, 30% of the period at the port
 
 Every mode is timed at SS (0.63 V, 100 C) and at FF, with 5% OCV, 30 ps setup
 and 5 ps hold uncertainty and 200 ps maximum transition. Constraints are kept

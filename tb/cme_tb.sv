@@ -3174,6 +3174,77 @@ package cme_tb_pkg;
       finish_test();
     endtask
 
+    // Four flows keep every lane busy with 64-byte segments of z, one record a byte, while ENABLE falls
+    // and a core-side write waits for the drain. axi_rst_n asserts four cycles after the write's
+    // address is taken, so the write is cancelled and its response dropped.
+    task cancelled_write(logic [15:0] address, logic [31:0] data, string what);
+      int busy [4];
+      int id;
+      for (int i = 0; i < 4; i++)
+        busy[i] = new_flow();
+      for (int r = 0; r < 2; r++)
+        for (int i = 0; i < 4; i++)
+          void'(send_text(busy[i], z_text(64), T_BODY, 0));
+      wait_sent();
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      id = axi_submit(2'd1, address, data, 4'hF, 16'd0);
+      while (!ax_done[id] && !(wr_act && wr_id == id && aw_ok))
+        @(tick);
+      cycles(4);
+      if (pending_records() == 0)
+        err($sformatf("%s: lanes drained before axi_rst_n", what));
+      axi_rst_req = 1'b0;
+      while (axi_rst_hist[0] != 1'b0)
+        @(tick);
+      cycles(8);
+      axi_rst_req = 1'b1;
+      while (axi_rst_hist[0] != 1'b1)
+        @(tick);
+      if (!ax_abort[id])
+        err($sformatf("%s: write answered before axi_rst_n", what));
+      wait_status_idle();
+      rd_expect(A_STATUS, 32'h3, 32'h7, OKAY, {what, ": STATUS after the drain"});
+
+      // the busy flows continue with no lost-context report
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+      for (int i = 0; i < 4; i++)
+        void'(send_text(busy[i], z_text(16), T_BODY, 0));
+      wait_idle();
+    endtask
+
+    // Bytes 0 to 7 step in state 0 with class 0, which emits nothing, so any record shows a change.
+    task low_bytes_probe();
+      int probe;
+      probe = new_flow();
+      for (int b = 0; b < 8; b++)
+        g_text[probe].push_back(8'(b));
+      void'(send_seg(probe, 8, T_BODY, 0));
+      wait_idle();
+    endtask
+
+    task cancelled_writes();
+      logic [127:0] word;
+
+      // class map word 0 to class 1, whose every byte gives rule 3F
+      cancelled_write(A_CLASS_MAP, 32'h1111_1111, "CLASS_MAP0 across axi_rst_n");
+      low_bytes_probe();
+
+      // a sweep would make every cached flow fresh
+      cancelled_write(A_CLEAR, 32'd1, "CLEAR across axi_rst_n");
+
+      // state 0, class 0 staged to emit rule 30, then TT_DATA3 cancelled
+      word = tt_word(0, 0);
+      word[15:0] = {1'b1, 6'h30, 9'd0};
+      wr_expect(A_CTRL, 32'd0, OKAY, "disable");
+      wait_status_idle();
+      wr_expect(A_TT_ADDR, 32'd0, OKAY, "TT_ADDR");
+      for (int p = 0; p < 3; p++)
+        wr_expect(A_TT_DATA + 16'(4 * p), word[32 * p +: 32], OKAY, "TT_DATA staged");
+      wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+      cancelled_write(A_TT_DATA + 16'hC, word[127:96], "TT_DATA3 across axi_rst_n");
+      low_bytes_probe();
+    endtask
+
     task test_axi_reset();
       int f [12];
       int id;
@@ -3228,6 +3299,7 @@ package cme_tb_pkg;
         err($sformatf("CNT_BYTES %0d after the drain, expected %0d", d, m_bytes));
       rd_expect(A_STATUS, 32'h1, 32'h5, OKAY, "STATUS after axi_rst_n");
       wr_expect(A_CTRL, 32'd1, OKAY, "enable");
+      cancelled_writes();
       profile_traffic(f, 12, 80, 16, 64, 2);
       finish_test();
     endtask

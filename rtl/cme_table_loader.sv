@@ -2,6 +2,7 @@
 module cme_table_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        axi_rst_n,   // boundary copy, on axi_clk
 
   input  logic        start,
   input  logic        clear,
@@ -54,8 +55,13 @@ module cme_table_loader (
             state_q <= WAIT_DRAIN;
           end
         end
+        // A reset of the register interface cancels a write that still waits for the drain. A
+        // CLEAR whose sweep has started runs to its end.
         WAIT_DRAIN: begin
-          if (idle) begin
+          if (!axi_rst_n) begin
+            done <= 1'b1;
+            state_q <= WAIT_START;
+          end else if (idle) begin
             if (clear_q) begin
               cfg_clear <= 1'b1;
               state_q <= WAIT_SWEEP_START;

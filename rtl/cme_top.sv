@@ -604,6 +604,7 @@ module cme_top
   cme_table_loader u_table_loader (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .axi_rst_n    (axi_side_rst_n),
     .start        (load_start),
     .clear        (load_clear),
     .addr         (load_addr),

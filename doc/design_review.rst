@@ -48,8 +48,10 @@ that shows the fix.
      - high
      - The dispatcher sends the restore to the flow partition itself. The split
        is 6 + 8 + 3 = 17.
-     - ``+test=latency``: west to east at most 18 for a restored flow, and
-       decoder input to east exactly 11 for every byte.
+     - ``+test=latency``: west to east 17 for a restored flow and at most 18 in
+       every case. The decoder input is not seen at the pins, so the 11 cycles
+       from it to east rest on the register count and are not checked by the
+       bench.
    * - 4
      - On single-port macros a save must read the set to find its way and then
        write, so a switch costs three table cycles. At one switch per 8 bytes in
@@ -195,7 +197,7 @@ gave five more cases. Each was then run on the design as a directed test.
        lane whenever that lane can start a segment, and a flow only moves once
        its save is written, so the move is a plain restore (17 cycles).
      - ``+test=review``: an idle flow on an idle engine stays in its lane at the
-       resident latency of 15 cycles.
+       resident latency of 16 cycles.
 
 Changes after layout
 ====================
@@ -224,3 +226,48 @@ against the requirements before it went into the flow.
        fewer without it). The top has 519 more flops.
      - The top's bench (``+test=latency``, ``+test=workload``) and a formal comparison of the
        old and new dispatcher with the old beat outputs copied four times (4,737 points equal).
+
+
+Faults found in the RTL
+=======================
+
+Four faults were found in the RTL after the first sign-off. Each was mended at its cause, and
+each has a bench case that failed before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The lane started a restored segment only on its registered head-slot summary, one register
+       more than the breakdown of Pipeline and latency. The first byte of a restored flow was
+       sampled at the east pins 18 edges after its beat, and the first byte after a lost-context
+       report at 19. The bench counted to the edge that loads the east register and read 17.
+     - high
+     - The context cache passes a load for the window slot from its input register straight to
+       the normalizer, so the segment starts in the cycle after the load arrives. A segment that
+       ends in that cycle writes its result over the load.
+     - ``+test=latency``: 17 for a new flow at offset 0, 17 for the report and 18 for the first
+       byte after it, 17 restored and at most 17 resident, counted to the sampling edge.
+   * - 19
+     - A core-side write waiting for the drain when ``axi_rst_n`` asserted took effect once the
+       lanes drained, since nothing of the AXI reset reached the ``clk`` side. A CLEAR held
+       across the reset swept the table with ENABLE at 1.
+     - high
+     - The table loader takes the AXI side's reset register and, while it is low, returns from
+       WAIT_DRAIN without a lane write or a CLEAR. A CLEAR whose sweep has begun runs to its end.
+     - ``+test=axi_reset``: CLASS_MAP0, CLEAR and TT_DATA3 cancelled while the lanes are busy.
+   * - 20
+     - A CLASS_MAP write pending as ``rst_n`` asserted was answered SLVERR but changed the class
+       map, since each lane registers the top's reset once more and its loader still took the
+       table loader's write one edge later.
+     - medium
+     - The lane loader takes a write only while both the lane's reset port and its registered
+       reset are high.
+     - ``+test=core_reset``: the reset swept edge by edge from the address of a CLASS_MAP and a
+       TT_DATA3 write; SLVERR leaves the old word, OKAY writes the new one.

@@ -1734,9 +1734,33 @@ package cme_tb_pkg;
                      v1 - v0, a1 - a0));
     endtask
 
+    // Decoded bytes over a window of cycles that starts some cycles from now.
+    task measure_cycles(int settle, int length, output real value);
+      logic [31:0] v0;
+      logic [31:0] v1;
+      int id;
+      int unsigned c0;
+      int unsigned c1;
+      cycles(settle);
+      id = axi_submit(2'd0, 16'd0, 32'd0, 4'h0, A_BYTES);
+      axi_wait(id);
+      v0 = ax_data[id];
+      c0 = ax_t_resp[id];
+      cycles(length);
+      id = axi_submit(2'd0, 16'd0, 32'd0, 4'h0, A_BYTES);
+      axi_wait(id);
+      v1 = ax_data[id];
+      c1 = ax_t_resp[id];
+      if (ax_resp[id] != OKAY)
+        err("CNT_BYTES read failed");
+      value = real'(v1 - v0) / real'(c1 - c0);
+      note($sformatf("window of %0d cycles: %0d bytes decoded (CNT_BYTES)", c1 - c0, v1 - v0));
+    endtask
+
     // WORKLOAD
     // Whole 1,460-byte payloads of sixteen flows, cut into 64-byte segments served in turn, then
-    // five flows in turn, the fewest that leave one lane with two of them.
+    // five flows in turn, the fewest that leave one lane with two of them. Five, six and seven
+    // flows then run again once every cache slot holds an idle flow.
     task test_workload();
       int flows [16];
       int five [5];
@@ -1744,6 +1768,7 @@ package cme_tb_pkg;
       longint unsigned total;
       real many;
       real few;
+      real full [5:7];
       garbage_on = 1'b0;
       init_dut();
       for (int i = 0; i < 16; i++)
@@ -1766,20 +1791,58 @@ package cme_tb_pkg;
       total = bytes_pushed - base;
       measure_window(base + total * 15 / 100, base + total * 85 / 100, few);
       note($sformatf("five flows: %0.3f decoded bytes a cycle", few));
+      wait_idle();
 
       figure = (few < many) ? few : many;
+      for (int n = 5; n <= 7; n++) begin
+        fill_slots();
+        few_flows_full(n, full[n]);
+        if (full[n] < figure)
+          figure = full[n];
+      end
       $display("FIGURE decoded_bytes_per_cycle %0.3f", figure);
       if (many < 3.96)
         err($sformatf("sixteen flows decode %0.3f bytes a cycle, below 3.96", many));
       if (few < 3.96)
         err($sformatf("five flows decode %0.3f bytes a cycle, below 3.96", few));
+      for (int n = 5; n <= 7; n++)
+        if (full[n] < 3.96)
+          err($sformatf("%0d flows with every cache slot in use decode %0.3f bytes a cycle, below 3.96", n, full[n]));
       finish_test();
+    endtask
+
+    // Forty flows are four lanes of eight slots and eight more, so every slot holds an idle flow
+    // at any LANE_CONTEXTS.
+    task fill_slots();
+      int f;
+      for (int i = 0; i < 40; i++) begin
+        f = new_flow();
+        void'(send_seg(f, 8, T_BODY, 0));
+      end
+      wait_idle();
+    endtask
+
+    // New flows with 64-byte segments in turn, queued well past the end of the window, so the
+    // west pins always have a beat ready.
+    task few_flows_full(int n, output real value);
+      int f [8];
+      int rounds;
+      for (int i = 0; i < n; i++)
+        f[i] = new_flow();
+      rounds = 20000 / (64 * n) + 1;
+      for (int r = 0; r < rounds; r++)
+        for (int i = 0; i < n; i++)
+          void'(send_seg(f[i], 64, T_BODY, 0));
+      measure_cycles(1500, 3000, value);
+      note($sformatf("%0d flows after every cache slot was used: %0.3f decoded bytes a cycle", n, value));
+      wait_idle();
     endtask
 
     // SWITCH EVERY TEN BYTES
     // Sixty-four flows in turn with 10-byte segments, so every segment needs a restore and a save.
     task test_switch10();
       int flows [64];
+      int sixteen [16];
       int group [4];
       longint unsigned total;
       real value;
@@ -1799,6 +1862,26 @@ package cme_tb_pkg;
       note($sformatf("decoded bytes per cycle with a switch every 10 bytes: %0.3f", value));
       if (value < 3.96)
         err($sformatf("throughput %0.3f bytes a cycle with 10-byte segments, below 3.96", value));
+      wait_idle();
+
+      // SIXTEEN FLOWS WITH EVERY CACHE SLOT IN USE
+      // Five of the sixteen start one at a time on an idle engine, which places them all in lane
+      // 0, and must leave it once the sixteen run in turn with 32-byte segments.
+      fill_slots();
+      for (int i = 0; i < 16; i++)
+        sixteen[i] = new_flow();
+      for (int i = 0; i < 5; i++) begin
+        void'(send_seg(sixteen[i], 32, T_BODY, 0));
+        wait_idle();
+      end
+      for (int r = 0; r < 40; r++)
+        for (int i = 0; i < 16; i++)
+          void'(send_seg(sixteen[i], 32, T_BODY, 0));
+      measure_cycles(1500, 3000, value);
+      note($sformatf("sixteen flows with 32-byte segments after every cache slot was used: %0.3f decoded bytes a cycle",
+                     value));
+      if (value < 3.96)
+        err($sformatf("sixteen flows with 32-byte segments decode %0.3f bytes a cycle, below 3.96", value));
       finish_test();
     endtask
 

@@ -154,9 +154,10 @@ gave five more cases. Each was then run on the design as a directed test.
        lane can start a segment, and otherwise moves to a lane that can. This
        replaces the wait-and-move rule of finding 2. The queue shrinks from
        twelve beats to six.
-     - ``+test=workload`` measures a five-flow phase as well and reports the
-       lower figure. ``+test=review`` checks that the five flows spread over
-       the four lanes.
+     - ``+test=workload`` measures a five-flow phase as well, and five, six and
+       seven flows once every cache slot holds a flow, and reports the lowest
+       figure. ``+test=review`` checks that the five flows spread over the four
+       lanes.
    * - 13
      - A handle closed in mid-pattern and mid-chunk is given to a new
        connection. Its first segment hits the old context, so its chunk-size

@@ -553,8 +553,9 @@ Requests that meet
        slot becomes idle.
    * - a segment of an idle flow whose lane is still busy with other flows
      - A placed flow moves to the least-loaded lane that can start a segment and
-       has a free slot. Its records continue from its saved context on the new
-       slot. An unplaced flow waits for its own lane.
+       has a free or idle slot. Its records continue from its saved context on
+       the new slot. An idle flow that it displaces continues from its saved
+       context too. An unplaced flow waits for its own lane.
    * - a segment of a busy flow
      - It follows the flow's earlier segments into the same lane once that lane
        can start a segment.

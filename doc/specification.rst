@@ -61,8 +61,9 @@ turn, so a long payload arrives as a run of short segments interleaved with
 other flows.
 
 The dispatcher keeps a directory with one entry for each cache slot of each
-lane: free or used, the flow, the flow-table way and whether the context was
-placed, and a 5-bit count of the flow's segments that are still outstanding.
+lane: free or used, the flow, the flow-table way, whether the context was
+placed, whether it is stale (held in the flow table but not in the slot), and a
+5-bit count of the flow's segments that are still outstanding.
 The count goes up when a segment's first beat leaves for the lane and down when
 the flow partition reports that the segment's save is done. A used slot is busy
 while its count is nonzero and idle otherwise. The load of a lane is the sum of
@@ -73,7 +74,8 @@ the lane's beat queue is empty, so the lane holds little more than the beat it
 is decoding. The dispatcher looks at it only for a segment's first beat, and the
 later beats of a started segment are always sent. Because lanes are kept this
 shallow, a flow's last segment has usually been decoded and saved by the time
-its next one reaches the head, and the flow can then go wherever a lane is free.
+its next one reaches the head, and the flow can then go to any lane that can
+start it.
 
 For the first beat of a segment of flow F:
 
@@ -81,12 +83,18 @@ For the first beat of a segment of flow F:
   restore, once L's ``in_ready`` is high.
 * F is idle in lane L: if L's ``in_ready`` is high, the segment goes to L with
   no restore, so a flow stays where it is whenever its lane can take it. If not,
-  and F is placed and some other lane with ``in_ready`` high has a free slot, F
-  migrates to the least-loaded such lane (lowest index on ties). Its context is
-  restored into that lane's lowest free slot with a release of F's own
-  flow-table entry, and L's slot becomes free. Otherwise the beat waits. An
-  unplaced flow never moves, because its lane holds the only copy of its
-  context.
+  and F is placed and some other lane with ``in_ready`` high has a free or idle
+  slot, F migrates to the least-loaded such lane M (lowest index on ties). Its
+  context is restored into M's lowest free slot, else into the next idle slot at
+  or after M's rotating pointer, with a release of F's own flow-table entry. L's
+  slot becomes free, or, if F took an idle slot, the flow V that held it takes
+  L's slot as a stale flow and keeps its flow-table entry. Otherwise the beat
+  waits. An unplaced flow never moves, because its lane holds the only copy of
+  its context. An unplaced V has lost its context, as the victim of a new flow
+  has.
+* F is stale in lane L: as for an idle flow, except that F's context is
+  restored into its own slot when it stays in L, and F may migrate whether it is
+  placed or not, since its lane holds no copy of its context.
 * F is not resident: the least-loaded lane among those with ``in_ready`` high
   and a free or idle slot is chosen (lowest index on ties), then its lowest free
   slot, else the next idle slot at or after that lane's rotating pointer. An
@@ -99,11 +107,10 @@ handle, and is decoded from a fresh context whatever the handle held before:
 
 * F is busy: the beat waits until F is idle, so the old stream's segments are
   decoded and saved first.
-* F is idle in lane L: F is restored with start into its own slot when L's
-  ``in_ready`` is high, or else into the lowest free slot of another lane whose
-  ``in_ready`` is high, which frees L's slot. A placed flow releases its own
-  entry. An unplaced flow may move here too, because its old context is
-  discarded.
+* F is idle or stale in lane L: F is restored with start into its own slot
+  when L's ``in_ready`` is high, or else into another lane chosen and filled as
+  for a migration. A placed flow releases its own entry. An unplaced flow may
+  move here too, because its old context is discarded.
 * F is not resident: as above, with start.
 
 The restore request leaves for the flow partition in the same cycle as the
@@ -1013,8 +1020,10 @@ What they found and what had to be decided:
   steps.
 
 The models leave out the sweep, CLEAR, resets, the counters and the lanes'
-``in_ready``. In ``context_messages`` a start is only checked with one cache
-slot a lane, because two slots with starts grew past the five-minute bound, so
+``in_ready``. They also leave out the migration into an idle slot, whose flow
+then takes the migrating flow's old slot as a stale flow, which only the bench
+checks. In ``context_messages`` a start is only checked with one cache slot a
+lane, because two slots with starts grew past the five-minute bound, so
 there a start never moves an unplaced flow. ``flow_pipeline`` checks starts in
 every configuration. The dispatcher's least-loaded choice, victim pointer and
 hysteresis are a free choice, so progress is checked as "can drain" and not under

@@ -66,8 +66,13 @@ module cme_dispatcher
   logic [ENTRIES-1:0]          used_q;
   logic [ENTRIES-1:0]          busy_q;
   logic [ENTRIES-1:0]          placed_q;
+  logic [ENTRIES-1:0]          stale_q;          // flow holds no context in its slot
   logic [ENTRIES*16-1:0]       flow_q;           // without the install of the last edge
   logic [ENTRIES-1:0]          flow_pending_q;   // install of the last edge, flow in disp_req_flow
+  logic [ENTRIES-1:0]          swap_pending_q;   // displaced flow of the last edge, in swap_flow_q
+  logic [15:0]                 swap_flow_q;
+  logic [1:0]                  swap_way_q;
+  logic                        swap_placed_q;
   logic [ENTRIES*2-1:0]        way_q;
   logic [ENTRIES*5-1:0]        count_q;          // without the increment of the last edge
   logic [ENTRIES-1:0]          pending_q;        // increment of the last edge, per entry
@@ -92,6 +97,9 @@ module cme_dispatcher
   logic [ENTRIES-1:0]          head_keep_q;
   logic [ENTRIES-1:0]          head_install_q;
   logic [1:0]                  head_same_q;
+  logic [ENTRIES-1:0]          head_swap_q;      // entry that took a displaced flow at that edge
+  logic [LANES-1:0]            head_swap_lane_q; // lane that the displaced flow left
+  logic [LANES*2-1:0]          head_victim_half_q;
   logic [ENTRIES*2-1:0]        skid_half_q;
 
   function automatic logic [LANES-1:0] least_loaded(input logic [LANES-1:0] candidates,
@@ -107,6 +115,21 @@ module cme_dispatcher
     end
     return chosen;
   endfunction
+
+  // ENTRY VALUES WITH THE SWAP OF THE LAST EDGE
+  // A displaced flow is written into its new entry one edge late, like an install, so the
+  // entry's flow, way, placed flag and stale flag are read through these.
+  logic [ENTRIES*16-1:0]       flow_value;
+  logic [ENTRIES*2-1:0]        way_now;
+  logic [ENTRIES-1:0]          placed_now;       // placed, known from disp_rsp
+  logic [ENTRIES-1:0]          stale_now;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_now
+    assign flow_value[e*16 +: 16] = swap_pending_q[e] ? swap_flow_q : flow_q[e*16 +: 16];
+    assign way_now[e*2 +: 2] = swap_pending_q[e] ? swap_way_q : way_q[e*2 +: 2];
+    assign placed_now[e] = swap_pending_q[e] ? swap_placed_q : placed_q[e] & ~flow_pending_q[e];
+    assign stale_now[e] = swap_pending_q[e] | (stale_q[e] & ~flow_pending_q[e]);
+  end
 
   // SLOT CHOICE IN EACH LANE
   logic [ENTRIES-1:0]          lowest_free;
@@ -163,9 +186,9 @@ module cme_dispatcher
       way = '0;
       placed = 1'b0;
       for (int s = 0; s < SLOTS; s++) begin
-        flow = flow | ({16{first_idle[s]}} & flow_q[(k*SLOTS+s)*16 +: 16]);
-        way = way | ({2{first_idle[s]}} & way_q[(k*SLOTS+s)*2 +: 2]);
-        placed = placed | (first_idle[s] & placed_q[k*SLOTS+s]);
+        flow = flow | ({16{first_idle[s]}} & flow_value[(k*SLOTS+s)*16 +: 16]);
+        way = way | ({2{first_idle[s]}} & way_now[(k*SLOTS+s)*2 +: 2]);
+        placed = placed | (first_idle[s] & placed_now[k*SLOTS+s]);
       end
     end
 
@@ -202,15 +225,17 @@ module cme_dispatcher
   // A lane takes a new segment only while its in_ready is high, so in_ready masks every choice.
   logic [LANES*LANES-1:0]      move_to;          // migration target for each home lane
   logic [LANES-1:0]            move_possible;
+  logic [LANES-1:0]            move_swap;        // the target has no free slot
   logic [LANES-1:0]            new_lane;
   logic                        new_ready;
 
   for (genvar l = 0; l < LANES; l++) begin : g_move
     logic [LANES-1:0] candidates;
 
-    assign candidates = has_free_q & lane_in_ready & ~(LANES'(1) << l);
+    assign candidates = has_room_q & lane_in_ready & ~(LANES'(1) << l);
     assign move_to[l*LANES +: LANES] = least_loaded(candidates, precedes_q);
     assign move_possible[l] = |candidates;
+    assign move_swap[l] = ~|(move_to[l*LANES +: LANES] & has_free_q);
   end
 
   assign new_lane = least_loaded(has_room_q & lane_in_ready, precedes_q);
@@ -219,11 +244,13 @@ module cme_dispatcher
   // TARGETS AHEAD OF THE HIT
   // Every outcome is prepared for each entry, so only one-hot selects by the hit vector follow.
   // A resident flow stays in its lane whenever that lane can take the segment. Otherwise an IDLE
-  // flow moves to a FREE slot of another lane. An unplaced flow moves only at a start, because
+  // flow moves to a FREE slot of another lane, or else to an IDLE one, whose flow takes the
+  // moving flow's old entry as a STALE flow. An unplaced flow moves only at a start, because
   // until then its lane holds the only copy of its context. A start waits while its flow is BUSY.
   logic [ENTRIES-1:0]          hit;
-  logic [ENTRIES-1:0]          placed_now;       // placed, known from disp_rsp
+  logic                        swap_same;        // head flow is the flow displaced at its load
   logic [ENTRIES-1:0]          move_if_hit;
+  logic [ENTRIES-1:0]          swap_if_hit;
   logic [ENTRIES*LANES-1:0]    lane_if_hit;
   logic [ENTRIES-1:0]          ready_if_hit;
   logic [ENTRIES-1:0]          new_entry;        // entry that a flow not resident takes
@@ -233,20 +260,23 @@ module cme_dispatcher
     localparam int K = e / SLOTS;
 
     assign hit[e] = (head_half_q[2*e] & head_half_q[2*e+1] & head_keep_q[e])
-                  | (head_same_q[0] & head_same_q[1] & head_install_q[e]);
-    assign placed_now[e] = placed_q[e] & ~flow_pending_q[e];
-    assign move_if_hit[e] = ~busy_down[e] & ~lane_in_ready[K] & (placed_now[e] | head_start) & move_possible[K];
+                  | (head_same_q[0] & head_same_q[1] & head_install_q[e])
+                  | (swap_same & head_swap_q[e]);
+    assign move_if_hit[e] = ~busy_down[e] & ~lane_in_ready[K] & (placed_now[e] | stale_now[e] | head_start)
+                          & move_possible[K];
+    assign swap_if_hit[e] = move_swap[K];
     assign lane_if_hit[e*LANES +: LANES] = move_if_hit[e] ? move_to[K*LANES +: LANES] : LANES'(1) << K;
     assign ready_if_hit[e] = move_if_hit[e] | (lane_in_ready[K] & ~(head_start & busy_down[e]));
     assign new_entry[e] = new_lane[K] & allocate[e];
     for (genvar l = 0; l < LANES; l++) begin : g_move_entry
-      assign move_entry[l*ENTRIES+e] = move_to[l*LANES+K] & lowest_free[e];
+      assign move_entry[l*ENTRIES+e] = move_to[l*LANES+K] & allocate[e];
     end
   end
 
   // DECISION
   logic                        hit_any;
   logic [ENTRIES-1:0]          hit_move;         // hit on an entry whose flow migrates
+  logic [ENTRIES-1:0]          hit_swap;         // the same, and a displaced flow takes the entry
   logic                        migrate;
   logic                        restore;          // the first beat needs a restore
   logic [LANES-1:0]            lane_move;        // home lane of a migrating flow, one-hot
@@ -263,8 +293,9 @@ module cme_dispatcher
   always_comb begin
     hit_any = |hit;
     hit_move = hit & move_if_hit;
+    hit_swap = hit_move & swap_if_hit;
     migrate = |hit_move;
-    restore = ~hit_any | head_start | migrate;
+    restore = ~hit_any | head_start | migrate | |(hit & stale_now);
     // The hit vector is one-hot or zero, so the outcome of a miss only selects between the
     // reduction of the hit and that of its complement, and no gate waits for hit_any.
     for (int k = 0; k < LANES; k++) begin
@@ -278,8 +309,8 @@ module cme_dispatcher
     end
     first_ready = new_ready ? ~|(hit & ~ready_if_hit) : |(hit & ready_if_hit);
 
-    // a start that stays in its lane is restored in its own slot
-    install_entry = ({ENTRIES{~hit_any}} & new_entry) | ({ENTRIES{head_start}} & hit & ~move_if_hit);
+    // a start or a stale flow that stays in its lane is restored in its own slot
+    install_entry = ({ENTRIES{~hit_any}} & new_entry) | (({ENTRIES{head_start}} | stale_now) & hit & ~move_if_hit);
     for (int l = 0; l < LANES; l++) begin
       lane_move[l] = |hit_move[l*SLOTS +: SLOTS];
       install_entry = install_entry | ({ENTRIES{lane_move[l]}} & move_entry[l*ENTRIES +: ENTRIES]);
@@ -297,6 +328,7 @@ module cme_dispatcher
   logic [SLOT_BITS-1:0]        restore_slot;
   logic [1:0]                  first_lane_index;
   logic [LANES-1:0]            take_victim;
+  logic [LANES-1:0]            victim_taken;     // new flow or migration into an IDLE slot
   logic                        release_entry;
   logic [15:0]                 release_flow;
   logic [1:0]                  release_way;
@@ -311,7 +343,7 @@ module cme_dispatcher
     for (int e = 0; e < ENTRIES; e++) begin
       restore_slot = restore_slot | ({SLOT_BITS{install_entry[e]}} & SLOT_BITS'(e % SLOTS));
       target_slot = target_slot | ({SLOT_BITS{target_entry[e]}} & SLOT_BITS'(e % SLOTS));
-      hit_way = hit_way | ({2{hit[e]}} & way_q[e*2 +: 2]);
+      hit_way = hit_way | ({2{hit[e]}} & way_now[e*2 +: 2]);
       hit_placed = hit_placed | (hit[e] & placed_now[e]);
     end
     if (!head_first) begin
@@ -324,6 +356,7 @@ module cme_dispatcher
     release_entry = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       take_victim[k] = ~hit_any & new_lane[k] & ~has_free_q[k];
+      victim_taken[k] = take_victim[k] | (first_lane[k] & ~has_free_q[k] & migrate);
       first_lane_index = first_lane_index | ({2{first_lane[k]}} & 2'(k));
       release_flow = release_flow | ({16{take_victim[k]}} & victim_flow[k*16 +: 16]);
       release_way = release_way | ({2{take_victim[k]}} & victim_way[k*2 +: 2]);
@@ -354,6 +387,20 @@ module cme_dispatcher
       in_type[k] <= head_type;
       in_load[k] <= head_first & restore;
       in_slot[k] <= target_slot;
+    end
+  end
+
+  // The flow displaced by a migration, taken from the target lane's victim.
+  always_ff @(posedge clk) begin
+    swap_flow_q <= '0;
+    swap_way_q <= '0;
+    swap_placed_q <= 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      if (first_lane[k]) begin
+        swap_flow_q <= victim_flow[k*16 +: 16];
+        swap_way_q <= victim_way[k*2 +: 2];
+        swap_placed_q <= victim_placed[k];
+      end
     end
   end
 
@@ -389,6 +436,7 @@ module cme_dispatcher
   logic [ENTRIES-1:0]          increment;
   logic [ENTRIES-1:0]          allocate_entry;
   logic [ENTRIES-1:0]          vacate_entry;
+  logic [ENTRIES-1:0]          swap_entry;
   logic [ENTRIES-1:0]          used_next;
   logic [ENTRIES-1:0]          busy_next;
   logic [LANES-1:0]            lane_increment;
@@ -400,7 +448,8 @@ module cme_dispatcher
     lane_increment = {LANES{send_first}} & first_lane;
     increment = {ENTRIES{send_first}} & target_entry;
     allocate_entry = {ENTRIES{send_first}} & install_entry;
-    vacate_entry = {ENTRIES{send_first}} & hit_move;
+    vacate_entry = {ENTRIES{send_first}} & hit_move & ~hit_swap;
+    swap_entry = {ENTRIES{send_first}} & hit_swap;
     used_next = {ENTRIES{~clear}} & ((used_q & ~vacate_entry) | allocate_entry);
   end
 
@@ -418,9 +467,13 @@ module cme_dispatcher
     always_ff @(posedge clk) begin
       if (flow_pending_q[e]) begin
         flow_q[e*16 +: 16] <= disp_req_flow;
+      end else if (swap_pending_q[e]) begin
+        flow_q[e*16 +: 16] <= swap_flow_q;
       end
       if (response_entry[e]) begin
         way_q[e*2 +: 2] <= disp_rsp_way;
+      end else if (swap_pending_q[e]) begin
+        way_q[e*2 +: 2] <= swap_way_q;
       end
     end
 
@@ -429,13 +482,19 @@ module cme_dispatcher
         count_q[e*5 +: 5] <= '0;
         pending_q[e] <= 1'b0;
         flow_pending_q[e] <= 1'b0;
+        swap_pending_q[e] <= 1'b0;
         placed_q[e] <= 1'b0;
+        stale_q[e] <= 1'b0;
       end else begin
         count_q[e*5 +: 5] <= count + 5'(pending_q[e]) - 5'(done_entry[e]);
         pending_q[e] <= increment[e];
         flow_pending_q[e] <= allocate_entry[e];
+        swap_pending_q[e] <= swap_entry[e];
+        stale_q[e] <= stale_now[e];
         if (response_entry[e]) begin
           placed_q[e] <= disp_rsp_placed;
+        end else if (swap_pending_q[e]) begin
+          placed_q[e] <= swap_placed_q;
         end else if (flow_pending_q[e]) begin
           placed_q[e] <= 1'b0;
         end
@@ -449,7 +508,7 @@ module cme_dispatcher
   logic [ENTRIES-1:0]          busy_if_sent;
   logic [ENTRIES-1:0]          busy_if_held;
 
-  assign used_if_sent = {ENTRIES{~clear}} & ((used_q & ~hit_move) | install_entry);
+  assign used_if_sent = {ENTRIES{~clear}} & ((used_q & ~(hit_move & ~hit_swap)) | install_entry);
   assign used_if_held = {ENTRIES{~clear}} & used_q;
   assign busy_if_sent = target_entry | busy_down;
   assign busy_if_held = busy_down;
@@ -477,7 +536,7 @@ module cme_dispatcher
       end else begin
         load_q[k*8 +: 8] <= load + 8'(lane_pending_q[k]) - 8'(lane_done[k]);
         lane_pending_q[k] <= lane_increment[k];
-        if (send_first && take_victim[k]) begin
+        if (send_first && victim_taken[k]) begin
           pointer_q[k*SLOTS +: SLOTS] <= {victim[k*SLOTS +: SLOTS-1], victim[k*SLOTS+SLOTS-1]};
         end
         has_free_q[k] <= send_first ? free_if_sent : free_if_held;
@@ -560,12 +619,16 @@ module cme_dispatcher
   // only the byte matches are registered so that little logic follows the input delay. The
   // decision in flight changes the directory at that edge, so its result is applied at the
   // next one: an entry that it installs into or vacates loses its old flow, and its own flow
-  // takes the entry that it installs into. A flow that stays in its slot keeps its hit.
+  // takes the entry that it installs into. A flow that stays in its slot keeps its hit. A flow
+  // displaced by a migration takes the migrating flow's old entry, so each beat is also compared
+  // with the victim of every lane, and the target lane of the decision selects that compare.
   // A beat enters the skid register only while the head is held, and it moves on at the first
   // edge that sends the head, so the directory never changes under it before that move, where
   // the same correction is applied.
   logic [ENTRIES*2-1:0]        pin_half;
   logic [1:0]                  pin_same;
+  logic [LANES*2-1:0]          pin_victim_half;
+  logic [LANES-1:0]            skid_victim;
   logic [ENTRIES-1:0]          skid_hit;
   logic                        skid_same;
   logic [ENTRIES-1:0]          changed_entry;
@@ -574,16 +637,22 @@ module cme_dispatcher
   for (genvar e = 0; e < ENTRIES; e++) begin : g_pin_compare
     logic [15:0] flow_now;
 
-    assign flow_now = flow_pending_q[e] ? disp_req_flow : flow_q[e*16 +: 16];
+    assign flow_now = flow_pending_q[e] ? disp_req_flow : flow_value[e*16 +: 16];
     assign pin_half[2*e] = used_q[e] & (flow_now[7:0] == pin_flow[7:0]);
     assign pin_half[2*e+1] = flow_now[15:8] == pin_flow[15:8];
     assign skid_hit[e] = skid_half_q[2*e] & skid_half_q[2*e+1];
   end
 
+  for (genvar k = 0; k < LANES; k++) begin : g_victim_compare
+    assign pin_victim_half[2*k] = victim_flow[k*16 +: 8] == pin_flow[7:0];
+    assign pin_victim_half[2*k+1] = victim_flow[k*16+8 +: 8] == pin_flow[15:8];
+    assign skid_victim[k] = |(skid_hit[k*SLOTS +: SLOTS] & victim[k*SLOTS +: SLOTS]);
+  end
+
   assign pin_same[0] = pin_flow[7:0] == head_flow[7:0];
   assign pin_same[1] = pin_flow[15:8] == head_flow[15:8];
   assign skid_same = skid_flow == head_flow;
-  assign changed_entry = allocate_entry | vacate_entry;
+  assign changed_entry = allocate_entry | vacate_entry | swap_entry;
   assign head_load = send | ~head_valid;
 
   // The pin matches enter the head through a single AND-OR with selects that are all known
@@ -591,6 +660,7 @@ module cme_dispatcher
   logic                        take_pin;
   logic [ENTRIES*2-1:0]        head_half_other;
   logic [1:0]                  head_same_other;
+  logic [LANES*2-1:0]          head_victim_other;
 
   assign take_pin = head_load & ~skid_valid;
 
@@ -601,9 +671,15 @@ module cme_dispatcher
 
   assign head_same_other = head_load ? {2{skid_valid & skid_same}} : head_same_q;
 
+  for (genvar k = 0; k < LANES; k++) begin : g_victim_other
+    assign head_victim_other[2*k] = head_load ? (skid_valid & skid_victim[k]) : head_victim_half_q[2*k];
+    assign head_victim_other[2*k+1] = head_load ? skid_valid : head_victim_half_q[2*k+1];
+  end
+
   always_ff @(posedge clk) begin
     head_half_q <= ({ENTRIES*2{take_pin}} & pin_half) | head_half_other;
     head_same_q <= ({2{take_pin}} & pin_same) | head_same_other;
+    head_victim_half_q <= ({LANES*2{take_pin}} & pin_victim_half) | head_victim_other;
     if (!skid_valid) begin
       skid_half_q <= pin_half;
     end
@@ -613,9 +689,20 @@ module cme_dispatcher
     if (!rst_n || clear) begin
       head_keep_q <= '0;
       head_install_q <= '0;
+      head_swap_q <= '0;
+      head_swap_lane_q <= '0;
     end else if (head_load) begin
       head_keep_q <= ~changed_entry;
       head_install_q <= allocate_entry;
+      head_swap_q <= swap_entry;
+      head_swap_lane_q <= first_lane;
+    end
+  end
+
+  always_comb begin
+    swap_same = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      swap_same = swap_same | (head_swap_lane_q[k] & head_victim_half_q[2*k] & head_victim_half_q[2*k+1]);
     end
   end
 

@@ -2628,8 +2628,9 @@ package cme_tb_pkg;
       expect_steps("unplaced flow stays", 1, 0, 0, 0, 0);
 
       // For ways 1 to 3: a busy flow's next segment follows it into its own lane with no restore.
-      // Once it is idle and a companion holds its lane, it moves at once, and the pending escape
-      // must come back from the table.
+      // Once it is idle and the companions hold lanes 0 to 2, it moves at once to lane 3, and the
+      // pending escape must come back from the table. Lane 3 is the only target, so a move never
+      // displaces a later mover or a companion.
       for (int i = 0; i < 3; i++)
         companion[i] = new_flow();
       for (int i = 0; i < 3; i++)
@@ -2657,14 +2658,17 @@ package cme_tb_pkg;
         expect_steps("busy flow follows", 0, 0, 0, 0, 0);
         if (from < 0 || from > 2)
           continue;
-        seg[2] = send_text(companion[from], z_text(64), T_BODY, 0);
+        for (int k = 0; k < 3; k++)
+          seg[4 + k] = send_text(companion[k], z_text(64), T_BODY, 0);
         seg[3] = send_text(mover[i], head[i], T_URI, 0);
         wait_idle();
-        expect_lane(seg[2], from, "move behind a companion: companion");
+        for (int k = 0; k < 3; k++)
+          expect_lane(seg[4 + k], k, "move behind a companion: companions");
         lane = seg_lane(seg[3]);
-        if (lane < 0 || lane == from)
+        if (lane == from)
           err($sformatf("move behind a companion: idle flow %04h stayed in lane %0d, which could not start it",
                         flow_of[mover[i]], from));
+        expect_lane(seg[3], 3, "move behind a companion: the only lane that can start it");
         expect_steps("move behind a companion", 1, 1, 0, 0, 0);
       end
 
@@ -3718,14 +3722,15 @@ package cme_tb_pkg;
       expect_records(seg[7], " 15@15 3f@16", "reserved entry: V continues");
       expect_steps("reserved entry: V resident", 0, 0, 0, 0, 0);
 
-      // A new stream may take unplaced V out of its busy lane, since the old context is dropped. The
-      // fillers left lane 0 without a free slot, so V goes to lane 2.
+      // A new stream may take unplaced V out of its busy lane, since the old context is dropped.
+      // Lanes 0, 2 and 3 are idle, so V goes to lane 0, and the idle flow that it displaces there
+      // takes V's old slot in lane 1.
       seg[0] = send_text(g[1], z_text(64), T_BODY, 0);
       new_stream(v, 32'd0);
       seg[1] = send_text(v, "zzsel", T_BODY, 0);
       wait_idle();
       expect_lane(seg[0], 1, "reserved entry: companion of V");
-      expect_lane(seg[1], 2, "reserved entry: new stream of unplaced V");
+      expect_lane(seg[1], 0, "reserved entry: new stream of unplaced V");
       expect_records(seg[1], " 3f@0 3f@1", "reserved entry: new stream of unplaced V");
       expect_steps("reserved entry: new stream of unplaced V", 1, 0, 0, 1, 0);
     endtask

@@ -272,3 +272,15 @@ each has a bench case that failed before the mend and passes after it.
        reset are high.
      - ``+test=core_reset``: the reset swept edge by edge from the address of a CLASS_MAP and a
        TT_DATA3 write; SLVERR leaves the old word, OKAY writes the new one.
+   * - 21
+     - Once every cache slot held a flow, an idle flow whose lane could not start its segment
+       could move only into a free slot, so none moved. Five flows of 64-byte segments shared
+       one lane between two of them for good and decoded 2.5 bytes a cycle (six and seven
+       flows 3.0 and 3.5).
+     - high
+     - An idle flow may move into another lane's idle slot. The flow that held it takes the
+       mover's old slot as a stale flow and keeps its flow-table entry. An unplaced flow still
+       never moves.
+     - ``+test=workload``: five, six and seven flows after every slot was used, 4.000 at
+       ``LANE_CONTEXTS`` 8 and 2. ``+test=switch10``: sixteen flows of 32-byte segments with
+       every slot used.

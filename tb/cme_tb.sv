@@ -2855,10 +2855,10 @@ package cme_tb_pkg;
     endtask
 
     // A flow of a group in the way given stops on a percent sign while new flows arrive behind it,
-    // so their restores hold the table for the three cycles in which its save is to be written. The
-    // gap of 20 cycles is set for the eight-byte head. Its lane is then kept busy, and its next
-    // segment moves and completes the escape from the context restored out of that way.
-    task held_save(int way);
+    // so their restores can hold the table in the cycles in which its save is to be written. Its
+    // lane is then kept busy, and its next segment moves and completes the escape from the context
+    // restored out of that way. With the eight-byte head, gaps of 17 to 19 cycles hold the save.
+    task held_save(int way, int gap);
       int g [4];
       int x;
       int y;
@@ -2880,7 +2880,7 @@ package cme_tb_pkg;
         y = new_flow();
         void'(send_text(y, "z", T_BODY, 0));
         if (i == 0)
-          beat_q[beat_q.size() - 1].gap = 8'd20;
+          beat_q[beat_q.size() - 1].gap = 8'(gap);
       end
       wait_idle();
       void'(send_text(g[0], z_text(64), T_BODY, 0));
@@ -2888,8 +2888,8 @@ package cme_tb_pkg;
       seg = send_text(x, {digits, plain_text(6)}, T_URI, 0);
       wait_idle();
       if (seg_lane(seg) <= 0)
-        err($sformatf("held save in way %0d: escape completed in lane %0d", way, seg_lane(seg)));
-      expect_steps($sformatf("held save in way %0d", way), way + 5, 1, 0, 0, 0);
+        err($sformatf("held save in way %0d, gap %0d: escape completed in lane %0d", way, gap, seg_lane(seg)));
+      expect_steps($sformatf("held save in way %0d, gap %0d", way, gap), way + 5, 1, 0, 0, 0);
     endtask
 
     // Four flows take lanes 0 to 3, then their next segments are cut so that all four end in one
@@ -2935,8 +2935,10 @@ package cme_tb_pkg;
     task flow_table_cases();
       way_three_bypass();
       way_three_neighbours();
-      held_save(1);
-      held_save(3);
+      // gaps around the holding ones, so a shift of the save by a few cycles is still met
+      for (int gap = 15; gap <= 21; gap++)
+        held_save(1, gap);
+      held_save(3, 18);
       crowded_saves();
     endtask
 

@@ -55,3 +55,39 @@ level):
    cme_lane  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
    cme_top   PASS bench 16 of 16, coverage 3 of 3, mutants 2 of 2
    cme_flow  PASS bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutant runs above left 14 survivors. The protocol run's held save in way 1 had drifted: at
+its fixed gap of 20 cycles no save was held, so the top's mutant 26 (a stuck bit of way 1's
+write data) passed. The case now sweeps the gap from 15 to 21 cycles and catches it (top: 28 of
+30, control 18 of 20). For the other 13 no case at the pins was found. The reasons, from probes
+in a scratch copy of the bench that looked inside the design (not committed):
+
+=========== ================================================================================
+mutant      why no case at the pins sees it
+=========== ================================================================================
+lane 4      slot 6's state clock inverted: the state changes half a cycle early, and a read in
+            that cycle takes the DFA's bypass
+lane 8      ``sts_idle`` stuck at 1: the top's idle flag rises one or two cycles sooner, and the
+            interface gives no fixed response time
+lane 20     a take of zero with one pending ``%`` needs a one-byte window that is not a
+            segment's end, which legal beats never give
+lane 28,    ``pending_percent`` forced: the state follows only a refused escape whose next byte
+top 28      is not a hex digit, and both then take one byte
+lane 106    ``empty`` wrong only while the dispatcher still counts the segment, so the top's idle
+            term is low anyway
+top 6       lane 1's ``rec_offset`` without reset: visible only after a reset shorter than the
+            four cycles the interface requires
+top 94      ``read_pointer[3]`` stuck at 0: the pointer wraps at 5, so the mutant is equivalent
+top 104     slot 0's read select stuck at 1: later slots override it, so it is equivalent
+flow 16     release cancel never fires, since a release names an entry its own flow holds
+flow 91,    ``load_way`` enable stuck at 1: the lane copies it only with ``load_valid``, from
+flow 106    the same lookup
+flow 104    sweep index bit 1 inverted: every sweep starts with no save waiting, so it covers
+            all 256 entries
+=========== ================================================================================
+
+Top 94 and 104 are equivalent by reading the RTL; the others are listed as survivors without a
+better test.

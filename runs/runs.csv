@@ -160,3 +160,11 @@ flow-b-release-1,cme_flow,B signoff --release at 717faec (PASS: 30 passed with t
 top-release-1,cme_top,signoff --release at 717faec (FAIL: 29 passed; ir fails as a release allows nothing open),21888,3208.1,15.4,34.3,0.0,8.0,0,0,35,rebuild_4.rst
 top-b-eco-1,cme_top,B eco (make b-cme_top at 9848da7; far-load step from round 3 at 9db44b7; stopped at eco_6 not clean: 2 pins over 125 ps; 344 added 19 moved),22232,3268.2,15.7,42.6,0.0,3.7,,0,185,rebuild_4.rst
 top-b-signoff-1,cme_top,B signoff at 915d26f (FAIL: 28 passed; electrical fails on 2 pins over 125 ps; ir pending as tool; frozen 1.57% added 0.087% moved),22232,3268.2,15.7,42.6,0.0,3.7,0,0,28,rebuild_4.rst
+lane-route-7,cme_lane,route (make final-cme_lane final-cme_flow from an empty build folder at ccfc860; grt +0.9 ps; 0 violations),22657,3435.2,,0.9,0.0,0.7,,0,66,rebuild_5.rst
+lane-eco-10,cme_lane,eco (clean after 1 round; 604 added 7 resized 4 moved),23261,3483.0,65.7,18.0,0.0,5.5,,0,60,rebuild_5.rst
+lane-signoff-8,cme_lane,signoff (PASS: 28 passed; scan_en timed in shift),23261,3484.7,65.7,18.0,0.0,5.5,0,0,22,rebuild_5.rst
+flow-route-9,cme_flow,route (same make at ccfc860; grt +0.7 ps; 0 violations),20206,2944.6,,0.7,0.0,5.3,,0,23,rebuild_5.rst
+flow-eco-10,cme_flow,eco (one routed round and one round of Vt swaps; clean; 175 added),20381,2978.6,53.9,12.4,0.0,7.1,,0,19,rebuild_5.rst
+flow-signoff-10,cme_flow,signoff (PASS: 28 passed; scan_en timed in shift),20381,2978.6,53.9,12.4,0.0,7.1,0,0,15,rebuild_5.rst
+flow-b-eco-9,cme_flow,B eco on flow-eco-10 (make b-cme_flow; clean after 2 rounds; 116 added 2 moved),20497,2997.0,54.2,6.0,0.0,3.4,,0,50,rebuild_5.rst
+flow-b-signoff-3,cme_flow,B signoff (PASS: 29 passed; frozen 0.56% added; own B checks pass),20497,2997.0,54.2,6.0,0.0,3.4,0,0,14,rebuild_5.rst

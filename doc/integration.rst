@@ -370,35 +370,25 @@ Estimates
 Status
 ======
 
-Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off,
-each on a database built by one make from an empty build folder at one commit.
-Both partitions' B steppings are signed off as well. The top (``cme_top``) is
-not signed off in either stepping; its B stepping has been built once and fails
-sign-off on two pins over 125 ps. The README's status section holds each
-level's current verdict and figures, and ``signoff/pending`` lists every open
-item. Each hand-off folder carries its level's own sign-off report and summary,
-so the views of a level that is not signed off say so themselves. What is open:
+Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off on
+databases built from an empty build folder at the RTL that mends the faults of
+findings 18 to 21 of the design review, and the flow partition's B stepping is
+signed off as well. The lane's B stepping and the top (``cme_top``) in either
+stepping are not signed off: their ECOs on the present RTL had not ended. The
+README's status section holds each level's current verdict and figures, and
+``signoff/pending`` lists every open item. What is open:
 
-* The top's A stepping. Its sign-off passes 28 checks and leaves the static drop
-  open: the check feeds each partition's whole current into one column of its M6
-  stripes and reads 1.90% on VDD and 2.42% on VSS at the lanes' own nodes,
-  against the top's 1.75% share. At the top's vias beside that column the same
-  solution reads 1.38% and 1.42%, and 1.81% and 1.83% with the worst partition's
-  own drop, under the 2.5% per rail.
-* Flat timing of the top meets setup and hold in both modes, and the skew between
-  launching and capturing registers across each partition boundary stays under
-  the 48.5 ps that the project holds it to (45.9 ps at most).
-* The top's B stepping. Its ECO was stopped after six rounds with two pins over
-  the 125 ps limit (``u_flow/disp_req_flow[5]`` at 135.1 ps and a repeater's
-  input at 127.9 ps, at SS), since each round moved other long nets over the
-  limit by a few ps. Its sign-off fails on those two pins and leaves the static
-  drop open as in A; setup and hold pass with the B margins. Its hand-off views
-  carry that report.
+* The top's A stepping is routed with no router violation, and its ECO had not
+  converged. The earlier top, before these mends, passed every sign-off check
+  but the static drop, which the check reads at each lane's own feed node, and
+  that item stays open as a fault of the check.
+* The top's B stepping has not been built on the present RTL.
+* The lane's B stepping: its ECO had not converged (pins over 125 ps remain).
 * The partitions' timing views carry derated setup and hold arcs, tabled against
-  the input pin's transition; with them the top's own timing agreed with flat
-  timing on paths into the lanes to within 4 ps, on the pessimistic side. A view
-  has one clock-to-output arc, from the late path, which left hold from the flow
-  partition into ``u_lane3`` 8.3 ps optimistic at FF against flat timing.
-* The margins of both steppings' worst hold paths in the flow partition end at
+  the input pin's transition. A view has one clock-to-output arc, from the late
+  path, which left hold from the flow partition into ``u_lane3`` 8.3 ps
+  optimistic at FF against flat timing on the earlier top; ``make flat-timing``
+  times those paths flat.
+* The margins of the flow partition's worst hold paths in both steppings end at
   an SRAM's write data, so they rest on the typical-only SRAM model's check
   times (``make sram-paths-NAME``).

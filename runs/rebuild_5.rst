@@ -91,3 +91,85 @@ flow 104    sweep index bit 1 inverted: every sweep starts with no save waiting,
 
 Top 94 and 104 are equivalent by reading the RTL; the others are listed as survivors without a
 better test.
+
+Partitions: one make from an empty build folder
+-----------------------------------------------
+
+``make -j2 final-cme_lane final-cme_flow`` was started at ccfc860 (the lane's mends) and ran
+every stage from its rules. Its sign-off runs came after the merge of the shift-mode
+constraints (b9fbf85), which only sign-off reads.
+
+=================== ============ ============
+stage ends (UTC)    lane         flow part.
+=================== ============ ============
+synth               16:22        16:22
+grt                 16:31        16:32
+route (0 viol.)     17:27        16:45
+eco                 18:25        17:02
+final and views     18:28        17:05
+=================== ============ ============
+
+=========== ======== ========= ========== ======== ===========================================
+database    setup    hold FF   data pins  worst    next step
+            (ps)     (ps)      >124 ps    slew
+                               at SS      (ps)
+=========== ======== ========= ========== ======== ===========================================
+lane eco_0  +18.15   -0.38     335        189.3    round 0: 604 added, 7 resized, 4 moved;
+                                                   every net routed along its guides (58 min)
+lane eco_1  +18.04   +5.45     115        188.5    clean
+flow eco_0  -13.86   +2.62     633        224.4    round 0: 175 added, 24 resized, 3 moved
+flow eco_1  -11.93   +7.10     93         139.2    40 cells to a faster flavour
+flow eco_2  +12.37   +7.10     93         139.2    clean
+=========== ======== ========= ========== ======== ===========================================
+
+The lane's worst setup path now runs through the new load bypass (``u_context_cache/load_slot[2]``
+to ``u_input_buffer/feed_offset[30]``, +18.0 ps), and it meets with more margin than the lane of
+the earlier pass (+7.6 ps).
+
+.. code-block:: text
+
+   $ signoff run signoff/cme_lane.toml -j 4 --record --out build/signoff/cme_lane
+   slack setup/func/SS 0.018042 ns, u_context_cache/load_slot[2]$_DFF_P_/QN to u_input_buffer/feed_offset[30]$_DFF_P_/D
+   slack setup/shift/SS 3.1925 ns, rst_n to u_loader/write_valid$_DFF_P_/D
+   slack hold/shift/FF 0.005453 ns, u_class_map/g_word[25].word[11]$_DFF_P_/QN to u_class_map/g_word[19].word[11]$_DFF_P_/SI
+   ir drop/VDD 0.67086 % (at most 0.75), drop/VSS 0.54271 %
+   SIGNOFF PASS cme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   $ signoff run signoff/cme_flow.toml -j 4 --record --out build/signoff/cme_flow
+   figures: ... setup_slack_ns=0.012371 hold_slack_ns=0.007103 timed_endpoints=18575 exceptions=1
+   SIGNOFF PASS cme_flow: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With ``scan_en`` free in the shift mode the flow partition's timed endpoints went from 15,204
+(flow-signoff-9) to 18,575, and its exceptions from 2 to 1. Our own checks on both partitions
+pass: scan shift (4 chains each), measures (7 limits each; hold buffers 8.46% lane, 5.80% flow
+partition), abstract and SRAM paths. The lane's static drop rose from 0.43% to 0.67% on VDD,
+within its 0.75%; the workload run is longer and fuller than before, and the cause was not read
+further.
+
+Flow partition B stepping
+-------------------------
+
+``make b-cme_flow`` was clean after 2 rounds: 116 cells added (0.56%), 2 moved, setup +5.98 ps,
+hold +3.38 ps over 10 ps at FF, worst transition 124.9 ps. ``signoff run
+signoff/cme_flow_b.toml``: SIGNOFF PASS, 29 passed (flow-b-signoff-3). measures-b, scan-shift-b
+and sram-paths-b pass (worst hold into an SRAM 3.86 ps at FF).
+
+Lane B stepping (not finished)
+------------------------------
+
+``make b-cme_lane`` on the lane's A database ran three rounds, about 50 to 58 minutes each:
+
+=========== ======== ========= ========= ======== =========================================
+database    setup    hold FF   pins over worst    changes of the round after it
+            (ps)     (ps)      125 ps    slew
+=========== ======== ========= ========= ======== =========================================
+eco_0       +18.04   +0.45     83        188.5    67 added, 267 resized, 2 moved
+eco_1       +5.15    +1.33     18        183.8    37 added, 51 resized
+eco_2       +13.05   +2.93     8         187.5    11 added, 29 resized
+eco_3       +9.51    +3.23     5         177.2    (round 3 running when the pass ended)
+=========== ======== ========= ========= ======== =========================================
+
+The worst pin is the same in every round: ``u_class_map/_3826_/B``, an AND3x1 input on a net of
+one load driven by an OA33x2 (L flavour), 177 to 188 ps at SS. OA33x2 is the largest cell of its
+family, so a resize cannot mend it, and the rounds did not buffer it. A buffer at that driver,
+or the R flavour, is the next step; neither was run.

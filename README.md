@@ -7,123 +7,111 @@ state of 1,024 flows in four skewed ways, and the top holds the dispatcher, the 
 AXI4-Lite registers and the table loader. The design is hierarchical: `cme_lane` (placed four
 times), `cme_flow` and `cme_top`, with 20 SRAMs (`fakeram_256x128`) in all.
 
-![cme_top routed](runs/cme_top_routed.png)
+![cme_lane routed](runs/cme_lane_routed.png)
 
-The top's final database of this pass ([runs/rebuild_3.rst](runs/rebuild_3.rst)), on the 2.195:1 outline: the four lanes as a
-mirrored 2 x 2 array, the flow partition below the centre column and the top's own logic above
-it, with strips of top rows beside `u_flow` and the seams between the lanes. The global-route
-congestion of the top rebuilt in this pass is in [runs/cme_top_congestion.png](runs/cme_top_congestion.png), and the
-routed partitions of this pass are in [runs/cme_lane_routed.png](runs/cme_lane_routed.png) and [runs/cme_flow_routed.png](runs/cme_flow_routed.png). The specification is
+The lane's final database of this pass ([runs/rebuild_5.rst](runs/rebuild_5.rst)): the four transition-table SRAMs in one row,
+the DFA's logic between each pair, and the front end (input buffer, normalizer, context cache) to the east. The flow
+partition of this pass is in [runs/cme_flow_routed.png](runs/cme_flow_routed.png). The top of this pass has no final
+database yet (see Status); the pictures of the top's last finished pass are
+[runs/cme_top_routed.png](runs/cme_top_routed.png) and [runs/cme_top_congestion.png](runs/cme_top_congestion.png), from its RTL before commit 727223d. The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what chip integration needs
 is in [doc/integration.rst](doc/integration.rst), and the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst). Run records are
 in [runs/](runs/).
 
 ## Status
 
-RTL: the RTL under `rtl/` last changed at commit 1488f51, where the dispatcher got one copy of
-the beat registers for each lane (finding 17 of [doc/design_review.rst](doc/design_review.rst)).
-Coverage runs in CI with the bench (`make ci`), and each level's outline is held by the
-floorplan check.
+RTL: the RTL under `rtl/` last changed at commit 727223d. This pass mended four faults, each
+with a bench case that failed before its mend and passes after it (findings 18 to 21 of
+[doc/design_review.rst](doc/design_review.rst), [runs/rebuild_5.rst](runs/rebuild_5.rst)):
+
+- The first byte of a restored flow left one register late (18 cycles, 19 after a lost-context
+  report). The lane now starts a restored segment from its context input register, so it reads
+  17, and 18 after the report, counted as the interface defines latency.
+- A core-side write that waited for the drain took effect after an AXI reset. The AXI reset now
+  cancels it.
+- A class-map write answered SLVERR as `rst_n` asserted still changed the class map. The lane
+  loader now also takes the lane's reset port.
+- Once every cache slot held a flow, five to seven flows of 64-byte segments decoded 2.5 to 3.5
+  bytes a cycle. An idle flow may now move into another lane's idle slot, and they decode 4.000.
+
+Two checks were weaker than the requirements. `make signoff` now builds and judges the B
+stepping of every level, the top's on the partitions' B views, and the shift mode now times
+`scan_en` at every level in both steppings (no case analysis on it, 30% of the shift period at
+the port). Every function check passes at every level (`--only lock,design,bench,mutants,coverage`).
 
 | level | A stepping | B stepping |
 |---|---|---|
-| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-7); with `--release`: PASS, 29 passed (lane-release-1) | SIGNOFF PASS, 29 passed (lane-b-signoff-2); with `--release`: PASS, 30 passed (lane-b-release-1) |
-| `cme_flow` | SIGNOFF PASS, 28 passed (flow-signoff-9); with `--release`: PASS, 29 passed (flow-release-1) | SIGNOFF PASS, 29 passed (flow-b-signoff-2); with `--release`: PASS, 30 passed (flow-b-release-1) |
-| `cme_top` | SIGNOFF OPEN, 28 passed, open: `ir` (pending as 'tool:') (top-signoff-14); with `--release`: FAIL on `ir` (top-release-1) | built once: SIGNOFF FAIL, 28 passed, failed: `electrical` (2 pins over 125 ps), open: `ir` (top-b-signoff-1); not run with `--release` |
+| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-8) | ECO not finished: LANE_B_ECO (lane-b-eco-7); no sign-off |
+| `cme_flow` | SIGNOFF PASS, 28 passed (flow-signoff-10) | SIGNOFF PASS, 29 passed (flow-b-signoff-3) |
+| `cme_top` | routed with 0 router violations; ECO not finished: TOP_ECO (top-eco-19); no sign-off | not built in this pass |
 
-Signed off: both partitions in both steppings. Not signed off: the top in either stepping.
+Signed off in this pass: `cme_lane` and `cme_flow` in A, `cme_flow` in B. Not signed off: the
+lane's B stepping and the top in either stepping, whose ECOs were still running when this pass
+ended.
 
-Where each database comes from. The partitions' A databases were built by one make process at
-commit 89027b3 ([runs/rebuild_2.rst](runs/rebuild_2.rst)) and signed off again at 558d76c. The
-top's A database was rebuilt from synthesis on their views at 1488f51 (`make final-cme_top`,
-with `-o` on the partitions' databases and views), its ECO read the scan-port constraints of
-edbed77 from its second round ([runs/rebuild_3.rst](runs/rebuild_3.rst)), and its ECO was taken
-up again at 9848da7 for the clock swap ([runs/rebuild_4.rst](runs/rebuild_4.rst)). The lane's B
-database is from `make b-cme_lane` at 0c035ce, the flow partition's from `make b-cme_flow` at
-9848da7, and the top's B database from `make b-cme_top` at 9848da7, whose ECO was stopped in round 3, taken up there with the far-load step of 9db44b7, and stopped again at eco_6 without converging, from which make built the final database and GDS. Each sign-off run was recorded (`--record`,
-[runs/signoff.csv](runs/signoff.csv)); the `--release` runs were not, since a release run
-compares its figures with the record. The whole `make signoff` from an empty build folder has
-not been run, so no figure comes from it, and `make` at this commit would rebuild every level,
-since the flow scripts changed after each database was built.
-
-Closed in this pass ([runs/rebuild_4.rst](runs/rebuild_4.rst)):
-
-- Flat timing passes: setup +7.6 ps at SS and hold +5.4 ps at FF in both modes, and the skew
-  between launching and capturing registers across every partition boundary is at most 45.9 ps
-  against 48.5 ps (it was 55.6 ps into `u_lane3`). The top's clock swap now takes the other
-  branch buffers of `u_lane3` and `u_lane1`, and one more of `u_lane2`, to SLVT, which brought
-  those lanes' clock pins 10 to 11 ps earlier at SS with no wire changed. The top's sign-off
-  after it is OPEN with 28 passed and only `ir` open, and its scan shift, four-state,
-  scan-ports and measures pass.
-- The flow partition's B stepping was built again with the in-place hold repair: 163 cells
-  added (0.80%) and 1 moved, setup +13.5 ps, hold +3.4 ps over 10 ps at FF, worst transition
-  122.0 ps, SIGNOFF PASS with 29 passed; its measures (hold buffers 5.59%), scan shift and SRAM
-  paths pass. Its first attempt stopped in the hold repair, which looked an SRAM's bus pin up by
-  an escaped name; the repair now keeps the timer's pin.
-- `make flat-timing-b` (new): flat timing of the B stepping on every level's B sign-off run with the B constraints. On the B databases it passes: setup +13.5 ps at SS, hold +3.2 ps over 10 ps at FF, boundary skew at most 48.4 ps against 48.5 ps. The B top's scan shift (24 chains) and measures pass as well.
-- Release runs: `signoff run --release` on each configuration gives PASS for `cme_lane`,
-  `cme_flow`, `cme_lane_b` and `cme_flow_b`, FAIL for `cme_top` on `ir`; `cme_top_b` was not run with `--release`, since its sign-off fails.
-- Hand-off views (`make handoff-NAME`, `STEPPING=b`) were built for both partitions and the top in
-  both steppings; the top's summaries carry their reports' verdicts (OPEN in A, FAIL in B).
+Where each database comes from. The build folder was empty at the start of this pass. Both
+partitions were built by one `make -j2 final-cme_lane final-cme_flow` started at commit ccfc860,
+whose partition RTL is that of HEAD; make at HEAD finds both up to date. Their sign-off runs read
+the shift-mode constraints of b9fbf85. The flow partition's B stepping is from `make b-cme_flow`
+at b44452b, the lane's B ECO from `make b-cme_lane` at a138dae, and the top from `make
+final-cme_top` at a138dae on the partitions' final views (each with `-o` on the partitions'
+finished files, since the make that built them was still running). The sign-off runs were
+recorded (`--record`, [runs/signoff.csv](runs/signoff.csv)). No `--release` run was made in this
+pass, and no figure comes from one `make signoff` from an empty build folder, since its longest
+chain (the lane, its B ECO, the top's B ECO on the B views, then sign-off) is over seven hours
+here.
 
 Open:
 
-- Top sign-off: SIGNOFF OPEN in A with one open item, `ir` below. Only SIGNOFF PASS signs a
-  level off, so the top is not signed off, and its `--release` run fails.
-- Top static drop: the `ir` item stays pending as 'tool:'. Tried again on this database, the
-  check reads 1.90% (VDD) and 2.42% (VSS) at the lanes' own nodes, where `make measures-cme_top`
-  reads 1.38% and 1.42% at the top's vias beside them
-  ([runs/ir_partition_feed_1.rst](runs/ir_partition_feed_1.rst)). A top strap over each lane's
-  centre column would take the tool's feed point onto a via; that is a top floorplan change and
-  was not tried.
-- Top B stepping, built once ([runs/rebuild_4.rst](runs/rebuild_4.rst)): 344 cells added (1.57%) and 19 moved (0.087%) against 3%, no clock cell resized, setup +42.6 ps, hold +3.7 ps over 10 ps at FF, but two pins stay over 125 ps at SS (`u_flow/disp_req_flow[5]` 135.1 ps, `place7671/A` 127.9 ps), so its sign-off FAILS on `electrical` (top-b-signoff-1) and leaves `ir` open as in A. The ECO was stopped after six rounds: each round routes every net again along its guides, which moved a few other long nets over the limit by up to 10 ps (pins over 125 ps: 108, 28, 10, 8, 7, 7, 2). A wider slew margin for the top's B rounds, or a last round that repairs only the nets over the limit, are the next steps; neither was run.
-- One `make signoff` from an empty build folder, and with it release 1.0, has not been run. On
-  this build machine its longest chain is the lane to its views (about 2.5 hours), the lane's
-  B ECO (2.5 hours), the top's B ECO on the B views (3 hours in this pass, stopped unconverged) and the top's B sign-off
-  (30 minutes), over 7 hours in all; the top's A
-  stepping (about 2 hours) runs beside the lane's B ECO.
-- The scan ports' placement (all inputs west of `u_flow`, all outputs east) makes half of the
-  chains run round `u_flow`; with setup timed in the shift mode this meets timing, but a pin
-  plan that puts each lane's scan ports on its own side would shorten those wires.
-- `make handoff-NAME` depends on every stage of the level, so after a change to the flow
-  settings it builds the level again first; the hand-offs of this pass were built with `-o` on
-  the databases.
-- The lane's A stepping keeps 9.70% of its cell area in hold buffers, close to the limit of
-  under 10%, most of them on scan hops.
-- The top's mutant run leaves survivors 6, 29, 94 and 103 within its bar; they are analysed in
-  [runs/mutants_top.rst](runs/mutants_top.rst) and have no better test yet.
+- Top A: routed clean at its RTL of 727223d, but its ECO was still in its rounds when this pass
+  ended (TOP_ECO_LONG). The worst paths run from the ingress's head index to the dispatcher's
+  beat registers. So the top has no sign-off, flat timing, scan shift, four-state, scan-ports or
+  measures figure from this pass, and its pictures are of the earlier RTL.
+- Lane B: the B ECO was still in its rounds (LANE_B_ECO_LONG), so it has no sign-off.
+- The top's B stepping was not built, since it needs the top's A database and the lane's B
+  views, so the top's B sign-off, `flat-timing-b` and the top's B checks were not run.
+- Top static drop: the `ir` item stays pending as 'tool:' for both steppings, with its reason in
+  `signoff/pending`. It could not be tried again in this pass, since the top has no final
+  database.
+- At `LANE_CONTEXTS` 2, sixteen flows of 10-byte segments decode 3.08 bytes a cycle (4.000 at 8),
+  because a lane with two slots can't take a third flow until the first one's save is done. The
+  switch10 run fails there, and so do the protocol run's way-3 cases, which assume more than two
+  slots a lane. The setting is 8, where every run passes. Not mended.
+- Mutant survivors: lane 4, 8, 20, 28 and 106, top 6, 28, 94 and 104, flow partition 16, 91, 104
+  and 106, each level within its bars. The reasons are in [runs/rebuild_5.rst](runs/rebuild_5.rst).
+  Top 94 and 104 are equivalent by reading the RTL; the others have no better test.
+- The bench does not see the decoder input, so the 11 fixed cycles from it to the east pins rest
+  on the register count.
+- `make handoff-NAME` was not run in this pass; the earlier hand-off views went with their
+  build folder.
 
-Each figure names its run, a row of [runs/runs.csv](runs/runs.csv). The partitions' A figures
-are from commit 89027b3, signed off again at 558d76c (flow-signoff-9, lane-signoff-7) and run
-with `--release` at 717faec. The top's A figures are from its database of 9848da7, signed off
-there (top-signoff-14), with its own checks on that database. The lane's B figures are from
-0c035ce (lane-b-signoff-2 at 558d76c), the flow partition's B figures from 9848da7
-(flow-b-signoff-2), and the top's B figures from its database of 9848da7 with the far-load step of 9db44b7 from round 3 (top-b-signoff-1, run at 915d26f).
+Each figure names its run, a row of [runs/runs.csv](runs/runs.csv), all from the databases of
+this pass.
 
 | target | specification | A stepping | B stepping | run |
 |---|---|---|---|---|
-| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +10.9 ps (flow-signoff-9); lane +7.6 ps (lane-signoff-7); top +34.3 ps (top-signoff-14); flat +7.6 ps (`make flat-timing` on top-signoff-14) | flow partition +13.5 ps (flow-b-signoff-2); lane +16.1 ps (lane-b-signoff-2); top +42.6 ps (top-b-signoff-1); flat +13.5 ps (`make flat-timing-b`) | `signoff run` of each level, `make flat-timing` |
-| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.3 ps, lane +5.4 ps, top +8.0 ps at FF; flat +5.4 ps at FF (inside the lanes); boundary skew at most 45.9 ps against 48.5 ps | flow partition +3.4 ps at FF, into an SRAM's write data (flow-b-signoff-2); lane +3.2 ps at FF (lane-b-signoff-2); top +3.7 ps at FF (top-b-signoff-1); flat +3.2 ps at FF, boundary skew at most 48.4 ps | `signoff run`, `make flat-timing`, `make sram-paths-NAME` |
-| AXI clock, scan shift | half rate, 100 MHz | constrained in `constraints/`; scan shift passes on both partitions and the top's 24 chains; scan ports' setup timed in the shift mode (`make scan-ports`) | scan shift passes on both partitions' B netlists and the top's 24 chains | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
-| max transition | 200 ps in A, 125 ps in B | no pin over: worst 148.5 ps flow partition, 136.8 ps lane, 174.4 ps top (top-eco-18) | no pin over: worst 122.0 ps flow partition, 122.9 ps lane; top: 2 pins over, 135.1 ps and 127.9 ps (top-b-signoff-1 FAILS on them) | `signoff run` of each level |
-| clock slew | sign-off's 60 ps at TT; 125 ps in B | 28.5 ps flow partition, 31.2 ps lane, 16.4 ps top; every level passes sign-off's clock checks | 28.5 ps flow partition, 31.7 ps lane, 16.5 ps top; no clock cell resized | `signoff run` of each level |
-| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 163 added (0.80%), 1 moved (0.005%); lane 149 added (0.64%), 2 moved (0.009%); top 344 added (1.57%), 19 moved (0.087%) | `signoff run signoff/NAME_b.toml` (frozen) |
-| port budgets | west 440 ps, east 485 ps, AXI 1.05 ns | in the top's SDC; timed in the top's run (top-signoff-14) | the same SDC with the B margins | `signoff run signoff/cme_top.toml` |
-| outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | 432.054 x 196.83 um (2.195:1, 85,041 um²); flow partition 12,541 um², lane 11,959 um² | frozen | `make check-NAME`, `make measures-NAME` |
-| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.1% (lane) and 53.0% (flow partition) after the ECO | flow partition 53.4%, lane 65.5% | `make measures-NAME` |
-| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level | 0 router violations (both partitions); the top 0 router violations and 0 DRC markers | `signoff run` of each level |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | flow partition 0.40% / 0.34%, lane 0.43% / 0.41% (VDD / VSS, this pass); top 1.90% / 2.42% by sign-off at a lane's own feed node (pending, 'tool:'), 1.38% / 1.42% at the top's vias and 1.81% / 1.83% with the worst partition (top-signoff-14) | flow partition 0.40% / 0.34%, lane 0.42% / 0.41%; top 1.90% / 2.42% by sign-off (pending, 'tool:'), 1.38% / 1.42% at the top's vias, 1.80% / 1.83% with the worst partition | `signoff run`, `make measures-NAME` |
-| macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.20 to 0.35 mW (the workload) | the same | `make measures-NAME` |
-| SLVT share | at most 28% | 1.0% flow partition, 0.8% lane, 3.9% top | 1.0% flow partition, 0.9% lane, 3.9% top | `make measures-NAME` |
-| hold buffers | under 10% of cell area | 5.63% flow partition, 9.70% lane, 0.53% top | 5.59% flow partition (flow-b-signoff-2), 9.67% lane (lane-b-signoff-2), 0.52% top | `make measures-NAME`, `measures-b-NAME` |
-| latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed; 17 restored, 15 resident, 17 for an idle flow that moves (the top's bench at 1488f51) | RTL unchanged | bench `+test=latency`, `+test=review` |
-| throughput | 3.96 decoded bytes a cycle | 4.000 (lower of a 16-flow and a five-flow phase) | RTL unchanged | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,175 lane (7,413 buffers), 20,017 flow partition (5,711 buffers), 21,888 top (6,506 buffers); the top's `cells` setting of 22,000 judges its synthesized cells (16,543); `LANE_CONTEXTS` = 8 | 20,180 flow partition, 23,323 lane, 22,232 top (6,850 buffers) | `make measures-NAME`, `runs/runs.csv` |
+| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +12.4 ps (flow-signoff-10); lane +18.0 ps (lane-signoff-8); top: TOP_SETUP by its ECO (top-eco-19) | flow partition +6.0 ps (flow-b-signoff-3) | `signoff run` of each level |
+| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.1 ps, lane +5.5 ps at FF | flow partition +3.4 ps at FF (flow-b-signoff-3) | `signoff run`, `make sram-paths-NAME` |
+| AXI clock, scan shift | half rate, 100 MHz; `scan_en` within 30% of the shift period | the shift mode times `scan_en` and every functional path at the shift clock: worst shift setup +3.19 ns (lane) and +3.20 ns (flow partition) at SS, shift hold +5.5 and +7.1 ps at FF; scan shift passes on both partitions | flow partition: scan shift passes, shift timed as in A | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
+| max transition | 200 ps in A, 125 ps in B | no pin over: worst 188.5 ps lane, 139.2 ps flow partition | no pin over in the flow partition (124.9 ps) | `signoff run` of each level |
+| clock slew | sign-off's 60 ps at TT; 125 ps in B | 40.6 ps lane, 25.8 ps flow partition; both pass sign-off's clock checks | flow partition passes | `signoff run` of each level |
+| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 116 added (0.56%), 2 moved | `signoff run signoff/NAME_b.toml` (frozen) |
+| outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | top 432.054 x 196.83 um (frozen floorplan); flow partition 12,541 um², lane 11,959 um² | frozen | `make check-NAME`, `make measures-NAME` |
+| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.7% (lane) and 53.9% (flow partition) after the ECO | flow partition 54.2% | `make measures-NAME` |
+| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level | 0 router violations (flow partition) | `signoff run` of each level |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | lane 0.67% / 0.54%, flow partition 0.39% / 0.38% (VDD / VSS); top not run | flow partition 0.39% / 0.38% | `signoff run`, `make measures-NAME` |
+| macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.26 to 0.40 mW (the workload) | the same | `make measures-NAME` |
+| SLVT share | at most 28% | 1.2% flow partition, 1.1% lane | 1.3% flow partition | `make measures-NAME` |
+| hold buffers | under 10% of cell area | 5.80% flow partition, 8.46% lane | 5.77% flow partition | `make measures-NAME`, `measures-b-NAME` |
+| latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed (by the register count); 17 restored, 17 for a lost-context report and 18 for the first byte after it, 16 resident, 18 for an idle flow that moves, counted to the edge that samples the record | RTL unchanged | bench `+test=latency`, `+test=review` |
+| throughput | 3.96 decoded bytes a cycle | 4.000: the lowest of a 16-flow phase, a five-flow phase and five, six and seven flows after every cache slot holds a flow | RTL unchanged | bench `+test=workload` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,261 lane (7,278 buffers), 20,381 flow partition (6,075 buffers); `LANE_CONTEXTS` = 8 | 20,497 flow partition | `make measures-NAME`, `runs/runs.csv` |
 
-With segments shorter than 64 bytes, five to seven active flows decode less than four bytes a
-cycle (2.5 at 32 bytes with five flows), because a flow whose segment is shorter than its save
-round trip is still busy when it comes back ([runs/dispatch_five_flows.rst](runs/dispatch_five_flows.rst)).
-The IR analysis adds each SRAM's power budget to its Liberty power, as the limits state.
+With segments shorter than 64 bytes and fewer than eight flows, a flow whose segment is shorter
+than its save round trip is still busy when it comes back, which the earlier measure of
+[runs/dispatch_five_flows.rst](runs/dispatch_five_flows.rst) showed (2.5 bytes a cycle at 32 bytes with five flows, on the RTL
+before 727223d; not measured again). The IR analysis adds each SRAM's power budget to its
+Liberty power, as the limits state.
 
 ## Tools
 

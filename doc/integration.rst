@@ -374,16 +374,18 @@ Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off on
 databases built from an empty build folder at the RTL that mends the faults of
 findings 18 to 21 of the design review, and the flow partition's B stepping is
 signed off as well. The lane's B stepping and the top (``cme_top``) in either
-stepping are not signed off: their ECOs on the present RTL had not ended. The
+stepping are not signed off. The
 README's status section holds each level's current verdict and figures, and
 ``signoff/pending`` lists every open item. What is open:
 
-* The top's A stepping is routed with no router violation, and its ECO had not
-  converged. The earlier top, before these mends, passed every sign-off check
-  but the static drop, which the check reads at each lane's own feed node, and
-  that item stays open as a fault of the check.
+* The top's A stepping: its sign-off leaves the static drop open, which the
+  check reads at each lane's own feed node (1.91% on VDD, 2.43% on VSS against
+  the top's 1.75%), and that item stays open as a fault of the check. Flat
+  timing meets setup and hold, but the skew between launching and capturing
+  registers across three partition boundaries is 51.6 to 55.9 ps, over the
+  48.5 ps that the project holds it to.
 * The top's B stepping has not been built on the present RTL.
-* The lane's B stepping: its ECO had not converged (pins over 125 ps remain).
+* The lane's B stepping: its ECO was stopped with pins over 125 ps.
 * The partitions' timing views carry derated setup and hold arcs, tabled against
   the input pin's transition. A view has one clock-to-output arc, from the late
   path, which left hold from the flow partition into ``u_lane3`` 8.3 ps

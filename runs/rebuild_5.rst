@@ -166,10 +166,65 @@ database    setup    hold FF   pins over worst    changes of the round after it
 eco_0       +18.04   +0.45     83        188.5    67 added, 267 resized, 2 moved
 eco_1       +5.15    +1.33     18        183.8    37 added, 51 resized
 eco_2       +13.05   +2.93     8         187.5    11 added, 29 resized
-eco_3       +9.51    +3.23     5         177.2    (round 3 running when the pass ended)
+eco_3       +9.51    +3.23     5         177.2    (round 3 stopped, see below)
 =========== ======== ========= ========= ======== =========================================
+
+Round 3 was stopped at 21:42 so that the top's sign-off had the machine; the lane's B stepping
+therefore has no final database and no sign-off in this pass.
 
 The worst pin is the same in every round: ``u_class_map/_3826_/B``, an AND3x1 input on a net of
 one load driven by an OA33x2 (L flavour), 177 to 188 ps at SS. OA33x2 is the largest cell of its
 family, so a resize cannot mend it, and the rounds did not buffer it. A buffer at that driver,
 or the R flavour, is the next step; neither was run.
+
+Top A stepping
+--------------
+
+``make final-cme_top`` ran at a138dae (RTL of 727223d) on the partitions' final views, with
+``-o`` on the partitions' finished files. Synthesis ended at 18:30, global route at 18:48 (setup
+-51.1 ps by the flow's estimate), and detailed routing took 19 iterations to 0 violations
+(20:23), where the last 33 sat in one spot of M2 to M4 near (175, 109) um. The ECO:
+
+=========== ======== ========= ========= ======== ===========================================
+database    setup    hold FF   pins over worst    next step
+            (ps)     (ps)      200 ps    slew
+=========== ======== ========= ========= ======== ===========================================
+eco_0       -85.90   -3.29     70        282.1    round 0: 860 added, 558 resized, 253 moved
+eco_1       -53.89   +6.65     22        241.0    round 1: 276 added, 45 resized, 21 moved
+eco_2       -18.05   +7.65     0         189.9    479 cells to a faster flavour, no wire changed
+eco_3       +37.82   +7.65     0         189.9    clock swap of the settings' 7 branch buffers
+eco_4       +37.82   +7.65     0         189.9    clean after 4 rounds
+=========== ======== ========= ========= ======== ===========================================
+
+The worst paths before the ECO ran from the ingress's head index (``u_ingress/head_index_q``)
+to the dispatcher's beat registers (``u_dispatcher/in_data[424]``), as on the earlier top.
+Scan shift (24 chains), four-state and scan-ports pass on the final netlist.
+
+Flat timing of the top (``make flat-timing``) meets setup and hold in both modes (setup +12.4 ps
+at SS inside ``u_flow``, hold +5.5 ps at FF inside the lanes) but fails its boundary skew:
+
+.. code-block:: text
+
+   boundary top -> u_lane0 at SS: skew -51.6 ps, over the 48.5 ps limit
+   boundary u_flow -> u_lane0 at SS: skew -52.2 ps, over the 48.5 ps limit
+   boundary u_lane3 -> u_flow at SS: skew -55.9 ps, over the 48.5 ps limit
+   FAIL flat-timing: boundary top -> u_lane0 at SS: skew -51.6 ps, over the 48.5 ps limit (and 2 more)
+
+The ECO's clock swap takes the branch buffers that the earlier top's tree needed to SLVT
+(``u_lane1``, ``u_lane2``, ``u_lane3``). On this tree ``u_lane0``'s registers are now the late
+ones against the top and ``u_flow``, and ``u_flow``'s against ``u_lane3``. The swap list must be
+read again from this tree's arrivals; that and the ECO taken up from eco_3 were not run.
+
+.. code-block:: text
+
+   $ signoff run signoff/cme_top.toml -j 10 --record --out build/signoff/cme_top
+   slack setup/func/SS 0.037821 ns, seg_flow[6] to u_dispatcher/head_half_q[10]$_DFF_P_/D
+   slack hold/func/FF 0.007655 ns, u_dispatcher/g_lane_slots[1].pointer[3] to .../pointer[0] (SI)
+   slack setup/shift/SS 5.5422 ns, scan_en to u_core_registers/high_q[75]$_SDFF_PN0_/SE
+   ir drop/VDD 1.9084 %, drop/VSS 2.432 % (at most 1.75) [open: tool: ...]
+   SIGNOFF OPEN cme_top (not signed off): 28 passed; open: ir
+
+``make measures-cme_top`` reads 1.39% (VDD) and 1.42% (VSS) at the top's vias beside the lanes'
+feed columns, and 2.06% and 1.97% with the worst partition's own drop; hold buffers 0.56%, SLVT
+5.2%. The CI was rehearsed on a clean clone at f667805 with the shared lock beside it and an empty HOME:
+``.ci/run`` returned 0 in about 20 minutes, its only FAIL line the expected bad scan-ports case.

@@ -168,3 +168,7 @@ flow-eco-10,cme_flow,eco (one routed round and one round of Vt swaps; clean; 175
 flow-signoff-10,cme_flow,signoff (PASS: 28 passed; scan_en timed in shift),20381,2978.6,53.9,12.4,0.0,7.1,0,0,15,rebuild_5.rst
 flow-b-eco-9,cme_flow,B eco on flow-eco-10 (make b-cme_flow; clean after 2 rounds; 116 added 2 moved),20497,2997.0,54.2,6.0,0.0,3.4,,0,50,rebuild_5.rst
 flow-b-signoff-3,cme_flow,B signoff (PASS: 29 passed; frozen 0.56% added; own B checks pass),20497,2997.0,54.2,6.0,0.0,3.4,0,0,14,rebuild_5.rst
+lane-b-eco-7,cme_lane,B eco on lane-eco-10 (make b-cme_lane; stopped in round 3 with 5 pins over 125 ps at eco_3; 115 added 2 moved),,,,9.5,0.0,3.2,,0,190,rebuild_5.rst
+top-route-9,cme_top,route (make final-cme_top at a138dae on the partitions' final views; grt -51.1 ps; 0 violations after 19 iterations),23484,3304.4,,-51.1,-2182.7,3.1,,0,114,rebuild_5.rst
+top-eco-19,cme_top,eco (clean after 4 rounds; clock swap of 7 branch buffers),24620,,,37.8,0.0,7.7,,0,78,rebuild_5.rst
+top-signoff-15,cme_top,signoff at a138dae database (OPEN: 28 passed; ir pending as tool; flat timing fails boundary skew 55.9 ps),24620,3506.2,16.8,37.8,0.0,7.7,0,0,33,rebuild_5.rst

@@ -226,5 +226,5 @@ read again from this tree's arrivals; that and the ECO taken up from eco_3 were 
 
 ``make measures-cme_top`` reads 1.39% (VDD) and 1.42% (VSS) at the top's vias beside the lanes'
 feed columns, and 2.06% and 1.97% with the worst partition's own drop; hold buffers 0.56%, SLVT
-5.2%. The CI was rehearsed on a clean clone at f667805 with the shared lock beside it and an empty HOME:
+5.2%. The CI was rehearsed on a clean clone at f667805 beside the locked limits and with an empty HOME:
 ``.ci/run`` returned 0 in about 20 minutes, its only FAIL line the expected bad scan-ports case.

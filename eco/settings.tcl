@@ -32,6 +32,15 @@ set eco_route_from_guides 1
 set eco_free_over_changes 0
 set eco_route_fresh_session 0
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
+# The lane's B rounds 0 to 3 left the same single-load wires over 125 ps, which the far-load step
+# passed by since their drivers were over the target too: u_class_map/_1685_, 40 um from an
+# OA33x2, the kit's largest OA33, to one AND3 (151 ps at the driver, 177 at the load), and
+# table_data[89], 42 um from an INVx3 to one buffer (129 and 149 ps). repair_design, which times
+# a net by its own estimate, left both in every round. The flow partition's B ECO ended clean
+# without this step.
+if {$design eq "cme_lane"} {
+  set eco_far_load_slow_drivers 1
+}
 
 # TOP LEVEL
 # The top reads the partitions' B views.

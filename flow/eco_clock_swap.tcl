@@ -6,12 +6,33 @@ source flow/eco_open.tcl
 # A level's clock branches can be moved earlier by a faster flavour of the same cell, which keeps
 # every wire. The cells and flavours come from eco_clock_swaps in the settings, with the reason.
 set swapped 0
+# A name that ends in * takes every cell it matches, since the tree numbers the delays it inserts.
+set listed {}
 dict for {name master_name} $eco_clock_swaps {
-  set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
+  set insts {}
+  if {[string index $name end] eq "*"} {
+    foreach inst [$block getInsts] {
+      if {[string match $name [$inst getName]]} {
+        lappend insts $inst
+      }
+    }
+  } else {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend insts $inst
+    }
+  }
+  if {[llength $insts] == 0 || $master eq "NULL"} {
     utl::error FLW 25 "ECO clock swap: no cell $name or no master $master_name"
   }
+  foreach inst $insts {
+    lappend listed $inst $master_name
+  }
+}
+foreach {inst master_name} $listed {
+  set name [$inst getName]
+  set master [[ord::get_db] findMaster $master_name]
   set old [$inst getMaster]
   if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
     utl::error FLW 26 "ECO clock swap: $master_name is not of [$old getName]'s footprint"

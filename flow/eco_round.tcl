@@ -81,7 +81,8 @@ repair_design -slew_margin $eco_slew_margin
 # repair_design leaves a long net whose driver switches fast but whose far loads are over the
 # target (flow partition, net3858: 41 ps at its BUFx6f, 133 ps 50 um away). Each such net gets a
 # buffer halfway between its driver and the centre of its late loads, which then drives them, so
-# that neither half of the wire is as long.
+# that neither half of the wire is as long. With eco_far_load_slow_drivers, a net whose driver is
+# over the target as well gets one too.
 set slew_target [expr {$eco_slew_limit * (100 - $eco_slew_margin) / 100.0}]
 set far_loads [dict create]
 foreach net [$block getNets] {
@@ -104,7 +105,7 @@ foreach net [$block getNets] {
       lappend late $iterm
     }
   }
-  if {[llength $late] > 0 && $driver ne "" && $driver_slew <= $slew_target} {
+  if {[llength $late] > 0 && $driver ne "" && ($driver_slew <= $slew_target || $eco_far_load_slow_drivers)} {
     dict set far_loads [$net getName] [list $driver $late]
   }
 }

@@ -136,6 +136,7 @@ set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 
 # The rebuilt flow partition kept g_way[0].u_way/_442_/A2 at 224-229 ps through three rounds, a
 # BUFx12f 90 um from its three loads that repair_design leaves alone.
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
+set eco_far_load_slow_drivers 0 ;# 1: a far load whose driver is over the target too gets the buffer
 set eco_port_buffer BUFx4f_ASAP7_75t_L ;# buffer halfway to an output port over the target, "" for none
 set eco_clock_swaps {}         ;# clock cells and the flavour each takes once the ECO is clean
 # A routed round reroutes only the nets that it changed, globally against the routed database's
@@ -172,19 +173,21 @@ if {$design eq "cme_top"} {
   # each, and setup went from -37.3 to -165.0 ps in round 2. The top's long nets are left to
   # repair_design.
   set eco_far_load_buffer ""
-  # Flat timing read the launch-to-capture skew into u_lane2 and u_lane3 at 48.6 and 49.3 ps
-  # against 48.5 ps: their branches, three BUFx12 each, reach the lanes' clock pins 20 and 13 ps
-  # after the upper lanes' at SS. One buffer of each goes to SLVT, 5.7 and 4.6 ps earlier, which
-  # leaves the skew out of the lanes (41.7 and 42.1 ps at most) under the limit too.
-  # On the top rebuilt with per-lane beat registers, flat timing read 55.6 ps into u_lane3 and
-  # 50.2 ps into u_lane1 at SS: their clock pins came 163.9 and 156.2 ps after the clock port
-  # buffer, against 151.1 ps for u_lane0. Their other branch buffers go to SLVT as well (about
-  # 5.5 ps each), and u_lane2's middle one, which stood at 47.0 ps.
+  # Flat timing of the top's last tree, with its branches all LVT, put the registers' mean clock
+  # arrival at SS at 395.7 ps in the top, 404.8 in u_flow and 418 to 420 in u_lane0 and u_lane1,
+  # against 399 to 401 in u_lane2 and u_lane3, and read up to 52.2 ps into u_lane0 against the
+  # 48.5 ps limit. The two late lanes' clock pins come 179.7 and 181.1 ps after the clock port
+  # buffer at SS, 19 to 20 ps after u_lane2's and u_lane3's, behind two BUFx12 branch buffers and
+  # two BUFx4 delays each: all four go to SLVT. u_flow's first branch buffer goes to SLVT too
+  # (about 5.5 ps), and one buffer of u_lane2 and u_lane3 each, so that paths out of those lanes
+  # into the top keep room on both sides. A name ending in * takes every cell that it matches.
   set eco_clock_swaps {
-    u_lane2_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_3_cell BUFx12_ASAP7_75t_SL
-    u_lane3_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+    u_lane0_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane0_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+    u_lane0_clock_delay_* BUFx4_ASAP7_75t_SL
     u_lane1_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane1_clock_branch_2_cell BUFx12_ASAP7_75t_SL
-    u_lane2_clock_branch_2_cell BUFx12_ASAP7_75t_SL
+    u_lane1_clock_delay_* BUFx4_ASAP7_75t_SL
+    u_lane2_clock_branch_1_cell BUFx12_ASAP7_75t_SL u_lane3_clock_branch_1_cell BUFx12_ASAP7_75t_SL
+    u_flow_clock_branch_1_cell BUFx12_ASAP7_75t_SL
   }
   foreach partition $partitions {
     lappend lef_files [partition_view_dir $partition]/$partition.lef

@@ -172,3 +172,7 @@ lane-b-eco-7,cme_lane,B eco on lane-eco-10 (make b-cme_lane; stopped in round 3 
 top-route-9,cme_top,route (make final-cme_top at a138dae on the partitions' final views; grt -51.1 ps; 0 violations after 19 iterations),23484,3304.4,,-51.1,-2182.7,3.1,,0,114,rebuild_5.rst
 top-eco-19,cme_top,eco (clean after 4 rounds; clock swap of 7 branch buffers),24620,,,37.8,0.0,7.7,,0,78,rebuild_5.rst
 top-signoff-15,cme_top,signoff at a138dae database (OPEN: 28 passed; ir pending as tool; flat timing fails boundary skew 55.9 ps),24620,3506.2,16.8,37.8,0.0,7.7,0,0,33,rebuild_5.rst
+top-eco-20,cme_top,eco taken up at eco_3 at 9f55ecf (clock swap of 11 branch and delay buffers read from this tree; clean at eco_4),24620,,,37.8,0.0,7.7,,0,10,rebuild_6.rst
+top-signoff-16,cme_top,signoff at 9f55ecf (OPEN: 28 passed; ir pending as tool; flat timing passes its boundary skew at 43.7 ps),24620,3506.2,16.8,37.8,0.0,7.7,0,0,71,rebuild_6.rst
+lane-b-eco-8,cme_lane,B eco taken up at eco_3 at 9f55ecf (far-load buffers for slow drivers; clean at eco_4; 127 added 3 moved),23388,3504.4,66.0,17.2,0.0,2.2,,0,45,rebuild_6.rst
+lane-b-signoff-3,cme_lane,B signoff at 9f55ecf (PASS: 29 passed; frozen 0.55% added 0.013% moved; own B checks pass),23388,3504.4,66.0,17.2,0.0,2.2,0,0,11,rebuild_6.rst

@@ -41,30 +41,30 @@ cme_lane,synth_cells,17119
 cme_lane,timed_endpoints,23177
 cme_lane,wire_length_um,154867
 cme_lane_b,bench_decoded_bytes_per_cycle,4
-cme_lane_b,cell_area_um2,3476.98
-cme_lane_b,cells_added_pct,0.64202
-cme_lane_b,cells_moved_pct,0.00861772
+cme_lane_b,cell_area_um2,3504.45
+cme_lane_b,cells_added_pct,0.545205
+cme_lane_b,cells_moved_pct,0.0128789
 cme_lane_b,core_area_um2,11477.4
 cme_lane_b,die_area_um2,11958.6
 cme_lane_b,excepted_endpoints,0
-cme_lane_b,exceptions,2
-cme_lane_b,hold_slack_ns,0.003221
+cme_lane_b,exceptions,1
+cme_lane_b,hold_slack_ns,0.002152
 cme_lane_b,period_ns,0.969697
-cme_lane_b,power_mw,32.088
-cme_lane_b,setup_slack_ns,0.016077
-cme_lane_b,synth_cells,16902
-cme_lane_b,timed_endpoints,18776
-cme_lane_b,wire_length_um,151520
+cme_lane_b,power_mw,32.276
+cme_lane_b,setup_slack_ns,0.017225
+cme_lane_b,synth_cells,17119
+cme_lane_b,timed_endpoints,23177
+cme_lane_b,wire_length_um,154769
 cme_top,bench_decoded_bytes_per_cycle,4
 cme_top,cell_area_um2,3506.15
 cme_top,core_area_um2,82343.1
 cme_top,die_area_um2,85041.2
 cme_top,excepted_endpoints,48
 cme_top,exceptions,3
-cme_top,hold_slack_ns,0.007655
+cme_top,hold_slack_ns,0.007654
 cme_top,period_ns,0.969697
-cme_top,power_mw,160.396
-cme_top,setup_slack_ns,0.037821
+cme_top,power_mw,160.401
+cme_top,setup_slack_ns,0.037824
 cme_top,synth_cells,18857
 cme_top,timed_endpoints,21911
 cme_top,wire_length_um,390530

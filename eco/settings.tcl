@@ -41,6 +41,12 @@ set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 if {$design eq "cme_lane"} {
   set eco_far_load_slow_drivers 1
 }
+# The B top's round 0 placed far-load buffers on partition pins halfway to the partition's origin,
+# not its pin: u_flow/lane0_load_data[9] then read 232 ps at its buffer, 89 um from the pin
+# (eco_round.tcl, far_load_point). Such buffers move to halfway between their pins.
+if {$design eq "cme_top"} {
+  set eco_far_load_replace_um 20
+}
 
 # TOP LEVEL
 # The top reads the partitions' B views.

@@ -101,30 +101,46 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver_slew $slew
       set driver [$iterm getInst]
+      set driver_iterm $iterm
     } elseif {$slew > $slew_target} {
       lappend late $iterm
     }
   }
   if {[llength $late] > 0 && $driver ne "" && ($driver_slew <= $slew_target || $eco_far_load_slow_drivers)} {
-    dict set far_loads [$net getName] [list $driver $late]
+    dict set far_loads [$net getName] [list $driver $late $driver_iterm]
   }
 }
 if {$eco_far_load_buffer eq ""} {
   set far_loads {}
 }
+# A cell stands for its pins by its origin. A partition's pins lie on its edges, up to 300 um from
+# its origin: the B top's round 0 put a buffer for u_flow/lane0_load_data[9], a pin on u_flow's
+# north edge at (192.1, 105.8) um, halfway from u_flow's origin at (155.5, 2.2) um, and the wire
+# from the pin to that buffer then read 209 ps at the pin and 232 ps at the buffer. A hardened
+# block stands for its pin by the pin itself.
+proc far_load_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [$inst getLocation]
+}
 set far_load_count 0
 dict for {name loads} $far_loads {
-  lassign $loads driver late
+  lassign $loads driver late driver_iterm
   set x 0
   set y 0
   set pins {}
   foreach iterm $late {
-    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    lassign [far_load_point $iterm] inst_x inst_y
     incr x $inst_x
     incr y $inst_y
     lappend pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  lassign [$driver getLocation] driver_x driver_y
+  lassign [far_load_point $driver_iterm] driver_x driver_y
   set location [list [ord::dbu_to_microns [expr {($x / [llength $late] + $driver_x) / 2}]] \
     [ord::dbu_to_microns [expr {($y / [llength $late] + $driver_y) / 2}]]]
   # Without names of its own the command crashed in makeNewInstName.
@@ -176,6 +192,60 @@ if {[info exists eco_hold_swaps] && [dict size $eco_hold_swaps] > 0} {
 }
 repair_timing -hold -hold_margin [expr {$hold_margin + $eco_hold_repair_margin}] -setup_margin $eco_setup_margin
 
+# FAR-LOAD BUFFERS OUT OF PLACE
+# With eco_far_load_replace_um, a far-load buffer of an earlier round on a hardened block's pin
+# that stands more than that far from halfway between its driver's pin and the centre of its
+# loads' pins is moved there, and legalized with the new cells. The B top's round 0 placed such
+# buffers from the partitions' origins (see far_load_point). Buffers between standard cells stay:
+# the B top's stood up to 23 um from their midpoints, where legalization had put them.
+set relocated [dict create]
+if {$eco_far_load_replace_um > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match *_far_load_* [$inst getName]] || [dict exists $places_before [$inst getName]] == 0} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set driver_point ""
+    set on_block 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_point [far_load_point $iterm]
+        set on_block [expr {$on_block || [[[$iterm getInst] getMaster] isBlock]}]
+      }
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        lassign [far_load_point $iterm] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+        set on_block [expr {$on_block || [[[$iterm getInst] getMaster] isBlock]}]
+      }
+    }
+    if {$driver_point eq "" || $loads == 0 || !$on_block} {
+      continue
+    }
+    lassign $driver_point driver_x driver_y
+    set target_x [expr {($x / $loads + $driver_x) / 2}]
+    set target_y [expr {($y / $loads + $driver_y) / 2}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [ord::dbu_to_microns [expr {abs($target_x - $inst_x) + abs($target_y - $inst_y)}]]
+    if {$distance > $eco_far_load_replace_um} {
+      $inst setLocation $target_x $target_y
+      dict set relocated [$inst getName] 1
+      puts [format "ECO ROUND %s: far-load buffer %s moved %.1f um, to (%.3f, %.3f)" $stage [$inst getName] \
+        $distance [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $target_y]]
+    }
+  }
+}
+
 # LEGALIZATION
 # Cells that the repair left alone are locked, so that only new and resized cells move. Clock
 # cells are locked even when resized, and the cells that a larger one overlaps move instead.
@@ -183,7 +253,7 @@ set locked {}
 set clock_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places_before $name] || [dict exists $relocated $name]} {
     continue
   }
   set resized_here [expr {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]}]

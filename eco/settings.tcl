@@ -46,6 +46,12 @@ if {$design eq "cme_lane"} {
 # (eco_round.tcl, far_load_point). Such buffers move to halfway between their pins.
 if {$design eq "cme_top"} {
   set eco_far_load_replace_um 20
+  # Every B top round routes every net again along its guides, and the pins over 125 ps were
+  # others in each round: 11 at eco_1, 3 at eco_2 (u_match_merge/_1971_/A 140.4 ps) and 5 at
+  # eco_3 (u_match_merge/_2020_/A 134.2 ps), none of eco_3's among eco_2's, with 66 to 106 data
+  # pins between 120 and 125 ps after each round. From round 4 the top's nets are repaired to
+  # 112.5 ps.
+  set eco_slew_margin 10
 }
 
 # TOP LEVEL

@@ -176,3 +176,7 @@ top-eco-20,cme_top,eco taken up at eco_3 at 9f55ecf (clock swap of 11 branch and
 top-signoff-16,cme_top,signoff at 9f55ecf (OPEN: 28 passed; ir pending as tool; flat timing passes its boundary skew at 43.7 ps),24620,3506.2,16.8,37.8,0.0,7.7,0,0,71,rebuild_6.rst
 lane-b-eco-8,cme_lane,B eco taken up at eco_3 at 9f55ecf (far-load buffers for slow drivers; clean at eco_4; 127 added 3 moved),23388,3504.4,66.0,17.2,0.0,2.2,,0,45,rebuild_6.rst
 lane-b-signoff-3,cme_lane,B signoff at 9f55ecf (PASS: 29 passed; frozen 0.55% added 0.013% moved; own B checks pass),23388,3504.4,66.0,17.2,0.0,2.2,0,0,11,rebuild_6.rst
+lane-release-2,cme_lane,signoff --release at 9a187f5 on lane-eco-10 (PASS: 29 passed with the record check),23261,3484.7,65.7,18.0,0.0,5.5,0,0,11,rebuild_6.rst
+flow-release-2,cme_flow,signoff --release at 9a187f5 on flow-eco-10 (PASS: 29 passed with the record check),20381,2978.6,53.9,12.4,0.0,7.1,0,0,10,rebuild_6.rst
+lane-b-release-2,cme_lane,B signoff --release at 9a187f5 on lane-b-eco-8 (PASS: 30 passed with the record check),23388,3504.4,66.0,17.2,0.0,2.2,0,0,11,rebuild_6.rst
+flow-b-release-2,cme_flow,B signoff --release at 9a187f5 on flow-b-eco-9 (PASS: 30 passed with the record check),20497,2997.0,54.2,6.0,0.0,3.4,0,0,9,rebuild_6.rst

@@ -47,11 +47,12 @@ if {$design eq "cme_lane"} {
 if {$design eq "cme_top"} {
   set eco_far_load_replace_um 20
   # Every B top round routes every net again along its guides, and the pins over 125 ps were
-  # others in each round: 11 at eco_1, 3 at eco_2 (u_match_merge/_1971_/A 140.4 ps) and 5 at
-  # eco_3 (u_match_merge/_2020_/A 134.2 ps), none of eco_3's among eco_2's, with 66 to 106 data
-  # pins between 120 and 125 ps after each round. From round 4 the top's nets are repaired to
-  # 112.5 ps.
-  set eco_slew_margin 10
+  # others in each round: 11 at eco_1, 3 at eco_2 (u_match_merge/_1971_/A 140.4 ps), 5 at eco_3
+  # (u_match_merge/_2020_/A 134.2 ps) and 2 at eco_4 (125.12 and 125.09 ps, on one net), none of
+  # a round's among the round's before. Repair to 112.5 ps instead of 120 wanted 370 cells in
+  # one round, over the 3% limit. A database whose only misses are transitions up to 5 ps over
+  # the limit gets flavour swaps on their drivers, with no routing.
+  set eco_slew_swap_ps 5
 }
 
 # TOP LEVEL

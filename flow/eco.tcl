@@ -93,6 +93,13 @@ for {set round $first_round} {1} {incr round} {
   if {($clean && !$clock_swaps_due) || $round == $eco_rounds} {
     break
   }
+  # A database whose only misses are transitions within eco_slew_swap_ps of the limit at the slow
+  # corner gets flavour swaps on those nets' drivers, which change no wire, in place of a routed
+  # round.
+  set slew_swaps_due [expr {$eco_slew_swap_ps > 0 && [dict get $slow setup_ps] >= 0 &&
+    [dict get $slow hold_ps] >= $hold_margin && [dict get $fast hold_ps] >= $hold_margin &&
+    [dict get $fast slew_misses] == 0 && $violations == 0 && [dict get $slow slew_misses] > 0 &&
+    [dict get $slow worst_slew_ps] <= $eco_slew_limit + $eco_slew_swap_ps}]
 
   # The session's SDC names the slow corner's reference registers for the port budgets.
   set channel [open $sdc_file]
@@ -112,6 +119,8 @@ for {set round $first_round} {1} {incr round} {
   if {$clock_swaps_due} {
     session flow/eco_clock_swap.tcl $stage clock_swap OUTPUT_STAGE eco_[expr {$round + 1}]
     set clock_swapped 1
+  } elseif {$slew_swaps_due} {
+    session flow/eco_swap.tcl $stage slew_swap OUTPUT_STAGE eco_[expr {$round + 1}] SWAP_FOR slew
   } elseif {$others_clean} {
     session flow/eco_swap.tcl $stage swap OUTPUT_STAGE eco_[expr {$round + 1}]
   } else {

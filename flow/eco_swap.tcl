@@ -20,6 +20,80 @@ proc faster_master {master_name} {
   return NULL
 }
 
+# TRANSITION
+# With SWAP_FOR=slew the session mends pins a little over the transition limit instead: the
+# driver of each such pin's net takes its next faster flavour, one step at a time, until the
+# net's pins are within the limit or no faster flavour is left. A driver whose output is within
+# the hold margin at the fast corner is left alone, as are clock drivers and hardened blocks.
+if {[info exists ::env(SWAP_FOR)] && $::env(SWAP_FOR) eq "slew"} {
+  proc late_drivers {} {
+    set drivers [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+      }
+      set driver ""
+      set late 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+          if {$pin ne "" && [get_property $pin slew_max] > $::eco_slew_limit} {
+            set late 1
+          }
+        }
+      }
+      if {$late && $driver ne ""} {
+        dict set drivers [$driver getName] $driver
+      }
+    }
+    return $drivers
+  }
+  set swapped [dict create]
+  for {set step 0} {$step < 3} {incr step} {
+    set changed 0
+    dict for {name inst} [late_drivers] {
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        puts "ECO SLEW SWAP: $name is a block or not to be touched, left"
+        continue
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      if {$output eq "" || [[$output getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set next [faster_master [[$inst getMaster] getName]]
+      set pin [get_pins [string map {\\ {}} "$name/[[$output getMTerm] getName]"]]
+      set hold_slack [get_property $pin slack_min]
+      if {$next eq "NULL" || ($hold_slack ne "" && $hold_slack < $hold_margin)} {
+        puts "ECO SLEW SWAP: $name ([[$inst getMaster] getName]) has no faster flavour or no hold to spare, left"
+        continue
+      }
+      puts "ECO SLEW SWAP: $name [[$inst getMaster] getName] to [$next getName]"
+      $inst swapMaster $next
+      dict set swapped $name [$next getName]
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    foreach corner $repair_corners {
+      read_spef -corner $corner $build_dir/$stage.spef
+    }
+  }
+  puts "ECO SLEW SWAPS $stage: [dict size $swapped] drivers to a faster flavour, [dict size [late_drivers]] nets still over, no wire changed"
+  set summary [open $build_dir/$::env(OUTPUT_STAGE).changes w]
+  puts $summary "added 0 resized [dict size $swapped] moved 0 removed 0 rewired 0"
+  close $summary
+  save_stage
+  exit
+}
+
 # SWAPS
 # Each round takes the worst setup paths under the margin (one per endpoint, eco_paths_per_round
 # of them) and swaps every cell on them that has a faster flavour, unless the cell's output is

@@ -138,6 +138,7 @@ set eco_clock_slew_goal 0      ;# ps, clock pins above it get larger drivers, 0 
 set eco_far_load_buffer BUFx4f_ASAP7_75t_L
 set eco_far_load_slow_drivers 0 ;# 1: a far load whose driver is over the target too gets the buffer
 set eco_far_load_replace_um 0   ;# um: an earlier far-load buffer further from its pins' midpoint moves there, 0 for never
+set eco_slew_swap_ps 0          ;# ps: transition misses only, all within this of the limit, get flavour swaps, 0 for never
 set eco_port_buffer BUFx4f_ASAP7_75t_L ;# buffer halfway to an output port over the target, "" for none
 set eco_clock_swaps {}         ;# clock cells and the flavour each takes once the ECO is clean
 # A routed round reroutes only the nets that it changed, globally against the routed database's

@@ -370,22 +370,20 @@ Estimates
 Status
 ======
 
-Both partitions of the A stepping (``cme_lane``, ``cme_flow``) are signed off on
-databases built from an empty build folder at the RTL that mends the faults of
-findings 18 to 21 of the design review, and the flow partition's B stepping is
-signed off as well. The lane's B stepping and the top (``cme_top``) in either
-stepping are not signed off. The
-README's status section holds each level's current verdict and figures, and
-``signoff/pending`` lists every open item. What is open:
+Both partitions (``cme_lane``, ``cme_flow``) are signed off in both steppings, on databases
+built at the RTL that mends the faults of findings 18 to 21 of the design review, and each
+passes its release run. The top (``cme_top``) is signed off in neither stepping. The README's
+status section holds each level's current verdict and figures, and ``signoff/pending`` lists
+every open item. What is open:
 
-* The top's A stepping: its sign-off leaves the static drop open, which the
-  check reads at each lane's own feed node (1.91% on VDD, 2.43% on VSS against
-  the top's 1.75%), and that item stays open as a fault of the check. Flat
-  timing meets setup and hold, but the skew between launching and capturing
-  registers across three partition boundaries is 51.6 to 55.9 ps, over the
-  48.5 ps that the project holds it to.
-* The top's B stepping has not been built on the present RTL.
-* The lane's B stepping: its ECO was stopped with pins over 125 ps.
+* The top's A stepping: its sign-off leaves the static drop open, which the check reads at
+  each lane's own feed node (1.91% on VDD, 2.43% on VSS against the top's 1.75%), and that
+  item stays open as a fault of the check. Flat timing meets setup and hold, and the skew
+  between launching and capturing registers across every partition boundary is within the
+  48.5 ps that the project holds it to (43.7 ps at most).
+* The top's B stepping: its sign-off leaves the same static drop item open, with the same
+  reason. Its ECO added 465 cells (1.89% against 3%), transitions are within 125 ps, and flat
+  timing with the B constraints meets setup and hold with the boundary skew at 42.8 ps at most.
 * The partitions' timing views carry derated setup and hold arcs, tabled against
   the input pin's transition. A view has one clock-to-output arc, from the late
   path, which left hold from the flow partition into ``u_lane3`` 8.3 ps

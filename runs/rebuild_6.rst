@@ -130,3 +130,109 @@ was reading the folder (next section).
 
 A rebuild of the lane's B stepping from its A database takes the far-load step from round 0,
 where these rounds took it from round 3 only, so its rounds may differ from these.
+
+Top B stepping
+--------------
+
+The top's B ECO starts from the top's A final database and reads the partitions' B views. To
+start it before the lane's B ECO ended, the lane's B views were first written from its eco_3
+database (flow/views.tcl with ``VIEW_DIR``, one corner a session). A first set, written with
+``INPUT_STAGE=eco_3``, had no propagated clock, since the view script propagates clocks only for
+the tree stages' names: its input arcs were 236 to 268 ps off (``cfg_wr_data[24]`` setup +151.6
+against -84.8 ps in the A view), and the top's eco_0 read setup -182.7 ps and hold -123.8 ps at
+FF. That start was thrown away. The views written again from the same database under a tree
+stage's name agreed with the A views, and with the lane's final B views within 6.4 ps (SS) and
+3.3 ps (FF) on every arc. The ECO (``make b-cme_top``, with ``-o`` on the A databases and both
+partitions' B files) started at 9f55ecf on them, and each session after the lane's final views
+were moved in read those.
+
+=========== ======== ========= ========= ======== ===============================================
+database    setup    hold FF   pins over worst    changes of the round after it
+            (ps)     (ps)      125 ps    slew
+=========== ======== ========= ========= ======== ===============================================
+eco_0       +37.82   +2.65     78        189.9    317 added (139 far-load buffers), 24 resized,
+                                                  10 moved
+eco_1       -11.22   +3.44     11        232.1    74 added (32 far-load), 44 resized, 12 moved
+eco_2       +8.64    +4.09     3         140.4    44 added (19 far-load), 19 resized, 6 moved
+                                                  (3 far-load buffers moved to their pins)
+eco_3       +35.99   +3.56     5         134.2    30 added (13 far-load), 3 resized, 1 moved
+eco_4       +39.22   +4.16     2         125.1    one driver to SLVT, no wire changed
+eco_5       +39.22   +4.16     0         124.0    clean (the clock swap session found every
+                                                  listed cell already in its flavour)
+=========== ======== ========= ========= ======== ===============================================
+
+Three faults of the ECO were found on the way and mended in it:
+
+* eco_1's worst pins were on a far-load buffer for ``u_flow/lane0_load_data[9]``: the step had
+  put it halfway to ``u_flow``'s origin, not its pin, 89 um from the pin (209 ps at the pin,
+  232 ps at the buffer). A hardened block's pin now stands for itself in that step, and with
+  ``eco_far_load_replace_um`` (B top, 20 um) a far-load buffer of an earlier round on a block
+  pin that stands further than that from its pins' midpoint moves there (9a187f5). Round 2
+  moved three. The fourth, on ``lane0_load_data[9]``, had by then a repeater from round 1's
+  repair (``wire13524``) between it and the pin, so it touched no block pin and stayed at
+  (153.9, 54.5) um; its nets met the limit from eco_2 on.
+* Each routed round put other pins over 125 ps, a few ps over, since it routes every net again
+  along its guides. A repair target of 112.5 ps in place of 120 (7909830) wanted 370 cells in
+  round 4, which took the ECO over its 3% limit (835 of 738 since the start), and the round
+  stopped before routing. That setting was taken back.
+* eco_4 was clean but for two pins at 125.12 and 125.09 ps on one net in ``u_match_merge``.
+  With ``eco_slew_swap_ps`` (B top, 5 ps), a database whose only misses are transitions at most
+  that far over the limit gets its late nets' drivers a faster flavour of the same footprint
+  (78968b4): ``u_match_merge/place8862`` went from BUFx6f L to SL. The
+  swap session's own count still read one net over (with both corners loaded); the next
+  extraction, timed one corner a session, read none (124.0 ps).
+
+465 cells were added since the A database, against 738 (3%).
+
+Make then built the B top's final database and GDS (``make b-cme_top`` with ``-o`` on the ECO's
+database).
+
+.. code-block:: text
+
+   $ signoff run signoff/cme_top_b.toml -j 12 --record --out build/signoff/cme_top_b
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed      (worst transition u_core_registers/place9355/A 124.0 ps at SS)
+   slack setup/func/SS 0.039223 ns, seg_flow[14] to u_dispatcher/head_half_q[37]$_DFF_P_/D
+   slack hold/func/FF 0.004164 ns, u_dispatcher/way_q[23]$_DFF_P_/QN to u_dispatcher/stale_q[15]$_SDFF_PN0_/SI
+   slack setup/shift/SS 5.5363 ns, scan_en to u_lane3/scan_en
+   OPEN  ir           0 of 2 items passed        (drop/VDD 1.909 %, drop/VSS 2.4327 %, open: tool: ...)
+   figures: ... cell_area_um2=3577.5 ... cells_added_pct=1.8879 cells_moved_pct=0.085262
+   SIGNOFF OPEN cme_top_b (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Our own B checks on the top:
+
+.. code-block:: text
+
+   PASS flat-timing-b: setup and hold met in func, shift at SS, FF, boundary skew within limit
+     func   SS   setup 0.0060 ns  hold 0.0113 ns   (top alone 0.0392, 0.0229)
+     func   FF   setup 0.1923 ns  hold 0.0022 ns   (top alone 0.2004, 0.0042)
+     worst boundary: u_lane1 into the top at FF, 42.3 ps; u_flow into the top at FF, 42.8 ps
+   PASS scan-shift-cme_top_b: 24 chains shifted a walking one and a random stream
+   PASS measures-cme_top_b: 8 limits met   (25,085 cells, SLVT 5.4%, hold buffers 0.55%,
+                                            drop at the top's vias 1.39% / 1.42%, with the worst
+                                            partition 2.06% / 1.97%)
+
+Flat timing's columns of the top's own slack had read the A top's report for the B stepping
+too; the script now reads the B report (the figures above are from the run after that change).
+
+Release runs, hand-offs and CI
+------------------------------
+
+``signoff run ... --release`` on both partitions in both steppings: SIGNOFF PASS (29, 29, 30 and
+30 passed with the record check; lane-release-2, flow-release-2, lane-b-release-2,
+flow-b-release-2). The top was not run with ``--release``, since its ``ir`` item is open in
+both steppings and a release allows nothing open. ``make handoff-cme_lane handoff-cme_flow``,
+the same with ``STEPPING=b``, and ``make handoff-cme_top`` in both steppings wrote the hand-off
+views under ``build/handoff/``. CI was rehearsed on a clean clone at 9a187f5 beside the locked
+limits and with an empty HOME: ``.ci/run`` returned 0, its only FAIL line the expected bad
+scan-ports case. The commits after it change the ECO scripts, the B settings, flat timing's
+display of the top's own slack and the documents, none of which ``make ci`` runs.
+
+What is not done
+----------------
+
+* The top is signed off in neither stepping: the ``ir`` item stays open as 'tool:' (VDD 1.91%,
+  VSS 2.43% at the lanes' own feed nodes in both steppings, against 1.75%).
+* No figure comes from one ``make signoff`` from an empty build folder: the lane's and the top's
+  B ECOs were taken up from saved rounds with settings added between rounds, so a rebuild from
+  the committed files may take other rounds than these.

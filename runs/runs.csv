@@ -180,3 +180,5 @@ lane-release-2,cme_lane,signoff --release at 9a187f5 on lane-eco-10 (PASS: 29 pa
 flow-release-2,cme_flow,signoff --release at 9a187f5 on flow-eco-10 (PASS: 29 passed with the record check),20381,2978.6,53.9,12.4,0.0,7.1,0,0,10,rebuild_6.rst
 lane-b-release-2,cme_lane,B signoff --release at 9a187f5 on lane-b-eco-8 (PASS: 30 passed with the record check),23388,3504.4,66.0,17.2,0.0,2.2,0,0,11,rebuild_6.rst
 flow-b-release-2,cme_flow,B signoff --release at 9a187f5 on flow-b-eco-9 (PASS: 30 passed with the record check),20497,2997.0,54.2,6.0,0.0,3.4,0,0,9,rebuild_6.rst
+top-b-eco-2,cme_top,B eco on top-eco-20 (make b-cme_top at 9f55ecf; far-load buffers on block pins from their pins from round 2; round 4 over the cell limit at a 112.5 ps target and taken back; taken up at eco_4 at 78968b4 with a flavour swap for two pins 0.1 ps over; clean at eco_5; 465 added),25085,3577.5,17.2,39.2,0.0,4.2,,0,174,rebuild_6.rst
+top-b-signoff-2,cme_top,B signoff at 78968b4 (OPEN: 29 passed; ir pending as tool; frozen 1.89% added 0.085% moved; flat-timing-b passes its boundary skew at 42.8 ps),25085,3577.5,17.2,39.2,0.0,4.2,0,0,35,rebuild_6.rst

@@ -69,17 +69,17 @@ cme_top,synth_cells,18857
 cme_top,timed_endpoints,21911
 cme_top,wire_length_um,390530
 cme_top_b,bench_decoded_bytes_per_cycle,4
-cme_top_b,cell_area_um2,3268.21
-cme_top_b,cells_added_pct,1.57092
-cme_top_b,cells_moved_pct,0.0867659
+cme_top_b,cell_area_um2,3577.52
+cme_top_b,cells_added_pct,1.88794
+cme_top_b,cells_moved_pct,0.0852619
 cme_top_b,core_area_um2,82343.1
 cme_top_b,die_area_um2,85041.2
 cme_top_b,excepted_endpoints,48
-cme_top_b,exceptions,4
-cme_top_b,hold_slack_ns,0.003651
+cme_top_b,exceptions,3
+cme_top_b,hold_slack_ns,0.004164
 cme_top_b,period_ns,0.969697
-cme_top_b,power_mw,158.856
-cme_top_b,setup_slack_ns,0.042592
-cme_top_b,synth_cells,16543
-cme_top_b,timed_endpoints,17828
-cme_top_b,wire_length_um,375596
+cme_top_b,power_mw,160.475
+cme_top_b,setup_slack_ns,0.039223
+cme_top_b,synth_cells,18857
+cme_top_b,timed_endpoints,21911
+cme_top_b,wire_length_um,392400

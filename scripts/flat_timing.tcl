@@ -69,7 +69,8 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
 
     # The top's own figures leave out the paths inside the partitions, so flat timing may be worse.
-    set report_file $signoff_dir/cme_top/report.json
+    set stepping_suffix [expr {[info exists ::env(FLAT_STEPPING)] && $::env(FLAT_STEPPING) ne "" ? "_$::env(FLAT_STEPPING)" : ""}]
+    set report_file $signoff_dir/cme_top$stepping_suffix/report.json
     if {[file exists $report_file]} {
       set stream [open $report_file]
       set report [read $stream]

@@ -9,18 +9,19 @@ times), `cme_flow` and `cme_top`, with 20 SRAMs (`fakeram_256x128`) in all.
 
 ![cme_top routed](runs/cme_top_routed.png)
 
-The top's final database of this pass ([runs/rebuild_5.rst](runs/rebuild_5.rst)), on the 2.195:1 outline: the four lanes as a
+The top's final A database ([runs/rebuild_6.rst](runs/rebuild_6.rst)), on the 2.195:1 outline: the four lanes as a
 mirrored 2 x 2 array, the flow partition below the centre column and the top's own logic above
-it, with strips of top rows beside `u_flow` and the seams between the lanes. The routed
-partitions of this pass are in [runs/cme_lane_routed.png](runs/cme_lane_routed.png) and [runs/cme_flow_routed.png](runs/cme_flow_routed.png); the congestion map
-[runs/cme_top_congestion.png](runs/cme_top_congestion.png) is of the earlier top. The specification is
+it, with strips of top rows beside `u_flow` and the seams between the lanes. The picture is of
+that database before the clock swaps of this pass, which change no cell's place or wire. The
+routed partitions are in [runs/cme_lane_routed.png](runs/cme_lane_routed.png) and [runs/cme_flow_routed.png](runs/cme_flow_routed.png); the congestion map
+[runs/cme_top_congestion.png](runs/cme_top_congestion.png) is of an earlier top. The specification is
 [doc/specification.rst](doc/specification.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what chip integration needs
 is in [doc/integration.rst](doc/integration.rst), and the reviews of the plan are in [doc/design_review.rst](doc/design_review.rst). Run records are
 in [runs/](runs/).
 
 ## Status
 
-RTL: the RTL under `rtl/` last changed at commit 727223d. This pass mended four faults, each
+RTL: the RTL under `rtl/` last changed at commit 727223d. Four faults were mended there, each
 with a bench case that failed before its mend and passes after it (findings 18 to 21 of
 [doc/design_review.rst](doc/design_review.rst), [runs/rebuild_5.rst](runs/rebuild_5.rst)):
 
@@ -41,47 +42,46 @@ the port). Every function check passes at every level (`--only lock,design,bench
 
 | level | A stepping | B stepping |
 |---|---|---|
-| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-8) | ECO stopped after three rounds with 5 pins over 125 ps (lane-b-eco-7); no sign-off |
-| `cme_flow` | SIGNOFF PASS, 28 passed (flow-signoff-10) | SIGNOFF PASS, 29 passed (flow-b-signoff-3) |
-| `cme_top` | SIGNOFF OPEN, 28 passed, open: `ir` (pending as 'tool:') (top-signoff-15); flat timing FAILS on boundary skew (51.6 to 55.9 ps against 48.5) | not built in this pass |
+| `cme_lane` | SIGNOFF PASS, 28 passed (lane-signoff-8); `--release` PASS | SIGNOFF PASS, 29 passed (lane-b-signoff-3); `--release` PASS |
+| `cme_flow` | SIGNOFF PASS, 28 passed (flow-signoff-10); `--release` PASS | SIGNOFF PASS, 29 passed (flow-b-signoff-3); `--release` PASS |
+| `cme_top` | SIGNOFF OPEN, 28 passed, open: `ir` (pending as 'tool:') (top-signoff-16); `make flat-timing` passes | SIGNOFF OPEN, 29 passed, open: `ir` (pending as 'tool:') (top-b-signoff-2); `make flat-timing-b` passes |
 
-Signed off in this pass: `cme_lane` and `cme_flow` in A, `cme_flow` in B. Not signed off: the
-top in either stepping and the lane's B stepping.
+Signed off: both partitions in both steppings, each also by a `--release` run. Not signed off:
+the top in either stepping. In both, every item passes but the static drop, which stays pending
+as a fault of the check ('tool:', below); the top had no `--release` run, since a release allows
+nothing open. Our own checks pass: scan shift and measures at every level in both steppings,
+SRAM paths of both partitions in both steppings, the abstract check of both partitions,
+four-state and scan-ports on the top, `flat-timing` and `flat-timing-b`.
+`make handoff-NAME` ran for every level in both steppings (`build/handoff/`).
 
-Where each database comes from. The build folder was empty at the start of this pass. Both
-partitions were built by one `make -j2 final-cme_lane final-cme_flow` started at commit ccfc860,
-whose partition RTL is that of HEAD; make at HEAD finds both up to date. Their sign-off runs read
-the shift-mode constraints of b9fbf85. The flow partition's B stepping is from `make b-cme_flow`
-at b44452b, the lane's B ECO from `make b-cme_lane` at a138dae, and the top from `make
-final-cme_top` at a138dae on the partitions' final views (each with `-o` on the partitions'
-finished files, since the make that built them was still running). The sign-off runs were
-recorded (`--record`, [runs/signoff.csv](runs/signoff.csv)). No `--release` run was made in this
-pass, and no figure comes from one `make signoff` from an empty build folder, since its longest
-chain (the lane, its B ECO, the top's B ECO on the B views, then sign-off) is over seven hours
-here.
+Where each database comes from. Both partitions' A databases were built by one `make -j2
+final-cme_lane final-cme_flow` from an empty build folder at commit ccfc860, whose partition RTL
+is that of HEAD. The flow partition's B stepping is from `make b-cme_flow` at b44452b. The lane's
+B ECO ran rounds 0 to 2 from `make b-cme_lane` at a138dae and was taken up at round 3 at 9f55ecf
+with far-load buffers for slow drivers; make at 9f55ecf built its final database and GDS. The
+top's A database is from `make final-cme_top` at a138dae on the partitions' final views, its ECO
+taken up at round 3 at 9f55ecf with the clock swaps read from this tree, and make then built its
+final database and GDS (`-o` on the earlier stages, since flow/settings.tcl is an input of every
+stage). The top's B stepping is from `make b-cme_top` at 9f55ecf on the
+partitions' B views, its ECO taken up at round 4 at 78968b4 with flavour swaps for transitions
+just over the limit; make built its final database and GDS from it. The clock-swap list of the earlier top's tree is in flow/settings.tcl at
+16b36c5; this layout does not use it. The sign-off runs were recorded (`--record`,
+[runs/signoff.csv](runs/signoff.csv)). No figure comes from one `make signoff` from an empty
+build folder, since its longest chain (the lane, its B ECO, the top's B ECO on the B views, then
+sign-off) is over seven hours here. The run record of this pass is
+[runs/rebuild_6.rst](runs/rebuild_6.rst).
 
 Open:
 
-- Top A: `make final-cme_top` ran to GDS. Its ECO was clean after four rounds (setup +37.8 ps,
-  hold +7.65 ps at FF by its own timing). Sign-off (top-signoff-15): SIGNOFF OPEN, 28 passed, only `ir` open, with setup +37.8 ps and hold +7.7 ps at FF. Flat timing meets setup (+12.4 ps at
-  SS) and hold (+5.5 ps at FF) but FAILS its boundary skew on three boundaries at SS: top into
-  `u_lane0` 51.6 ps, `u_flow` into `u_lane0` 52.2 ps and `u_lane3` into `u_flow` 55.9 ps,
-  against 48.5 ps. The ECO's clock swap (`eco_clock_swaps` in flow/settings.tcl) takes the
-  branch buffers of `u_lane1`, `u_lane2` and `u_lane3` to SLVT, as the earlier top's tree
-  needed; on this tree it leaves `u_lane0` late against the top and `u_flow` late against
-  `u_lane3`. A swap list read from this tree, and the ECO taken up from its last round, is the
-  next step; it was not run. Scan shift (24 chains), four-state and scan-ports pass.
-- Lane B: `make b-cme_lane` ran three rounds, and the same pin stayed over 125 ps in each
-  (`u_class_map/_3826_/B`, 177 to 188 ps at SS, an input on a one-load net from an OA33x2, the
-  largest of its family). The ECO was stopped in its fourth round so that the top's sign-off had
-  the machine, so the lane's B stepping has no sign-off. A buffer at that driver is the next
-  step.
-- The top's B stepping was not built, since it needs the top's A database and the lane's B
-  views, so the top's B sign-off, `flat-timing-b` and the top's B checks were not run.
+- The B ECOs of the lane and the top were taken up from saved rounds with ECO settings added
+  between rounds (far-load buffers for slow drivers and on partition pins, flavour swaps for
+  transitions just over the limit; [runs/rebuild_6.rst](runs/rebuild_6.rst)). A rebuild from
+  the committed files takes those steps from round 0, so its rounds may differ from those
+  recorded, and no figure comes from one `make signoff` from an empty build folder.
 - Top static drop: the `ir` item stays pending as 'tool:' for both steppings, with its reason in
-  `signoff/pending`. Tried again on this database, the check reads 1.91% (VDD) and 2.43% (VSS)
-  at the lanes' own feed nodes, as on the earlier top; `make measures-cme_top` reads 1.39% and 1.42% at the
-  top's vias beside them, and 2.06% and 1.97% with the worst partition's own drop.
+  `signoff/pending`. Tried again on this pass's database, the check reads 1.91% (VDD) and 2.43%
+  (VSS) at the lanes' own feed nodes, as before; `make measures-cme_top` reads 1.39% and 1.42% at
+  the top's vias beside them, and 2.06% and 1.97% with the worst partition's own drop.
 - At `LANE_CONTEXTS` 2, sixteen flows of 10-byte segments decode 3.08 bytes a cycle (4.000 at 8),
   because a lane with two slots can't take a third flow until the first one's save is done. The
   switch10 run fails there, and so do the protocol run's way-3 cases, which assume more than two
@@ -91,30 +91,29 @@ Open:
   Top 94 and 104 are equivalent by reading the RTL; the others have no better test.
 - The bench does not see the decoder input, so the 11 fixed cycles from it to the east pins rest
   on the register count.
-- `make handoff-NAME` was not run in this pass; the earlier hand-off views went with their
-  build folder.
 
-Each figure names its run, a row of [runs/runs.csv](runs/runs.csv), all from the databases of
-this pass.
+Each figure names its run, a row of [runs/runs.csv](runs/runs.csv), all from the databases named
+above (partitions' A at ccfc860, flow partition's B at b44452b, lane's B at 9f55ecf, top's A at
+9f55ecf, top's B at 78968b4).
 
 | target | specification | A stepping | B stepping | run |
 |---|---|---|---|---|
-| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +12.4 ps (flow-signoff-10); lane +18.0 ps (lane-signoff-8); top +37.8 ps (top-signoff-15); flat +12.4 ps (`make flat-timing`) | flow partition +6.0 ps (flow-b-signoff-3) | `signoff run` of each level |
-| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.1 ps, lane +5.5 ps, top +7.7 ps at FF; flat +5.5 ps at FF; boundary skew up to 55.9 ps against 48.5 ps (fails) | flow partition +3.4 ps at FF (flow-b-signoff-3) | `signoff run`, `make sram-paths-NAME` |
-| AXI clock, scan shift | half rate, 100 MHz; `scan_en` within 30% of the shift period | the shift mode times `scan_en` and every functional path at the shift clock: worst shift setup +3.19 ns (lane), +3.20 ns (flow partition) and +5.54 ns at the top (`scan_en` to a scan flop's SE) at SS, shift hold +5.5 and +7.1 ps at FF; scan shift passes on both partitions and the top's 24 chains; `make scan-ports` passes | flow partition: scan shift passes, shift timed as in A | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
-| max transition | 200 ps in A, 125 ps in B | no pin over: worst 188.5 ps lane, 139.2 ps flow partition, 189.9 ps top (top-eco-19) | no pin over in the flow partition (124.9 ps) | `signoff run` of each level |
-| clock slew | sign-off's 60 ps at TT; 125 ps in B | 40.6 ps lane, 25.8 ps flow partition; both pass sign-off's clock checks | flow partition passes | `signoff run` of each level |
-| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 116 added (0.56%), 2 moved | `signoff run signoff/NAME_b.toml` (frozen) |
+| core clock | 969.697 ps at SS, 30 ps setup uncertainty | flow partition +12.4 ps (flow-signoff-10); lane +18.0 ps (lane-signoff-8); top +37.8 ps (top-signoff-16); flat +12.4 ps (`make flat-timing`) | flow partition +6.0 ps (flow-b-signoff-3); lane +17.2 ps (lane-b-signoff-3); top +39.2 ps (top-b-signoff-2); flat +6.0 ps (`make flat-timing-b`) | `signoff run` of each level |
+| hold | 5 ps uncertainty in A, 10 ps in B, SS and FF | flow partition +7.1 ps, lane +5.5 ps, top +7.7 ps at FF; flat +5.5 ps at FF; boundary skew at most 43.7 ps against 48.5 ps | flow partition +3.4 ps, lane +2.2 ps, top +4.2 ps at FF; flat +2.2 ps at FF; boundary skew at most 42.8 ps | `signoff run`, `make sram-paths-NAME`, `flat-timing`, `flat-timing-b` |
+| AXI clock, scan shift | half rate, 100 MHz; `scan_en` within 30% of the shift period | the shift mode times `scan_en` and every functional path at the shift clock: worst shift setup +3.19 ns (lane), +3.20 ns (flow partition) and +5.54 ns at the top (`scan_en` to a scan flop's SE) at SS, shift hold +5.5 and +7.1 ps at FF; scan shift passes on both partitions and the top's 24 chains; `make scan-ports` passes | shift timed as in A (top +5.54 ns, `scan_en` into `u_lane3`); scan shift passes at every level | `signoff run`, `make scan-shift-NAME`, `scan-shift-b-NAME` |
+| max transition | 200 ps in A, 125 ps in B | no pin over: worst 188.5 ps lane, 139.2 ps flow partition, 189.9 ps top (top-eco-20) | no pin over: 124.9 ps flow partition, 123.2 ps lane, 124.0 ps top | `signoff run` of each level |
+| clock slew | sign-off's 60 ps at TT; 125 ps in B | 40.6 ps lane, 25.8 ps flow partition, 20.1 ps top; every level passes sign-off's clock checks | 42.0 ps lane, 20.1 ps top; every level passes | `signoff run` of each level |
+| ECO size | B: at most 3% of a level's cells added or moved | - | flow partition 116 added (0.56%), 2 moved; lane 127 added (0.55%), 3 moved; top 465 added (1.89%), 0.085% moved | `signoff run signoff/NAME_b.toml` (frozen) |
 | outline | about 2.2:1; 85,500 um² top, 12,700 flow partition, 12,100 lane | top 432.054 x 196.83 um (frozen floorplan); flow partition 12,541 um², lane 11,959 um² | frozen | `make check-NAME`, `make measures-NAME` |
-| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.7% (lane) and 53.9% (flow partition) after the ECO | flow partition 54.2% | `make measures-NAME` |
-| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level (the top after 19 iterations) | 0 router violations (flow partition) | `signoff run` of each level |
-| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | lane 0.67% / 0.54%, flow partition 0.39% / 0.38% (VDD / VSS); top 1.91% / 2.43% by sign-off at a lane's own feed node (pending, 'tool:') | flow partition 0.39% / 0.38% | `signoff run`, `make measures-NAME` |
+| starting utilization | 54% lanes, 48% flow partition | floorplans at 54% and 48% of placeable area; 65.7% (lane) and 53.9% (flow partition) after the ECO | lane 66.0%, flow partition 54.2% | `make measures-NAME` |
+| routing layers | M1-M6 partitions, M1-M7 top | partitions on M2-M6, the top on M2-M7; 0 router violations at every level (the top after 19 iterations) | 0 router violations at every level | `signoff run` of each level |
+| static IR drop | 2.5% per rail; 1.75% top, 0.75% each partition | lane 0.67% / 0.54%, flow partition 0.39% / 0.38% (VDD / VSS); top 1.91% / 2.43% by sign-off at a lane's own feed node (pending, 'tool:'), 1.39% / 1.42% at the top's vias (`make measures-cme_top`) | lane 0.67% / 0.54%, flow partition 0.39% / 0.38%; top as in A (1.91% / 2.43%, pending) | `signoff run`, `make measures-NAME` |
 | macro power | 4 mW transition table, 3 mW flow table | transition-table macros 2.90 mW each, flow-table macros 0.26 to 0.40 mW (the workload) | the same | `make measures-NAME` |
-| SLVT share | at most 28% | 1.2% flow partition, 1.1% lane, 5.2% top | 1.3% flow partition | `make measures-NAME` |
-| hold buffers | under 10% of cell area | 5.80% flow partition, 8.46% lane, 0.56% top | 5.77% flow partition | `make measures-NAME`, `measures-b-NAME` |
+| SLVT share | at most 28% | 1.2% flow partition, 1.1% lane, 5.2% top | 1.3% flow partition, 1.1% lane, 5.4% top | `make measures-NAME` |
+| hold buffers | under 10% of cell area | 5.80% flow partition, 8.46% lane, 0.56% top | 5.77% flow partition, 8.45% lane, 0.55% top | `make measures-NAME`, `measures-b-NAME` |
 | latency | decoder input to east fixed, at most 13; west to east at most 18 | 11 fixed (by the register count); 17 restored, 17 for a lost-context report and 18 for the first byte after it, 16 resident, 18 for an idle flow that moves, counted to the edge that samples the record | RTL unchanged | bench `+test=latency`, `+test=review` |
 | throughput | 3.96 decoded bytes a cycle | 4.000: the lowest of a 16-flow phase, a five-flow phase and five, six and seven flows after every cache slot holds a flow | RTL unchanged | bench `+test=workload` |
-| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,261 lane (7,278 buffers), 20,381 flow partition (6,075 buffers), 24,620 top (7,149 buffers); `LANE_CONTEXTS` = 8 | 20,497 flow partition | `make measures-NAME`, `runs/runs.csv` |
+| cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,261 lane (7,278 buffers), 20,381 flow partition (6,075 buffers), 24,620 top (7,149 buffers); `LANE_CONTEXTS` = 8 | 20,497 flow partition, 23,388 lane, 25,085 top | `make measures-NAME`, `runs/runs.csv` |
 
 With segments shorter than 64 bytes and fewer than eight flows, a flow whose segment is shorter
 than its save round trip is still busy when it comes back, which the earlier measure of

@@ -223,10 +223,9 @@ Release runs, hand-offs and CI
 flow-b-release-2). The top was not run with ``--release``, since its ``ir`` item is open in
 both steppings and a release allows nothing open. ``make handoff-cme_lane handoff-cme_flow``,
 the same with ``STEPPING=b``, and ``make handoff-cme_top`` in both steppings wrote the hand-off
-views under ``build/handoff/``. CI was rehearsed on a clean clone at 9a187f5 beside the locked
-limits and with an empty HOME: ``.ci/run`` returned 0, its only FAIL line the expected bad
-scan-ports case. The commits after it change the ECO scripts, the B settings, flat timing's
-display of the top's own slack and the documents, none of which ``make ci`` runs.
+views under ``build/handoff/``. CI was rehearsed on a clean clone beside the locked limits and
+with an empty HOME, at 9a187f5 and again at 562e87e: ``.ci/run`` returned 0 both times (about
+20 minutes), its only FAIL line the expected bad scan-ports case.
 
 What is not done
 ----------------

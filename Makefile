@@ -71,6 +71,11 @@ signoff:
 $(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$*
 
+# Decoded bytes a cycle with short segments at LANE_CONTEXTS 8 and 2, from the RTL (not part of the CI).
+.PHONY: rates
+rates:
+	python3 scripts/rates.py --work build/rates --out runs/short_segments.csv --table runs/short_segments_table.rst -j 8
+
 -include model/model.mk
 -include flow/flow.mk
 -include eco/eco.mk

@@ -1848,6 +1848,66 @@ package cme_tb_pkg;
       wait_idle();
     endtask
 
+    // RATE WITH SHORT SEGMENTS
+    // A measurement, not a check of a limit (no bench run of the sign-off calls it; scripts/rates.py
+    // does): +flows=N flows of +bytes=L-byte body segments served in turn, the west pins never idle,
+    // every flow with a way-0 index of its own. With +fill=1 every cache slot first holds a flow.
+    // Decoded bytes a cycle over 3,000 cycles after 1,500; the records are checked as in every run.
+    task test_rates();
+      int n;
+      int len;
+      int fill;
+      int f [$];
+      bit way0_used [256];
+      int rounds;
+      real value;
+      if (!$value$plusargs("flows=%d", n))
+        n = 16;
+      if (!$value$plusargs("bytes=%d", len))
+        len = 10;
+      if (!$value$plusargs("fill=%d", fill))
+        fill = 0;
+      if (n < 1 || n > 128 || len < 1 || len > 64)
+        err($sformatf("bench error: rates run with %0d flows of %0d bytes", n, len));
+      init_dut();
+      if (fill != 0)
+        fill_slots();
+      while (f.size() < n) begin
+        int fi;
+        fi = new_way0_flow(way0_used);
+        if (errors != 0)
+          break;
+        f.push_back(fi);
+      end
+      rounds = 24000 / (len * n) + 1;
+      for (int r = 0; r < rounds; r++)
+        for (int i = 0; i < f.size(); i++)
+          void'(send_seg(f[i], len, T_BODY, 0));
+      measure_cycles(1500, 3000, value);
+      $display("RATE flows %0d bytes %0d fill %0d lane_contexts %0d: %0.3f decoded bytes a cycle", n, len, fill,
+               cme_pkg::LANE_CONTEXTS, value);
+      finish_test();
+    endtask
+
+    // As new_flow, with a way-0 index that no flow marked in used has.
+    function int new_way0_flow(ref bit used [256]);
+      logic [15:0] flow;
+      int fi;
+      for (int tries = 0; tries < 100000; tries++) begin
+        flow = rand32()[15:0];
+        if (fidx[flow] >= 0 || used[way_index(flow, 0)])
+          continue;
+        if (!unique_ok(flow))
+          continue;
+        fi = add_flow(flow);
+        in_unique_set[fi] = 1'b1;
+        used[way_index(flow, 0)] = 1'b1;
+        return fi;
+      end
+      err("no flow id with a free way-0 index found");
+      return 0;
+    endfunction
+
     // SWITCH EVERY TEN BYTES
     // Sixty-four flows in turn with 10-byte segments, so every segment needs a restore and a save.
     task test_switch10();
@@ -4687,6 +4747,7 @@ package cme_tb_pkg;
         "protocol": test_protocol();
         "stress": test_stress();
         "review": test_review();
+        "rates": test_rates();
         default: err($sformatf("unknown test %s", test_name));
       endcase
       cycles(4);

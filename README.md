@@ -134,6 +134,7 @@ Liberty power, as the limits state.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: reference-model examples, the own checks' bad cases (`make check-cases`, `check-scan-ports-cases`), `signoff run --only lock,design,bench,mutants,coverage` at every level, the flow through placement of `cme_lane` and `cme_flow`, the top's synthesis, `signoff run --early` at every level, and the floorplan and scan check of the placed lane |
+| `make rates` | decoded bytes a cycle with short segments from the RTL at `LANE_CONTEXTS` 8 and 2 (the bench's `rates` test over a grid of flows, lengths and seeds, outside CI, about 2 minutes), into `runs/short_segments.csv` and `runs/short_segments_table.rst` |
 | `make model` | the Murphi models of the context protocol (outside CI, about 2.5 minutes) |
 | `make check-model` | the Python reference model against the specification's worked examples |
 | `make synth-NAME`, `make place-NAME` | synthesis and the placement stages of one level under `build/NAME/` |

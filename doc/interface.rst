@@ -261,11 +261,30 @@ segment.
 
 A flow gives peak throughput only alongside others. One flow is processed by one
 lane at a time, so at least four active flows are needed for four decoded bytes
-a cycle. With 64-byte segments any four or more flows reach it. With
-shorter segments and five to seven active flows the rate is lower (2.5, 3.0 and
-3.5 bytes a cycle at 32 bytes), because a flow whose segment is shorter than its
-save round trip is still busy when its next segment arrives, and must follow it
-into the same lane.
+a cycle. With 64-byte segments any four or more flows reach it. With shorter
+segments the rate is lower whenever a flow's next segment arrives before its
+last one has been saved, because the flow must then follow into the same lane,
+which then carries more flows than another. At ``LANE_CONTEXTS`` 8, n such
+flows can fall to n / ceil(n/4) bytes a cycle:
+
+* five, six and seven flows give 2.5, 3.0 and 3.5 at 32 bytes or less, and five
+  flows 3.77 at 48 bytes;
+* nine, ten and eleven flows give 3.0, 3.33 and 3.67 at 16 bytes or less, and
+  nine flows 3.81 at 20 bytes and 3.90 at 24;
+* thirteen flows give 3.25 at 8 bytes and 3.68 to 4.0 from 10 to 16 bytes;
+* sixteen flows give 3.95 at 10 bytes once every cache slot has held a flow
+  (3.96 on a fresh engine);
+* four, eight, twelve and sixty-four flows give 4.0 at every length from 8
+  bytes.
+
+At ``LANE_CONTEXTS`` 2, more than eight flows with segments shorter than 15
+bytes are slower as well, whatever their number, because a lane with two cache
+slots cannot take a third flow until a save is done: 2.78, 3.20, 3.56, 3.72 and
+3.86 bytes a cycle at 8, 10, 12, 13 and 14 bytes, and 4.0 from 15 bytes on.
+Five to seven flows give the figures above. These are decoded bytes a cycle at
+the ports, with body segments of one length, flows served in turn, the sender
+never idle and every flow with a way-0 index of its own, over 3,000 cycles after
+1,500 (``make rates``, ``runs/short_segments_table.rst``).
 
 
 Match records

@@ -80,12 +80,15 @@ Open:
   recorded, and no figure comes from one `make signoff` from an empty build folder.
 - Top static drop: the `ir` item stays pending as 'tool:' for both steppings, with its reason in
   `signoff/pending`. Tried again on this pass's database, the check reads 1.91% (VDD) and 2.43%
-  (VSS) at the lanes' own feed nodes, as before; `make measures-cme_top` reads 1.39% and 1.42% at
+  (VSS) at the lanes' own feed nodes, as before, and again in both steppings in a later `--only ir` run on
+  the same databases; `make measures-cme_top` reads 1.39% and 1.42% at
   the top's vias beside them, and 2.06% and 1.97% with the worst partition's own drop.
-- At `LANE_CONTEXTS` 2, sixteen flows of 10-byte segments decode 3.08 bytes a cycle (4.000 at 8),
-  because a lane with two slots can't take a third flow until the first one's save is done. The
-  switch10 run fails there, and so do the protocol run's way-3 cases, which assume more than two
-  slots a lane. The setting is 8, where every run passes. Not mended.
+- At `LANE_CONTEXTS` 2, more than eight flows with segments shorter than 15 bytes decode 2.78,
+  3.20, 3.56, 3.72 and 3.86 bytes a cycle at 8, 10, 12, 13 and 14 bytes, whatever their number,
+  because a lane with two slots can't take a third flow until a save is done (`make rates` at
+  2949bb0). The switch10 run (sixty-four flows of 10-byte segments, 3.200) fails there, and so do
+  the protocol run's way-3 cases, which assume more than two slots a lane. The setting is 8, where
+  every run passes. Not mended.
 - Mutant survivors: lane 4, 8, 20, 28 and 106, top 6, 28, 94 and 104, flow partition 16, 91, 104
   and 106, each level within its bars. The reasons are in [runs/rebuild_5.rst](runs/rebuild_5.rst).
   Top 94 and 104 are equivalent by reading the RTL; the others have no better test.
@@ -115,11 +118,20 @@ above (partitions' A at ccfc860, flow partition's B at b44452b, lane's B at 9f55
 | throughput | 3.96 decoded bytes a cycle | 4.000: the lowest of a 16-flow phase, a five-flow phase and five, six and seven flows after every cache slot holds a flow | RTL unchanged | bench `+test=workload` |
 | cells | 21,000 lane, 19,000 flow partition, 11,000 top | 23,261 lane (7,278 buffers), 20,381 flow partition (6,075 buffers), 24,620 top (7,149 buffers); `LANE_CONTEXTS` = 8 | 20,497 flow partition, 23,388 lane, 25,085 top | `make measures-NAME`, `runs/runs.csv` |
 
-With segments shorter than 64 bytes and fewer than eight flows, a flow whose segment is shorter
-than its save round trip is still busy when it comes back, which the earlier measure of
-[runs/dispatch_five_flows.rst](runs/dispatch_five_flows.rst) showed (2.5 bytes a cycle at 32 bytes with five flows, on the RTL
-before 727223d; not measured again). The IR analysis adds each SRAM's power budget to its
-Liberty power, as the limits state.
+The throughput row holds for 64-byte segments. With shorter segments the rate is lower whenever a
+flow's next segment arrives before its last one has been saved, since the flow then follows into
+the same lane. At `LANE_CONTEXTS` 8, n such flows can fall to n / ceil(n/4) bytes a cycle: five,
+six and seven flows give 2.50, 3.00 and 3.50 at 32 bytes or less (five flows 3.77 at 48 bytes);
+nine, ten and eleven flows 3.00, 3.33 and 3.67 at 16 bytes or less (nine flows 3.81 at 20 bytes
+and 3.90 at 24); thirteen flows 3.25 at 8 bytes and 3.68 to 4.00 from 10 to 16 bytes; sixteen
+flows 3.95 at 10 bytes once every cache slot has held a flow (3.96 on a fresh engine); four,
+eight, twelve and sixty-four flows 4.00 at every length from 8 bytes. The interface's Segments
+section states the same. These come from `make rates` at 2949bb0, on the RTL of 727223d, with
+every one of its 1,728 runs at BENCH PASS and the same figure at seeds 1, 2 and 3
+([runs/short_segments_1.rst](runs/short_segments_1.rst), with the tables in [runs/short_segments_table.rst](runs/short_segments_table.rst)).
+The `rates` test is a measurement that no sign-off run calls; the function checks were run again
+with it in the bench (`make bench-check` at 2949bb0: every level passes).
+The IR analysis adds each SRAM's power budget to its Liberty power, as the limits state.
 
 ## Tools
 
